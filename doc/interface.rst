@@ -1,0 +1,836 @@
+Seabreeze-CPA interface specification
+=====================================
+
+Seabreeze-CPA is the coherence proxy agent between the die's mesh stop and one
+inter-socket link. It sends local requests for remotely homed lines to their
+home, delivers the remote homes' snoops to the on-die caching agents, and
+returns data and completions as ordered link messages. It follows the
+home-snooped, three-phase flow of "Intel's Quick Path Evolved", section
+"Coherency Protocol": the requester sends its request to the home, the home
+snoops the caching agents that may hold the line, and data and completion go
+to the requester.
+
+This document gives everything that can be seen at the ports and registers of
+``cpa_top``, and the port contract of the ``cpa_bank`` partition. You can
+verify the block from it. The parameters and encodings stand in
+``rtl/cpa_pkg.sv``, whose names are used below.
+
+Clock, reset and parameters
+---------------------------
+
+Every port is synchronous to ``clk`` (900 MHz, 1.111 ns), sampled on its
+rising edge. ``rst_n`` is active low and synchronous. There is no other clock
+and no asynchronous input.
+
+.. list-table:: Parameters
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``ENTRIES``
+     - 32 (24 to 32 accepted)
+     - tracker entries per bank
+   * - ``SNOOP_RESERVE``
+     - 2
+     - free entries per bank that only a snoop may take
+   * - ``BANKS``
+     - 8
+     - tracker banks, interleaved by line address
+
+A line is 64 bytes. The physical address has 46 bits, so a line address
+(``line``) has 40. A tracker ID (``tid``) is ``{bank[2:0], entry[4:0]}``.
+The bank of a line is the exclusive OR of the thirteen 3-bit groups of
+``line[38:0]``, with ``line[39]`` added to bit 0::
+
+   bank = line[2:0] ^ line[5:3] ^ ... ^ line[38:36] ^ {2'b00, line[39]}
+
+Page-strided traffic therefore spreads over all banks.
+
+Ports
+-----
+
+.. list-table:: Top-level ports
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - fabric clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset, active low
+   * - ``mesh_in_req_valid``, ``mesh_in_req_hdr``
+     - in
+     - 1, 96
+     - west
+     - new local requests from on-die caching agents
+   * - ``mesh_in_req_credit``
+     - out
+     - 1
+     - west
+     - one request credit returned
+   * - ``mesh_in_rsp_valid``, ``mesh_in_rsp_hdr``
+     - in
+     - 1, 96
+     - west
+     - acknowledgements, snoop responses and writeback cancels
+   * - ``mesh_in_rsp_credit``
+     - out
+     - 1
+     - west
+     - one response credit returned
+   * - ``mesh_in_dat_valid``, ``mesh_in_dat_data``, ``mesh_in_dat_tag``
+     - in
+     - 1, 256, 9
+     - west
+     - data beats of writebacks and dirty snoop responses
+   * - ``mesh_in_dat_credit``
+     - out
+     - 1
+     - west
+     - one data beat credit returned
+   * - ``mesh_out_snp_valid``, ``mesh_out_snp_hdr``
+     - out
+     - 1, 96
+     - west
+     - snoops to the on-die caching agents
+   * - ``mesh_out_snp_credit``
+     - in
+     - 1
+     - west
+     - one snoop credit from the mesh stop
+   * - ``mesh_out_rsp_valid``, ``mesh_out_rsp_hdr``
+     - out
+     - 1, 96
+     - west
+     - completions and writeback grants
+   * - ``mesh_out_rsp_credit``
+     - in
+     - 1
+     - west
+     - one response credit from the mesh stop
+   * - ``mesh_out_dat_valid``, ``mesh_out_dat_data``, ``mesh_out_dat_tag``
+     - out
+     - 1, 256, 21
+     - west
+     - read data beats to requesters
+   * - ``mesh_out_dat_credit``
+     - in
+     - 1
+     - west
+     - one data beat credit from the mesh stop
+   * - ``link_rx_valid``, ``link_rx_flit``
+     - in
+     - 1, 256
+     - east
+     - flits from the link layer
+   * - ``link_rx_credit``
+     - out
+     - 4
+     - east
+     - one message credit returned, one bit per class
+   * - ``link_tx_valid``, ``link_tx_flit``
+     - out
+     - 1, 256
+     - east
+     - flits to the link layer
+   * - ``link_tx_credit``
+     - in
+     - 4
+     - east
+     - one message credit from the link layer, one bit per class
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - south
+     - AHB-Lite slave, address and write data
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - south
+     - AHB-Lite slave, response
+   * - ``scan_en``, ``scan_in[7:0]``
+     - in
+     - 1, 8
+     - south
+     - scan shift enable and chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - south
+     - chain outputs
+
+Headers
+-------
+
+Every 96-bit header on the mesh and in a link slot has the same fields.
+A field that a message does not use is driven low by the agent and ignored on
+input. Reserved bits ``[23:0]`` are always driven low and ignored.
+
+.. list-table:: Header fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[95:92]``
+     - ``opcode``
+     - message, by channel (tables below)
+   * - ``[91:84]``
+     - ``tid``
+     - the agent's tracker ID
+   * - ``[83:76]``
+     - ``node``
+     - node ID of the on-die requester, or of the remote home for a snoop
+   * - ``[75:64]``
+     - ``txn``
+     - transaction ID of that requester or home
+   * - ``[63:24]``
+     - ``line``
+     - line address
+   * - ``[23:0]``
+     - reserved
+     - zero
+
+Mesh stop
+---------
+
+Each mesh channel carries at most one transfer a cycle, marked by its
+``valid``. A transfer needs one credit of its channel (one header or one data
+beat). The receiver returns a credit by pulsing its ``credit`` signal for one
+cycle for each freed buffer place, at most one a cycle.
+
+.. list-table:: Mesh messages into the agent
+   :header-rows: 1
+
+   * - channel
+     - opcode
+     - name
+     - fields used
+     - meaning
+   * - REQ
+     - 1
+     - ``REQ_RD_SHARED``
+     - node, txn, line
+     - read for a shared copy
+   * - REQ
+     - 2
+     - ``REQ_RD_OWN``
+     - node, txn, line
+     - read for ownership
+   * - REQ
+     - 3
+     - ``REQ_WB``
+     - node, txn, line
+     - writeback of a modified line; the agent grants it before the data is sent
+   * - RSP
+     - 1
+     - ``RSP_ACK``
+     - tid
+     - the requester has received a read's completion and both data beats
+   * - RSP
+     - 2
+     - ``RSP_I``
+     - tid
+     - snoop response, line invalid, no data
+   * - RSP
+     - 3
+     - ``RSP_S``
+     - tid
+     - snoop response, line kept shared, no data
+   * - RSP
+     - 4
+     - ``RSP_I_WB``
+     - tid
+     - snoop response with dirty data on two DAT beats, line invalidated
+   * - RSP
+     - 5
+     - ``RSP_S_WB``
+     - tid
+     - snoop response with dirty data on two DAT beats, line kept shared
+   * - RSP
+     - 6
+     - ``RSP_WB_CANCEL``
+     - tid
+     - answer to a writeback grant when the line was already given to a snoop
+
+``mesh_in_dat_tag`` is ``{half, tid}``. ``half`` is 0 for bytes 0 to 31 of
+the line and 1 for bytes 32 to 63. A caching agent sends the two beats of a
+line in that order, and may send them before or after the RSP header that
+announces them.
+
+.. list-table:: Mesh messages out of the agent
+   :header-rows: 1
+
+   * - channel
+     - opcode
+     - name
+     - fields
+     - meaning
+   * - SNP
+     - 1
+     - ``SNP_DATA``
+     - tid, node, txn, line
+     - snoop for a remote read for a shared copy (node and txn are the home's)
+   * - SNP
+     - 2
+     - ``SNP_INV``
+     - tid, node, txn, line
+     - snoop for a remote read for ownership
+   * - RSP
+     - 1
+     - ``CMP_DATA_S``
+     - tid, node, txn, line
+     - read completion, shared; two DAT beats carry the line
+   * - RSP
+     - 2
+     - ``CMP_DATA_E``
+     - tid, node, txn, line
+     - read completion, exclusive; two DAT beats carry the line
+   * - RSP
+     - 3
+     - ``CMP_WB_GRANT``
+     - tid, node, txn, line
+     - the writeback may send its two DAT beats, tagged with tid
+   * - RSP
+     - 4
+     - ``CMP_WB_DONE``
+     - tid, node, txn, line
+     - the home has completed the writeback
+
+``mesh_out_dat_tag`` is ``{half, node[7:0], txn[11:0]}`` of the requester. The
+agent sends the two beats of a line in order, with no beat of another line
+between them. The DAT beats and the RSP header of a completion travel on
+different channels, so either can arrive first.
+
+Link layer
+----------
+
+The link carries one 256-bit flit a cycle in each direction, marked by
+``valid``. A flit is either a header flit or a data flit. A header flit holds
+two 128-bit slots, slot 0 in ``flit[127:0]`` and slot 1 in
+``flit[255:128]``. Slot 0 is earlier in order than slot 1.
+
+.. list-table:: Slot fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[127]``
+     - ``valid``
+     - the slot holds a message
+   * - ``[126:125]``
+     - ``class``
+     - SNP 0, HOM 1, NDR 2, DRS 3
+   * - ``[124]``
+     - ``data``
+     - two data flits follow this header flit
+   * - ``[123]``
+     - ``ack_valid``
+     - the acknowledgement field holds an acknowledgement
+   * - ``[122:115]``
+     - ``ack_tid``
+     - tracker ID being acknowledged
+   * - ``[114:96]``
+     - reserved
+     - zero
+   * - ``[95:0]``
+     - header
+     - as above
+
+At most one slot of a header flit sets ``data``. The two data flits of that
+message are the next two flits, low half first, and the agent sends them in
+the two cycles right after the header flit. On receive, the agent also
+accepts idle cycles between them. An acknowledgement field can be used in a
+slot whose ``valid`` is 0, and a header flit may carry acknowledgements alone.
+
+Each class is delivered in order and has its own credits, one credit a
+message (a data message's two data flits need no credit of their own).
+``link_tx_credit[c]`` and ``link_rx_credit[c]`` are pulses for class ``c``.
+
+.. list-table:: Link messages
+   :header-rows: 1
+
+   * - direction
+     - class
+     - opcode
+     - name
+     - fields
+     - data
+   * - receive
+     - SNP
+     - 1, 2
+     - ``SNP_DATA``, ``SNP_INV``
+     - node, txn (the home's), line
+     - no
+   * - receive
+     - DRS
+     - 1
+     - ``DRS_DATA_S``
+     - tid
+     - yes
+   * - receive
+     - DRS
+     - 2
+     - ``DRS_DATA_E``
+     - tid
+     - yes
+   * - receive
+     - NDR
+     - 1
+     - ``NDR_WB_DONE``
+     - tid
+     - no
+   * - send
+     - HOM
+     - 1
+     - ``HOM_RD_SHARED``
+     - tid, node, txn (the on-die requester's), line
+     - no
+   * - send
+     - HOM
+     - 2
+     - ``HOM_RD_OWN``
+     - tid, node, txn, line
+     - no
+   * - send
+     - HOM
+     - 3
+     - ``HOM_WB``
+     - tid, node, txn, line
+     - yes
+   * - send
+     - HOM
+     - 4, 5
+     - ``HOM_RSP_I``, ``HOM_RSP_S``
+     - tid, node, txn (the home's, from the snoop), line
+     - no
+   * - send
+     - HOM
+     - 6, 7
+     - ``HOM_RSP_I_WB``, ``HOM_RSP_S_WB``
+     - tid, node, txn, line
+     - yes
+
+The home answers a read with DRS carrying the read's tid, and a writeback with
+``NDR_WB_DONE`` carrying the writeback's tid. A home matches a snoop response
+by its own node and txn. The agent never receives HOM messages and sends no
+SNP, NDR or DRS.
+
+Transactions
+------------
+
+.. list-table:: Flows
+   :header-rows: 1
+
+   * - flow
+     - in
+     - agent
+     - out
+   * - local read
+     - mesh ``REQ_RD_SHARED`` or ``REQ_RD_OWN``
+     - allocates an entry and sends the request when it is the head of its line's request chain
+     - link ``HOM_RD_SHARED`` or ``HOM_RD_OWN``
+   * - its completion
+     - link ``DRS_DATA_S`` or ``DRS_DATA_E`` with two data flits
+     - stores the line and delivers it
+     - mesh ``CMP_DATA_S`` or ``CMP_DATA_E`` and two DAT beats
+   * - requester's acknowledgement
+     - mesh ``RSP_ACK``
+     - forwards it and retires the entry
+     - link acknowledgement field with the tid
+   * - local writeback
+     - mesh ``REQ_WB``
+     - allocates an entry and grants it at once
+     - mesh ``CMP_WB_GRANT``
+   * - writeback data
+     - two mesh DAT beats tagged with the tid
+     - stores the line and sends it
+     - link ``HOM_WB`` with two data flits
+   * - writeback completion
+     - link ``NDR_WB_DONE``
+     - delivers it and retires the entry
+     - mesh ``CMP_WB_DONE``
+   * - writeback cancel
+     - mesh ``RSP_WB_CANCEL``
+     - retires the entry without sending
+     - nothing
+   * - remote snoop
+     - link ``SNP_DATA`` or ``SNP_INV``
+     - allocates an entry and forwards it
+     - mesh SNP with the tid
+   * - snoop response
+     - mesh ``RSP_I`` or ``RSP_S``, or ``RSP_I_WB`` or ``RSP_S_WB`` with two DAT beats
+     - forwards it and retires the entry once the data has been read out
+     - link ``HOM_RSP_*``, with two data flits when dirty
+
+The on-die caching agents return exactly one response for each snoop. An
+on-die requester acknowledges a read completion only after it has received
+the RSP header and both DAT beats.
+
+Conflicts and ordering
+----------------------
+
+The rules below hold for one line within its bank. Entries are of three
+kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
+
+1. A new read that finds an open read of its line joins that line's request
+   chain as its tail. Only the head of a request chain is sent to the home.
+   When the head retires, its successor is replayed and sent. Reads of one
+   line from this socket therefore reach the home one at a time, in arrival
+   order. A read does not wait for writebacks or snoops of its line.
+2. A writeback never waits and never joins a chain. It is granted as soon as
+   it has an entry, and sent to the home as soon as both data beats have
+   arrived. That send, or a cancel, is its send event.
+3. A new snoop that finds an open snoop of its line that has not yet sent its
+   link response waits behind the youngest such snoop. It is forwarded to the
+   mesh as soon as the snoop ahead has sent its link response. Any other snoop
+   is forwarded at once. A snoop never waits for a read or a writeback.
+4. A snoop's link response leaves only after the send event of every
+   writeback of its line that is open and unsent when the response arrives.
+   Until then the response is held. All of these travel in the ordered HOM
+   class, so the home always sees the writeback first.
+5. A read retires when its completion has reached the requester and the
+   requester has acknowledged it. The acknowledgement is forwarded to the home
+   in a link acknowledgement field. The home must send no snoop for that line
+   to this socket between its DRS and that acknowledgement. A snoop that
+   arrives in that window is processed normally and sets ``ERROR.SNOOP_WINDOW``.
+6. A new read or writeback never takes one of the last ``SNOOP_RESERVE`` free
+   entries of its bank. It waits in the bank's request queue instead. A snoop
+   may take any free entry, so a snoop always finds one once earlier snoops
+   have finished, even when every other entry holds a read whose home waits
+   for that snoop.
+7. A response whose tid names a free entry, or an entry at or above
+   ``ENTRIES``, is dropped and sets ``ERROR.STALE``. A response that the
+   entry's state does not expect is dropped and sets ``ERROR.UNEXPECTED``.
+8. A caching agent that has sent ``REQ_WB`` but has not yet received the
+   grant still holds the line's data. It answers a snoop of that line with
+   ``RSP_I_WB`` or ``RSP_S_WB`` and later answers the grant with
+   ``RSP_WB_CANCEL``. Once it has sent its data beats after the grant, it
+   answers a snoop with ``RSP_I``. The writeback may still wait in the request
+   queue without an entry when the snoop arrives, and the dirty response then
+   carries the data to the home.
+9. An entry is freed only after every line-data read it started has read
+   both halves of its line, so that a new owner of the entry cannot overwrite
+   the rows first.
+10. A HOM message leaves only after every acknowledgement that the agent
+    queued before it. A receiver applies a header flit's acknowledgement
+    fields before its slots. A tracker ID released at the home by an
+    acknowledgement is therefore never reused by a request that arrives
+    earlier.
+
+.. list-table:: Outcomes where requests meet
+   :header-rows: 1
+
+   * - meeting
+     - outcome
+   * - two reads of one line
+     - the second is sent after the first retires (rule 1)
+   * - a read and a writeback of one line
+     - both proceed; the order at the home is free
+   * - a read and a snoop of one line
+     - the snoop is forwarded at once; the read is unaffected (rule 5 logs a snoop in the window)
+   * - two snoops of one line
+     - the second is forwarded after the first has sent its link response (rule 3)
+   * - a snoop and an unsent writeback of one line
+     - the snoop is forwarded at once; its link response follows the writeback's send event (rule 4)
+   * - a snoop and a writeback still without an entry
+     - the caching agent answers with data and later cancels the writeback (rule 8)
+   * - a new snoop and a new request for one bank in one cycle
+     - both are queued; the bank takes the snoop first
+   * - events for one bank in one cycle
+     - taken in the order new snoop, replay, update, new request
+   * - messages from different banks for one mesh or link channel
+     - the order among banks is free; messages of one bank keep their order
+   * - lines from different banks for one data stream
+     - a line's two beats are never split; the order among banks is free
+   * - a request while only ``SNOOP_RESERVE`` entries are free
+     - it waits in its bank's request queue, and later requests to that bank wait behind it
+   * - a write of 1 to an ``ERROR`` bit in the cycle that sets that bit
+     - the bit stays set
+   * - a counter read in the cycle it counts
+     - the value before or after the count; the choice is free
+
+Flow control and reset
+----------------------
+
+The agent's transmit credit counters are zero after reset. Its receivers
+return their credits one a cycle per channel after reset, so that no transfer
+can arrive while the logic behind a port is in reset. The mesh stop and the
+link layer must clear their credit counters for this block in the same cycle
+in which they see ``rst_n`` low.
+
+.. list-table:: Credits the agent returns after reset
+   :header-rows: 1
+
+   * - channel
+     - credits
+     - returned
+   * - mesh REQ
+     - ``MESH_REQ_CREDITS`` (8)
+     - only while ``CTRL.ENABLE`` is 1
+   * - mesh RSP
+     - ``MESH_RSP_CREDITS`` (8)
+     - at once
+   * - mesh DAT
+     - ``MESH_DAT_CREDITS`` (8 beats)
+     - at once
+   * - link SNP
+     - ``LINK_SNP_CREDITS`` (8)
+     - only while ``CTRL.ENABLE`` is 1
+   * - link NDR
+     - ``LINK_NDR_CREDITS`` (4)
+     - at once
+   * - link DRS
+     - ``LINK_DRS_CREDITS`` (4, each with its two data flits)
+     - at once
+   * - link HOM
+     - none
+     - never
+
+A transfer that arrives without a credit is a protocol violation of the
+sender, and its outcome is undefined.
+
+A reset drops every transaction in flight and clears every entry, queue,
+counter and register. While ``rst_n`` is low every ``valid`` and ``credit``
+output is 0 and ``ahb_hreadyout`` is 1. The reset reaches the units through a
+registered reset pipeline, so the agent starts returning credits a few
+cycles after ``rst_n`` rises. The register port is the exception: it accepts
+an address phase in the first cycle after ``rst_n`` rises.
+
+A reset of this block alone, while the mesh stop, the on-die agents and the
+remote homes go on, leaves their transactions without an agent. Responses
+that arrive for them afterwards name free entries and are dropped (rule 7).
+``CTRL.ENABLE`` is 0 after reset, so no new request or snoop is accepted
+until software sets it. Software must set it only once the homes and the
+on-die agents hold no transaction of the time before the reset, because a
+late response to an old tracker ID would otherwise be taken by a new entry
+with the same ID.
+
+Register port
+-------------
+
+The register port is an AHB-Lite slave on ``clk`` with a 12-bit byte address
+and 32-bit data. Every access is taken as a 32-bit word access at the word
+address ``haddr[11:2]``, whatever ``hsize``. A transfer with ``htrans`` IDLE or
+BUSY, or with ``hsel`` or ``hready`` low, is ignored. Reads and writes have no
+wait state. An access to an address that the table does not list gets an
+ERROR response (two cycles, ``hreadyout`` low in the first), and a write to a
+read-only register is ignored with an OKAY response.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``CTRL``
+     - read and write
+     - 0
+     - ``[0]`` ENABLE: return mesh REQ and link SNP credits
+   * - 0x004
+     - ``STATUS``
+     - read
+     - 1
+     - ``[0]`` IDLE: no bank has an open entry; ``[16:8]`` open entries in all banks
+   * - 0x008
+     - ``ERROR``
+     - read, write 1 to clear
+     - 0
+     - ``[0]`` STALE, ``[1]`` UNEXPECTED, ``[2]`` SNOOP_WINDOW, ``[3]`` BAD_OPCODE
+   * - 0x00C
+     - ``ERROR_INFO``
+     - read
+     - 0
+     - the first error since ``ERROR`` was last zero: ``[31]`` valid, ``[3:0]`` bit number in ``ERROR``, ``[15:8]`` tid where the error names one
+   * - 0x010
+     - ``REQUESTS``
+     - read
+     - 0
+     - local requests accepted by the banks, counting up and wrapping
+   * - 0x014
+     - ``SNOOPS``
+     - read
+     - 0
+     - remote snoops accepted by the banks
+   * - 0x018
+     - ``TX_LINES``
+     - read
+     - 0
+     - data messages sent on the link
+   * - 0x01C
+     - ``RX_LINES``
+     - read
+     - 0
+     - data messages received on the link
+   * - 0x020 + 4b
+     - ``OCCUPANCY[b]``
+     - read
+     - 0
+     - ``[5:0]`` open entries of bank ``b`` (b = 0 to 7)
+   * - 0x040
+     - ``PARAMS``
+     - read
+     - see contents
+     - ``[5:0]`` ENTRIES, ``[11:8]`` SNOOP_RESERVE, ``[19:16]`` BANKS
+
+``ERROR.BAD_OPCODE`` is set by a mesh REQ or RSP header with an opcode that
+the tables above do not list, by a link slot of class HOM, and by a link SNP,
+NDR or DRS slot with an opcode not listed. Such a message is dropped, and its
+credit is returned. A snoop in the rule 5 window is still processed.
+
+Latency and throughput
+----------------------
+
+A remote snoop without conflict reaches ``mesh_out_snp`` within 10 cycles of
+``link_rx``: if its flit is at ``link_rx`` in cycle ``t``, ``mesh_out_snp_valid``
+is high with it no later than cycle ``t + 10``. Without conflict means that its
+line has no open entry, that its bank has a free entry, that a mesh SNP
+credit is available, and that no other snoop is in the agent except the other
+slot of its own flit. Other traffic in the banks does not count as a
+conflict.
+
+With reads and writebacks flowing together, the agent sustains one new
+transaction a cycle across the banks, and one line with its header every
+three cycles in each of the four data directions (mesh in, mesh out, link
+receive, link transmit), when the mesh stop and the link layer return credits
+without delay.
+
+Scan
+----
+
+Full scan replaces every flip-flop with a scan flip-flop. ``scan_en`` high
+shifts every chain by one place a cycle, from ``scan_in[k]`` to
+``scan_out[k]``. Chain ``k`` runs through the top's own flip-flops and the two
+chains of bank ``k``. The scan outputs are low in the RTL, where no chain is
+stitched yet, and are driven by the chains in the netlist. ``scan_en`` also
+opens every clock gate.
+
+Tracker bank partition
+----------------------
+
+``cpa_bank`` holds ``ENTRIES`` transactions of the lines that hash to it. It
+does not know its own number. The top strips the bank bits from tracker IDs
+and line addresses on the way in and adds them back on the way out. A bank
+sees ``line[39:3]``, which with its bank number fixes the line, and the top
+restores ``line[2:0]`` from the bank number by the hash above.
+
+Every signal port of the bank is registered inside the bank next to its pin.
+Every credit counter resets to zero, and every receiver returns its credits
+one a cycle after reset, inside the block as at its ports.
+
+.. list-table:: Bank ports
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - clock, reset from the top's reset pipeline, scan
+   * - ``req_valid``, ``req_opcode[3:0]``, ``req_node[7:0]``, ``req_txn[11:0]``, ``req_line[36:0]``
+     - in
+     - a new local request, into a queue of ``BANK_QUEUE_DEPTH`` (4)
+   * - ``req_credit``
+     - out
+     - one request queue place freed
+   * - ``snp_valid``, ``snp_opcode[3:0]``, ``snp_node[7:0]``, ``snp_txn[11:0]``, ``snp_line[36:0]``
+     - in
+     - a new remote snoop, into a queue of 4
+   * - ``snp_credit``
+     - out
+     - one snoop queue place freed
+   * - ``upd_valid``, ``upd_source[1:0]``, ``upd_opcode[3:0]``, ``upd_entry[4:0]``
+     - in
+     - a response for an entry, into a queue of 4; the opcode is that of its source channel
+   * - ``upd_credit``
+     - out
+     - one update queue place freed
+   * - ``wdat_valid``, ``wdat_entry[4:0]``, ``wdat_half``, ``wdat_data[255:0]``
+     - in
+     - a line-data beat, into a buffer of ``BANK_WDAT_DEPTH`` (2) beats, written to row ``2*entry + half``
+   * - ``wdat_credit``
+     - out
+     - one data buffer place freed
+   * - ``msg_valid``, ``msg_dest[1:0]``, ``msg_opcode[3:0]``, ``msg_entry[4:0]``, ``msg_node[7:0]``, ``msg_txn[11:0]``, ``msg_line[36:0]``
+     - out
+     - a header for a top queue; the opcode is that of the destination channel
+   * - ``msg_credit[3:0]``
+     - in
+     - one place freed in the bank's top queue of that destination (``BANK_MSG_SLOTS``, 2 each)
+   * - ``rdat_request[1:0]``
+     - out
+     - a line is ready in the bank's output buffer for the mesh ``[0]`` or link ``[1]`` stream
+   * - ``rdat_grant[1:0]``
+     - in
+     - the stream may take the line; a one-cycle pulse
+   * - ``rdat_valid``, ``rdat_dest``, ``rdat_half``, ``rdat_entry[4:0]``, ``rdat_node[7:0]``, ``rdat_txn[11:0]``, ``rdat_data[255:0]``
+     - out
+     - the line's two beats, low half first, on consecutive cycles after the grant
+   * - ``csr_occupancy[5:0]``
+     - out
+     - open entries
+   * - ``csr_request_accepted``, ``csr_snoop_accepted``
+     - out
+     - one-cycle pulses when a new request or snoop is allocated
+   * - ``csr_error``, ``csr_error_code[1:0]``, ``csr_error_entry[4:0]``
+     - out
+     - a bank error: STALE 0, UNEXPECTED 1, SNOOP_WINDOW 2
+
+.. list-table:: Update sources
+   :header-rows: 1
+
+   * - ``upd_source``
+     - channel
+     - opcodes
+   * - 0
+     - mesh RSP
+     - ``RSP_ACK`` to ``RSP_WB_CANCEL``
+   * - 1
+     - mesh DAT
+     - ``DAT_LINE_DONE``: both beats of the entry's line have been passed to ``wdat``
+   * - 2
+     - link NDR
+     - ``NDR_WB_DONE``
+   * - 3
+     - link DRS
+     - ``DRS_DATA_S``, ``DRS_DATA_E``, sent after both data flits have been passed to ``wdat``
+
+.. list-table:: Header destinations
+   :header-rows: 1
+
+   * - ``msg_dest``
+     - queue
+     - opcodes
+   * - 0
+     - mesh SNP
+     - ``SNP_DATA``, ``SNP_INV``
+   * - 1
+     - mesh RSP
+     - ``CMP_DATA_S`` to ``CMP_WB_DONE``
+   * - 2
+     - link HOM
+     - ``HOM_RD_SHARED`` to ``HOM_RSP_S_WB``
+   * - 3
+     - link acknowledgement
+     - the entry in ``msg_entry``; opcode 0
+
+The top passes a line's data beats to ``wdat`` before it sends the update that
+reports them, and the bank writes its data buffer before it reads for any
+later event, so an event never reads rows that are still being written. A
+header with data to the link is queued in the bank's HOM queue before its
+line is offered on the link stream, and the lines of one bank reach a stream
+in the order of their headers.

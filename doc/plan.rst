@@ -1,0 +1,354 @@
+Seabreeze-CPA implementation plan
+=================================
+
+Seabreeze-CPA is the coherence proxy agent of one inter-socket link of a
+four-socket server processor, built in ASAP7 at 900 MHz. It has eight
+hardened tracker banks, each with two SRAM macros, and a top level that
+steers traffic between the banks, the die's mesh stop and the link layer.
+What it does at its ports is specified in ``doc/interface.rst``. This document
+gives the structure, the floorplan, the clocking and the budgets, and derives
+the main sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - memories
+   * - top
+     - ``cpa_top``
+     - 1
+     - 16,000
+     - none
+   * - tracker bank
+     - ``cpa_bank``
+     - 8, ``u_bank0`` to ``u_bank7``
+     - 22,000 each
+     - ``fakeram7_64x256`` (line data), ``fakeregfile_32x46`` (entry state)
+
+The banks are written out by name in ``cpa_top`` so that scripts and
+sign-off see plain instance names. A bank holds ``ENTRIES`` transactions
+(``cpa_pkg``, 32 planned, 24 to 32 accepted). The SRAMs keep their size
+whatever ``ENTRIES`` is.
+
+Tracker bank
+------------
+
+A bank processes one event a cycle in a three-stage pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0 select
+     - takes one event, in the order new snoop, replay, update, new local request, if the entries and queue places it needs remain after the events in S1 and S2
+   * - S1 match and read
+     - compares a new transaction's line with every entry, selects the chain tail and the lowest free entry, and writes the match flip-flops at the end of the cycle; reads the state row of the event's entry
+   * - S2 execute and write
+     - computes the next state, writes one state row, sends the header, requests line-data reads, and on retirement clears the match flip-flops and queues the successor's replay
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - where
+     - contents
+   * - match
+     - flip-flops
+     - per entry: valid, ``line[39:3]``, tail, kind (read, writeback, snoop), home response seen, writeback unsent, response held, link response sent, line-data read pending
+   * - state
+     - ``fakeregfile_32x46``, read in one cycle
+     - per entry: opcode, phase, requester or home node and transaction ID, next pointer and its valid, data and response flags
+   * - line data
+     - ``fakeram7_64x256``
+     - rows ``2*entry`` and ``2*entry+1`` hold the low and high halves
+   * - free
+     - flip-flops
+     - one bit per entry
+
+The address match against every entry, with the chain-tail select, takes
+exactly one cycle (S1). These stalls and bypasses are allowed, and no
+others:
+
+- S0 issues an event only when the entries and output-queue places it needs
+  remain after counting the events already in S1 and S2. A new snoop needs
+  only a mesh SNP place.
+- A new transaction that joins a chain holds S2 for two cycles, for its own
+  row and then a masked write of the old tail's next pointer. The join flag is
+  registered at the end of S1. In the next cycle S1 holds its event and S0
+  issues nothing.
+- A new local request waits in S0 while only ``SNOOP_RESERVE`` entries are
+  free.
+- The S2 write is forwarded to the next event's S2 when both name the same
+  entry, merged under the write mask.
+- An entry that retires in S2 is masked out of the S1 match in the same
+  cycle.
+- An entry is freed only after its line-data reads have read both halves.
+
+The line-data SRAM has one port. A line is written as two consecutive beats
+and read as two consecutive beats. Writes from the two-beat data buffer take
+priority over reads, and the buffer's credits keep it from overflowing. A
+read fills a one-line output buffer, which sends its two beats on a stream of
+the crossbar when the stream grants it.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - mesh ingress and bank steering
+     - ``cpa_ingress``
+     - mesh REQ, RSP and DAT queues, bank select by hash or tracker ID, mesh credit return
+   * - link receive decode
+     - ``cpa_link_rx``
+     - slot unpacking, class queues, data flits to their message, receive credit return per class
+   * - link transmit orderer
+     - ``cpa_link_tx``
+     - HOM and acknowledgement queues in order, slot packing, a data message's two flits right after its header, transmit credit counters
+   * - mesh egress
+     - ``cpa_mesh_tx``
+     - SNP, RSP and DAT queues with credit counters, port registers at the west edge
+   * - data crossbar
+     - ``cpa_xbar``, four ``cpa_xbar_slice``
+     - four 256-bit streams between the banks and both ports, a line at a time
+   * - register port
+     - ``cpa_regs``
+     - AHB-Lite slave: control, counters, occupancy, error log
+   * - reset pipeline
+     - ``cpa_reset``
+     - registered ``rst_n`` for each unit and each bank
+
+Local requests and remote snoops travel to the banks on separate buses, so
+two new transactions a cycle can enter. Each crossbar slice serves one column
+of two banks, and each stream crosses a slice boundary as one bus, so the
+band carries each stream once.
+
+Snoop latency
+-------------
+
+A remote snoop without conflict must reach the mesh port within 10 cycles of
+the link port. The path has no band register. The mesh egress takes a header
+straight into its port register when its queues are empty, which leaves room
+for two back-to-back chain joins ahead of the snoop in its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - t
+     - flit at ``link_rx``, captured by the link port register
+   * - t+1
+     - slot decode
+   * - t+2
+     - a snoop in the flit's second slot waits
+   * - t+3
+     - steering across the band to the bank's snoop queue
+   * - t+4
+     - S0, a snoop goes first
+   * - t+5, t+6
+     - S0 or S1 held, one cycle for each chain join ahead (at most two)
+   * - t+5 to t+7
+     - S1, then S2, header into the bank's output register
+   * - t+6 to t+9
+     - mesh egress into the mesh port register
+   * - t+7 to t+10
+     - ``mesh_out_snp_valid`` at the port
+
+Each band crossing on this path (link decode to any bank, any bank to the
+mesh egress) is at most about 430 um of buffered M6 in one cycle.
+
+Timing budgets
+--------------
+
+The period is 1.111 ns, with 35 ps of setup uncertainty and 8 ps of hold
+uncertainty. Timing is closed at SS (0.63 V, 100 C) with hold also at FF,
+with 5% on-chip variation on cells and nets, early and late, and 10% on the
+SRAM macros, which have only a typical timing view.
+
+.. list-table:: Port budgets inside the block
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - inside, after uncertainty
+     - consequence
+   * - mesh stop, west
+     - 720 ps
+     - 356 ps
+     - port registers at the west edge, one buffer to the port
+   * - link layer, east
+     - 500 ps
+     - 576 ps
+     - port registers at the east edge
+   * - AHB-Lite, scan and reset, south
+     - 600 ps
+     - 476 ps
+     - first registers near the south edge
+   * - bank ports, all eight instances
+     - 778 ps (70%)
+     - 298 ps
+     - every bank port registered next to its pin
+
+The bank budget leaves the top 778 ps from a top register to a bank pin and
+from a bank pin to a top register, which covers the 430 um band crossing. The
+same budget holds for every instance, because every bank port is registered
+at its pin and every bank has the same clock budget.
+
+Floorplan
+---------
+
+The die is a rectangle. Two rows of four banks lie above and below a band
+that holds the top logic and runs west to east. Banks are numbered by column
+from the west: ``u_bank0`` to ``u_bank3`` in the north row (orientation R0),
+``u_bank4`` to ``u_bank7`` in the south row (MX), so that every bank's pins
+face the band. The channels between banks are at most 12 um wide and hold
+no logic. Only the central channel of the south row carries the clock and the
+south-edge signals, on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - bank
+     - 100 x 77 um (estimate)
+     - 54% standard-cell utilization at the floorplan over the core less macros and halos
+   * - line-data SRAM
+     - 33.25 x 46.8 um
+     - at the bank's far corner, pins facing into the bank
+   * - state SRAM
+     - 6.08 x 16.8 um
+     - beside the tracker control
+   * - band
+     - 104 um high (estimate)
+     - from the wire count below
+   * - die
+     - about 430 x 258 um
+     - four bank columns with three channels, two bank rows and the band
+
+Band height
+~~~~~~~~~~~
+
+About 1,900 signals cross the band's centre line from east to west: the four
+256-bit data streams (about 1,050 wires with their controls), the eight
+banks' header outputs, which run to both the mesh egress and the link
+transmitter (8 x 69 wires), the request and snoop buses (2 x 62), the update
+and credit wires, and the register port's bank signals. The band routes them
+on M4 (0.048 um pitch) and M6 (0.064 um pitch) at 55% use, and the M6
+supply straps take about 17% of the M6 tracks. One micrometre of band height
+then carries 0.55 x (20.8 + 0.83 x 15.6) = 18.6 wires, so 1,900 wires need
+102 um. The band is planned at 104 um, to be checked by the top's global
+route (overflow and centre-line crossings on M4 and M6).
+
+Bank pins
+~~~~~~~~~
+
+A bank has about 410 input and 380 output pins, all on its band-facing edge,
+with the clock pin at the middle of that edge. On the vertical layers M3
+(0.036 um pitch) and M5 (0.048 um pitch), at one pin every second track,
+790 pins need about 40 um of the 100 um edge, so they are spread over the
+middle of the edge in the order of the band's buses.
+
+Power grid
+~~~~~~~~~~
+
+Banks route on M1 to M6 and have their supply pins on M6 straps, in a
+pattern symmetric about the bank's horizontal centre line so that the R0 and
+MX copies match. The top routes signals up to M7 and uses M8 and M9 for
+supply. Because M6 and M8 both run east to west, the top adds M7 supply
+straps over every bank, crossing its M6 pins, and M5 to M7 straps in the band.
+Power enters through bumps at a 50 um pitch for each rail, given to sign-off
+as pad-sized sources on M9.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 2.5% at the top and 0.5% in each bank. For the drop
+analysis each line-data SRAM draws 3 mW and each state SRAM 1 mW.
+
+Clocking
+--------
+
+``clk`` is the only functional clock. Its port sits on the south edge at the
+central channel. The trunk runs north in that channel to the band's centre,
+where an H-tree along the band feeds the eight bank clock pins and the top's
+leaf clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock budget, each corner
+     - figure
+   * - insertion, top root to any flip-flop or SRAM clock pin
+     - 600 ps at most
+   * - skew over all levels, SRAM clock pins included
+     - 100 ps at most
+   * - bank pin to its sinks
+     - one target with a tolerance of 20 ps for all eight instances, set from the first routed bank and rebudgeted at most once
+   * - top leaf clusters
+     - delayed to match a bank's pin-to-sink latency
+
+The SRAM clock pins are balanced with the flip-flops on the register tree.
+There are no synchronizers, since every port is on ``clk``. Clock gates
+(``ICGx1``) stand behind ``cpa_clock_gate``, with the test enable on
+``scan_en``, and gate the per-entry match flip-flops, the 256-bit data
+registers and the queues. Every gate's enable includes the reset, so that
+synchronous resets reach gated flip-flops.
+
+Scan
+----
+
+Full scan uses ``SDFH`` flip-flops, and every flip-flop has a synchronous
+reset or none. Each bank has two chains and the top has eight scan ports.
+Chain ``k`` runs from ``scan_in[k]`` through a share of the top's flip-flops
+and bank ``k``'s two chains to ``scan_out[k]``. Every chain is stitched by
+placement, ends on a lockup latch where it leaves a bank, and is balanced to
+within 10%.
+
+Verification
+------------
+
+The message and pipeline models are described in ``doc/models.rst``. The
+top-level testbench runs the mesh stop, the link peer and the remote homes as
+models against a reference model of the specification. Its workload run
+prints the figures that the top's sign-off reads as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+     - bound
+   * - ``FIGURE cycles_per_1000_txn N``
+     - cycles to accept 1,000 new transactions under full offered load, dataless
+     - at most 1000
+   * - ``FIGURE link_tx_cycles_per_100_lines N``
+     - cycles for 100 lines on the link transmit side, steady state, with reads and writebacks flowing together
+     - at most 300
+   * - ``FIGURE link_rx_cycles_per_100_lines N``
+     - likewise, link receive, in the same run
+     - at most 300
+   * - ``FIGURE mesh_in_cycles_per_100_lines N``
+     - likewise, mesh inbound
+     - at most 300
+   * - ``FIGURE mesh_out_cycles_per_100_lines N``
+     - likewise, mesh outbound
+     - at most 300
+   * - ``FIGURE snoop_latency_cycles N``
+     - worst remote snoop without conflict, ``link_rx`` to ``mesh_out_snp``
+     - at most 10
+
+The project's own scripts measure what sign-off does not: flat setup and
+hold across both levels with extracted parasitics, insertion delay and skew
+per bank instance, hold-buffer area (under 10% of cell area), SLVT share (at
+most 32% of cells), utilization, and the scan shift through every chain.

@@ -1,0 +1,898 @@
+// Tracker bank testbench
+
+`timescale 1ns / 1ps
+
+`define BANK_WAIT(condition, limit, text) \
+  begin \
+    int waited; \
+    waited = 0; \
+    while (!(condition) && waited < (limit)) begin \
+      tick(); \
+      waited++; \
+    end \
+    if (!(condition)) bank_report::fail(text); \
+  end
+
+module cpa_bank_tb;
+
+  import cpa_pkg::*;
+  import bank_report_pkg::*;
+  import bank_txn_pkg::*;
+  import bank_item_pkg::*;
+  import bank_ports_pkg::*;
+  import bank_env_pkg::*;
+
+  // Clock and reset
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  // Bank inputs
+  logic scan_en = 1'b0;
+  logic [1:0] scan_in = '0;
+  logic req_valid = 1'b0;
+  logic [3:0] req_opcode = '0;
+  logic [7:0] req_node = '0;
+  logic [11:0] req_txn = '0;
+  logic [36:0] req_line = '0;
+  logic snp_valid = 1'b0;
+  logic [3:0] snp_opcode = '0;
+  logic [7:0] snp_node = '0;
+  logic [11:0] snp_txn = '0;
+  logic [36:0] snp_line = '0;
+  logic upd_valid = 1'b0;
+  logic [1:0] upd_source = '0;
+  logic [3:0] upd_opcode = '0;
+  logic [4:0] upd_entry = '0;
+  logic wdat_valid = 1'b0;
+  logic [4:0] wdat_entry = '0;
+  logic wdat_half = 1'b0;
+  logic [255:0] wdat_data = '0;
+  logic [3:0] msg_credit = '0;
+  logic [1:0] rdat_grant = '0;
+
+  // Bank outputs
+  logic [1:0] scan_out;
+  logic req_credit;
+  logic snp_credit;
+  logic upd_credit;
+  logic wdat_credit;
+  logic msg_valid;
+  logic [1:0] msg_dest;
+  logic [3:0] msg_opcode;
+  logic [4:0] msg_entry;
+  logic [7:0] msg_node;
+  logic [11:0] msg_txn;
+  logic [36:0] msg_line;
+  logic [1:0] rdat_request;
+  logic rdat_valid;
+  logic rdat_dest;
+  logic rdat_half;
+  logic [4:0] rdat_entry;
+  logic [7:0] rdat_node;
+  logic [11:0] rdat_txn;
+  logic [255:0] rdat_data;
+  logic [5:0] csr_occupancy;
+  logic csr_request_accepted;
+  logic csr_snoop_accepted;
+  logic csr_error;
+  logic [1:0] csr_error_code;
+  logic [4:0] csr_error_entry;
+
+  cpa_bank dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req_valid(req_valid),
+    .req_opcode(req_opcode),
+    .req_node(req_node),
+    .req_txn(req_txn),
+    .req_line(req_line),
+    .req_credit(req_credit),
+    .snp_valid(snp_valid),
+    .snp_opcode(snp_opcode),
+    .snp_node(snp_node),
+    .snp_txn(snp_txn),
+    .snp_line(snp_line),
+    .snp_credit(snp_credit),
+    .upd_valid(upd_valid),
+    .upd_source(upd_source),
+    .upd_opcode(upd_opcode),
+    .upd_entry(upd_entry),
+    .upd_credit(upd_credit),
+    .wdat_valid(wdat_valid),
+    .wdat_entry(wdat_entry),
+    .wdat_half(wdat_half),
+    .wdat_data(wdat_data),
+    .wdat_credit(wdat_credit),
+    .msg_valid(msg_valid),
+    .msg_dest(msg_dest),
+    .msg_opcode(msg_opcode),
+    .msg_entry(msg_entry),
+    .msg_node(msg_node),
+    .msg_txn(msg_txn),
+    .msg_line(msg_line),
+    .msg_credit(msg_credit),
+    .rdat_request(rdat_request),
+    .rdat_grant(rdat_grant),
+    .rdat_valid(rdat_valid),
+    .rdat_dest(rdat_dest),
+    .rdat_half(rdat_half),
+    .rdat_entry(rdat_entry),
+    .rdat_node(rdat_node),
+    .rdat_txn(rdat_txn),
+    .rdat_data(rdat_data),
+    .csr_occupancy(csr_occupancy),
+    .csr_request_accepted(csr_request_accepted),
+    .csr_snoop_accepted(csr_snoop_accepted),
+    .csr_error(csr_error),
+    .csr_error_code(csr_error_code),
+    .csr_error_entry(csr_error_entry)
+  );
+
+  bank_env env;
+  bank_in_t drive;
+  bank_out_t sample;
+  logic rst_next;
+  string test_name = "random";
+  int unsigned seed = 1;
+  int step_limit = 200000;
+
+  // Generate the clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Sample the outputs and drive the inputs once a cycle
+  always @(posedge clk) begin
+    if (env != null) begin
+      sample.req_credit = req_credit;
+      sample.snp_credit = snp_credit;
+      sample.upd_credit = upd_credit;
+      sample.wdat_credit = wdat_credit;
+      sample.msg_valid = msg_valid;
+      sample.msg_dest = msg_dest;
+      sample.msg_opcode = msg_opcode;
+      sample.msg_entry = msg_entry;
+      sample.msg_node = msg_node;
+      sample.msg_txn = msg_txn;
+      sample.msg_line = msg_line;
+      sample.rdat_request = rdat_request;
+      sample.rdat_valid = rdat_valid;
+      sample.rdat_dest = rdat_dest;
+      sample.rdat_half = rdat_half;
+      sample.rdat_entry = rdat_entry;
+      sample.rdat_node = rdat_node;
+      sample.rdat_txn = rdat_txn;
+      sample.rdat_data = rdat_data;
+      sample.csr_occupancy = csr_occupancy;
+      sample.csr_request_accepted = csr_request_accepted;
+      sample.csr_snoop_accepted = csr_snoop_accepted;
+      sample.csr_error = csr_error;
+      sample.csr_error_code = csr_error_code;
+      sample.csr_error_entry = csr_error_entry;
+      env.step(sample, drive, rst_next);
+      rst_n <= rst_next;
+      scan_en <= env.scan_enable;
+      scan_in <= env.scan_bits;
+      req_valid <= drive.req_valid;
+      req_opcode <= drive.req_opcode;
+      req_node <= drive.req_node;
+      req_txn <= drive.req_txn;
+      req_line <= drive.req_line;
+      snp_valid <= drive.snp_valid;
+      snp_opcode <= drive.snp_opcode;
+      snp_node <= drive.snp_node;
+      snp_txn <= drive.snp_txn;
+      snp_line <= drive.snp_line;
+      upd_valid <= drive.upd_valid;
+      upd_source <= drive.upd_source;
+      upd_opcode <= drive.upd_opcode;
+      upd_entry <= drive.upd_entry;
+      wdat_valid <= drive.wdat_valid;
+      wdat_entry <= drive.wdat_entry;
+      wdat_half <= drive.wdat_half;
+      wdat_data <= drive.wdat_data;
+      msg_credit <= drive.msg_credit;
+      rdat_grant <= drive.rdat_grant;
+      if (env.now >= step_limit) begin
+        $display("BENCH FAIL: watchdog at step %0d", env.now);
+        $fatal(1, "watchdog");
+      end
+    end
+  end
+
+  // Wait for whole cycles, between two sampling edges
+  task automatic tick(int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Wait until every transaction has completed
+  task automatic settle(string what, int limit = 5000);
+    int waited = 0;
+    while (!env.idle() && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!env.idle()) begin
+      bank_report::fail($sformatf("%s: traffic still open after %0d cycles", what, limit));
+      env.model.report_open();
+    end
+    tick(30);
+  endtask
+
+  // Check that an event of an otherwise idle bank follows its cause in time
+  task automatic bound(int cause, int effect, int limit, string what);
+    if (cause < 0 || effect < 0) begin
+      bank_report::fail($sformatf("%s: event missing", what));
+    end else if (effect - cause > limit) begin
+      bank_report::fail($sformatf("%s: %0d cycles, bound %0d", what, effect - cause, limit));
+    end
+  endtask
+
+  task automatic expect_occupancy(int expected, string what);
+    if (int'(env.occupancy) != expected) begin
+      bank_report::fail($sformatf("%s: csr_occupancy %0d, expected %0d", what, env.occupancy, expected));
+    end
+  endtask
+
+  task automatic apply_reset(int cycles);
+    env.reset(cycles);
+    tick(1);
+    while (env.in_reset || env.now <= env.reset_end + 1) tick();
+  endtask
+
+  function automatic logic [36:0] new_line();
+    bit [31:0] high = env.rng.next();
+    return {high[4:0], env.rng.next()};
+  endfunction
+
+  // Measure snoop latency at the bank ports, idle and behind chain joins
+  task automatic case_snoop_latency();
+    bank_txn snoop;
+    bank_txn head;
+    bank_txn joins [$];
+    logic [36:0] line = new_line();
+    string seen;
+    bank_report::note("case: snoop latency, idle bank");
+    snoop = env.traffic.snoop(SNP_DATA, new_line());
+    snoop.latency_bound = 4;
+    settle("idle snoop");
+
+    // Send one or two reads that join a held chain, then a snoop 0 to 3 cycles later
+    head = env.traffic.read(REQ_RD_SHARED, line);
+    head.hold_home = 1;
+    `BANK_WAIT(head.home_sent >= 0, 50, "head read not sent")
+    for (int count = 1; count <= 2; count++) begin
+      seen = "";
+      for (int gap = 0; gap <= 3; gap++) begin
+        tick(8);
+        for (int index = 0; index < count; index++) begin
+          joins.push_back(env.traffic.read(REQ_RD_SHARED, line));
+          if (index < count - 1) tick();
+        end
+        tick(gap + 1);
+        snoop = env.traffic.snoop(SNP_INV, new_line());
+        snoop.latency_bound = 4 + count;
+        `BANK_WAIT(snoop.forwarded >= 0, 50, "snoop behind chain joins not forwarded")
+        seen = {seen, $sformatf(" %0d", snoop.forwarded - snoop.driven - 1)};
+      end
+      bank_report::note($sformatf("case: snoop latency 0 to 3 cycles behind %0d chain joins:%s (bound %0d)", count, seen, 4 + count));
+    end
+    head.hold_home = 0;
+    settle("latency chain", 8000);
+  endtask
+
+  // Check that reads and grants never wait for other kinds of their line
+  task automatic case_no_wait();
+    bank_txn wb;
+    bank_txn snoop;
+    bank_txn read;
+    bank_txn head;
+    bank_txn grant;
+    logic [36:0] line = new_line();
+    logic [36:0] other = new_line();
+    bank_report::note("case: a read does not wait for a writeback or a snoop of its line");
+    wb = env.traffic.writeback(line);
+    wb.hold_agent = 1;
+    `BANK_WAIT(wb.grant_seen >= 0 && env.now >= wb.grant_seen, 60, "writeback not granted")
+    snoop = env.traffic.snoop(SNP_DATA, line);
+    `BANK_WAIT(snoop.response_driven >= 0, 60, "snoop not answered")
+    tick(12);
+    if (snoop.response_sent >= 0) bank_report::fail("snoop response not held behind an unsent writeback");
+    read = env.traffic.read(REQ_RD_OWN, line);
+    read.latency_bound = 4;
+    `BANK_WAIT(read.home_sent >= 0, 40, "read waited for a writeback or a snoop")
+
+    bank_report::note("case: a writeback grant does not wait for a request chain");
+    head = env.traffic.read(REQ_RD_SHARED, other);
+    head.hold_home = 1;
+    void'(env.traffic.read(REQ_RD_SHARED, other));
+    `BANK_WAIT(head.home_sent >= 0, 40, "head read not sent")
+    tick(8);
+    grant = env.traffic.writeback(other);
+    grant.latency_bound = 4;
+    `BANK_WAIT(grant.granted >= 0, 40, "writeback waited for a request chain")
+    wb.hold_agent = 0;
+    head.hold_home = 0;
+    `BANK_WAIT(snoop.response_sent >= 0, 100, "held snoop response not released")
+    if (snoop.response_sent >= 0 && snoop.response_sent < wb.wb_sent) bank_report::fail("snoop response ahead of the writeback");
+    settle("no wait");
+  endtask
+
+  // Join a chain next to the update that retires its old tail
+  task automatic case_join_and_retire();
+    for (int offset = -2; offset <= 3; offset++) begin
+      bank_txn tail;
+      bank_txn joined;
+      bank_item ack;
+      logic [36:0] line = new_line();
+      tail = env.traffic.read(REQ_RD_SHARED, line);
+      tail.hold_agent = 1;
+      `BANK_WAIT(tail.completion >= 0 && tail.line_delivered >= 0, 100, "tail read not completed")
+      tick(4);
+      if (offset >= 0) begin
+        joined = env.traffic.read(REQ_RD_OWN, line);
+        tick(offset);
+        ack = env.traffic.send_ack(tail);
+      end else begin
+        ack = env.traffic.send_ack(tail);
+        tick(-offset);
+        joined = env.traffic.read(REQ_RD_OWN, line);
+      end
+      `BANK_WAIT(joined.home_sent >= 0, 200, $sformatf("read behind a retiring tail never sent (offset %0d)", offset))
+      bound(tail.drs_driven, tail.completion, 5, "completion after DRS");
+      bound(tail.ack_forwarded, joined.home_sent, 4, "replayed read after the retirement of its predecessor");
+      bank_report::note($sformatf("case: join and retire, update %0d cycles after the request, replayed read sent %0d cycles after the acknowledgement",
+                                  ack.driven - joined.driven, joined.home_sent - tail.ack_forwarded));
+      settle("join and retire");
+    end
+
+    // Do the same with snoops, a join behind a snoop whose response arrives at once
+    for (int offset = -2; offset <= 3; offset++) begin
+      bank_txn tail;
+      bank_txn joined;
+      bank_item response;
+      logic [36:0] line = new_line();
+      tail = env.traffic.snoop(SNP_INV, line);
+      tail.hold_agent = 1;
+      `BANK_WAIT(tail.forwarded >= 0, 60, "tail snoop not forwarded")
+      tick(4);
+      if (offset >= 0) begin
+        joined = env.traffic.snoop(SNP_DATA, line);
+        tick(offset);
+        response = env.traffic.send_response(tail, RSP_I);
+      end else begin
+        response = env.traffic.send_response(tail, RSP_S);
+        tick(-offset);
+        joined = env.traffic.snoop(SNP_DATA, line);
+      end
+      `BANK_WAIT(joined.forwarded >= 0, 200, $sformatf("snoop behind an answered snoop never forwarded (offset %0d)", offset))
+      bound(tail.response_sent, joined.forwarded, 4, "replayed snoop after the response ahead");
+      bank_report::note($sformatf("case: snoop join and response, response %0d cycles after the snoop", response.driven - joined.driven));
+      settle("snoop join and response");
+    end
+  endtask
+
+  // Send reads of one line, which reach the home one at a time, in order
+  task automatic case_chain_order();
+    logic [36:0] line = new_line();
+    bank_report::note("case: request chain of eight reads with writebacks and snoops of the line");
+    for (int index = 0; index < 8; index++) begin
+      void'(env.traffic.read(index % 3 == 0 ? REQ_RD_OWN : REQ_RD_SHARED, line));
+      if (index == 3) void'(env.traffic.writeback(line));
+      if (index == 5) void'(env.traffic.snoop(SNP_DATA, line));
+    end
+    settle("chain order");
+  endtask
+
+  // Send two requests back to back with one entry free above the reserve
+  task automatic case_reserve_edge();
+    bank_txn reads [$];
+    bank_txn first;
+    bank_txn second;
+    int sent;
+    bank_report::note("case: one entry free above the snoop reserve, two writebacks back to back");
+    for (int index = 0; index < ENTRIES - SNOOP_RESERVE - 1; index++) begin
+      reads.push_back(env.traffic.read(REQ_RD_SHARED, new_line()));
+      reads[index].hold_home = 1;
+    end
+    `BANK_WAIT(reads[$].home_sent >= 0, 400, "reads not sent")
+    tick(30);
+    expect_occupancy(ENTRIES - SNOOP_RESERVE - 1, "reads held at the home");
+    foreach (reads[index]) begin
+      if (reads[index].entry != index) bank_report::fail($sformatf("%s, the lowest free entry was %0d", reads[index].describe(), index));
+    end
+    first = env.traffic.writeback(new_line());
+    second = env.traffic.writeback(new_line());
+    first.hold_agent = 1;
+    tick(60);
+    if (first.granted < 0) bank_report::fail("writeback not granted with one entry above the reserve");
+    if (second.granted >= 0 || second.accepted >= 0) bank_report::fail("second writeback took an entry of the snoop reserve");
+    if (first.driven + 1 != second.driven) bank_report::fail("the two writebacks were not driven back to back");
+    expect_occupancy(ENTRIES - SNOOP_RESERVE, "one writeback granted");
+
+    bank_report::note("case: completions with mesh RSP places withheld for 200 cycles");
+    env.ports.credit_enable[DEST_MESH_RSP] = 0;
+    foreach (reads[index]) reads[index].hold_home = 0;
+    first.hold_agent = 0;
+    tick(200);
+    sent = 0;
+    foreach (reads[index]) if (reads[index].completion >= 0) sent++;
+    bank_report::note($sformatf("%0d completions sent while mesh RSP places were withheld", sent));
+    env.ports.credit_enable[DEST_MESH_RSP] = 1;
+    settle("reserve edge");
+  endtask
+
+  // Fill the bank with reads of one line, then send snoops
+  task automatic case_full_of_reads();
+    bank_txn reads [$];
+    bank_txn late;
+    bank_txn snoops [$];
+    logic [36:0] line = new_line();
+    bank_report::note("case: bank full of reads of one line, then snoops");
+    for (int index = 0; index < ENTRIES - SNOOP_RESERVE; index++) begin
+      reads.push_back(env.traffic.read(index == 0 ? REQ_RD_OWN : REQ_RD_SHARED, line));
+    end
+    reads[0].hold_home = 1;
+    late = env.traffic.read(REQ_RD_SHARED, line);
+    `BANK_WAIT(reads[$].accepted >= 0, 400, "chain of reads not accepted")
+    tick(60);
+    if (late.accepted >= 0) bank_report::fail("a read took an entry of the snoop reserve");
+    expect_occupancy(ENTRIES - SNOOP_RESERVE, "chain of reads");
+    snoops.push_back(env.traffic.snoop(SNP_INV, line));
+    snoops.push_back(env.traffic.snoop(SNP_DATA, new_line()));
+    foreach (snoops[index]) begin
+      snoops[index].hold_agent = 1;
+      snoops[index].latency_bound = 6;
+    end
+    `BANK_WAIT(snoops[0].forwarded >= 0 && snoops[1].forwarded >= 0, 60, "snoops found no entry in a bank full of reads")
+    snoops.push_back(env.traffic.snoop(SNP_DATA, new_line()));
+    tick(60);
+    expect_occupancy(ENTRIES, "full bank");
+    if (snoops[2].forwarded >= 0) bank_report::fail("snoop forwarded with no free entry");
+    snoops[0].hold_agent = 0;
+    `BANK_WAIT(snoops[2].forwarded >= 0, 100, "snoop not forwarded once an entry was free")
+    snoops[1].hold_agent = 0;
+    reads[0].hold_home = 0;
+    settle("full of reads", 8000);
+  endtask
+
+  // Snoop the line of a writeback that still waits for an entry
+  task automatic case_writeback_without_entry();
+    bank_txn reads [$];
+    bank_txn wb;
+    bank_txn snoop;
+    logic [36:0] line = new_line();
+    bank_report::note("case: writeback waiting for an entry meets a snoop of its line");
+    for (int index = 0; index < ENTRIES - SNOOP_RESERVE; index++) begin
+      reads.push_back(env.traffic.read(REQ_RD_SHARED, new_line()));
+      reads[index].hold_home = 1;
+    end
+    wb = env.traffic.writeback(line);
+    `BANK_WAIT(reads[$].home_sent >= 0, 400, "reads not sent")
+    tick(40);
+    if (wb.accepted >= 0) bank_report::fail("writeback took an entry of the snoop reserve");
+    snoop = env.traffic.snoop(SNP_INV, line);
+    `BANK_WAIT(snoop.response_line >= 0, 100, "dirty snoop response not sent while the writeback waits")
+    if (!snoop.dirty()) bank_report::fail("agent did not answer with its dirty line");
+    foreach (reads[index]) reads[index].hold_home = 0;
+    settle("writeback without entry", 8000);
+    if (wb.cancel_driven < 0 || wb.wb_sent >= 0) bank_report::fail("writeback was not cancelled");
+  endtask
+
+  // Reuse the entry of a dirty snoop whose line waits for the link stream
+  task automatic case_dirty_snoop_entry();
+    bank_txn snoop;
+    bank_txn wb;
+    bank_txn read;
+    bank_report::note("case: dirty snoop response held at the link stream while its entry is reused");
+    env.ports.grant_enable[STREAM_LINK] = 0;
+    snoop = env.traffic.snoop(SNP_INV, new_line());
+    snoop.forced_response = RSP_I_WB;
+    `BANK_WAIT(snoop.response_sent >= 0, 100, "dirty snoop response not sent")
+    tick(20);
+    wb = env.traffic.writeback(new_line());
+    `BANK_WAIT(wb.wb_sent >= 0, 100, "writeback not sent")
+    read = env.traffic.read(REQ_RD_SHARED, new_line());
+    `BANK_WAIT(read.completion >= 0, 100, "read not completed")
+    tick(20);
+    bank_report::note($sformatf("snoop entry %0d, writeback entry %0d, read entry %0d", snoop.entry, wb.entry, read.entry));
+    env.ports.grant_enable[STREAM_LINK] = 1;
+    settle("dirty snoop entry");
+  endtask
+
+  // Chain snoops of one line
+  task automatic case_snoop_chain();
+    bank_txn first;
+    bank_txn second;
+    bank_txn third;
+    logic [36:0] line = new_line();
+    bank_report::note("case: snoop chain of three");
+    first = env.traffic.snoop(SNP_DATA, line);
+    first.hold_agent = 1;
+    `BANK_WAIT(first.forwarded >= 0, 40, "first snoop not forwarded")
+    second = env.traffic.snoop(SNP_INV, line);
+    third = env.traffic.snoop(SNP_DATA, line);
+    tick(40);
+    if (second.accepted < 0 || third.accepted < 0) bank_report::fail("chained snoops were not given entries");
+    if (second.forwarded >= 0 || third.forwarded >= 0) bank_report::fail("chained snoop forwarded early");
+    first.hold_agent = 0;
+    settle("snoop chain");
+    bound(first.response_sent, second.forwarded, 4, "second snoop of a chain after the first response");
+    bound(second.response_sent, third.forwarded, 4, "third snoop of a chain after the second response");
+
+    bank_report::note("case: snoop behind a snoop that has sent its response but not retired");
+    env.ports.grant_enable[STREAM_LINK] = 0;
+    first = env.traffic.snoop(SNP_INV, line);
+    first.forced_response = RSP_S_WB;
+    `BANK_WAIT(first.response_sent >= 0, 60, "dirty response not sent")
+    tick(6);
+    second = env.traffic.snoop(SNP_DATA, line);
+    second.latency_bound = 4;
+    `BANK_WAIT(second.forwarded >= 0, 40, "snoop waited for the retirement of the snoop ahead")
+    tick(10);
+    env.ports.grant_enable[STREAM_LINK] = 1;
+    settle("snoop behind a sent response");
+  endtask
+
+  // Hold responses behind writebacks, and release them by a send or a cancel
+  task automatic case_held_responses();
+    bank_txn wb;
+    bank_txn late;
+    bank_txn snoop;
+    logic [36:0] line;
+
+    bank_report::note("case: snoop response held until the writeback is sent");
+    line = new_line();
+    wb = env.traffic.writeback(line);
+    wb.hold_agent = 1;
+    `BANK_WAIT(wb.grant_seen >= 0 && env.now >= wb.grant_seen, 60, "writeback not granted")
+    snoop = env.traffic.snoop(SNP_INV, line);
+    `BANK_WAIT(snoop.response_driven >= 0, 60, "snoop not answered")
+    tick(30);
+    if (snoop.response_sent >= 0) bank_report::fail("response not held");
+    wb.hold_agent = 0;
+    `BANK_WAIT(snoop.response_sent >= 0, 80, "held response not released by the writeback")
+    bound(wb.data_driven, wb.wb_sent, 5, "writeback sent after its data");
+    bound(wb.wb_sent, snoop.response_sent, 8, "held response after the writeback's send");
+    settle("held by send");
+    bound(wb.ndr_driven, wb.wb_done, 5, "writeback completion after NDR_WB_DONE");
+
+    bank_report::note("case: snoop response held until the writeback is cancelled");
+    line = new_line();
+    wb = env.traffic.writeback(line);
+    wb.grant_delay = 80;
+    `BANK_WAIT(wb.granted >= 0, 60, "writeback not granted")
+    snoop = env.traffic.snoop(SNP_DATA, line);
+    `BANK_WAIT(snoop.response_driven >= 0, 60, "snoop not answered")
+    tick(20);
+    if (!snoop.dirty()) bank_report::fail("agent without the grant did not answer with its line");
+    if (snoop.response_sent >= 0) bank_report::fail("dirty response not held behind the granted writeback");
+    `BANK_WAIT(wb.cancel_driven >= 0, 120, "writeback not cancelled")
+    `BANK_WAIT(snoop.response_sent >= 0, 60, "held response not released by the cancel")
+    bound(wb.cancel_driven, snoop.response_sent, 10, "held response after the cancel");
+    settle("held by cancel");
+
+    bank_report::note("case: snoop response held by two writebacks");
+    line = new_line();
+    wb = env.traffic.writeback(line);
+    late = env.traffic.writeback(line);
+    wb.hold_agent = 1;
+    late.hold_agent = 1;
+    `BANK_WAIT(late.grant_seen >= 0 && env.now >= late.grant_seen && wb.grant_seen >= 0 && env.now >= wb.grant_seen, 60, "writebacks not granted")
+    snoop = env.traffic.snoop(SNP_INV, line);
+    `BANK_WAIT(snoop.response_driven >= 0, 60, "snoop not answered")
+    wb.hold_agent = 0;
+    `BANK_WAIT(wb.wb_sent >= 0, 60, "first writeback not sent")
+    tick(30);
+    if (snoop.response_sent >= 0) bank_report::fail("response released while a second writeback is unsent");
+    late.hold_agent = 0;
+    `BANK_WAIT(snoop.response_sent >= 0, 80, "held response not released by the second writeback")
+    bound(late.wb_sent, snoop.response_sent, 8, "held response after the second writeback's send");
+    settle("held by two");
+
+    bank_report::note("case: a writeback that opens after the response does not hold it");
+    line = new_line();
+    wb = env.traffic.writeback(line);
+    wb.hold_agent = 1;
+    `BANK_WAIT(wb.grant_seen >= 0 && env.now >= wb.grant_seen, 60, "writeback not granted")
+    snoop = env.traffic.snoop(SNP_DATA, line);
+    `BANK_WAIT(snoop.response_driven >= 0, 60, "snoop not answered")
+    tick(10);
+    late = env.traffic.writeback(line);
+    late.hold_agent = 1;
+    `BANK_WAIT(late.granted >= 0, 60, "late writeback not granted")
+    tick(10);
+    wb.hold_agent = 0;
+    `BANK_WAIT(snoop.response_sent >= 0, 80, "response held by a writeback that opened after it")
+    late.hold_agent = 0;
+    settle("late writeback");
+  endtask
+
+  // Snoop a line between a read's data and its acknowledgement
+  task automatic case_snoop_window();
+    bank_txn read;
+    bank_txn snoop;
+    logic [36:0] line = new_line();
+    bank_report::note("case: snoop between the read's data and its acknowledgement");
+    read = env.traffic.read(REQ_RD_OWN, line);
+    read.hold_agent = 1;
+    `BANK_WAIT(read.completion >= 0 && read.line_delivered >= 0, 100, "read not completed")
+    env.model.expect_error(BANK_ERROR_SNOOP_WINDOW, read.entry, -2);
+    snoop = env.traffic.snoop(SNP_INV, line);
+    snoop.latency_bound = 4;
+    `BANK_WAIT(snoop.forwarded >= 0 && env.model.errors_pending() == 0, 60, "window snoop not forwarded and logged")
+    if (env.model.last_error_entry != read.entry && env.model.last_error_entry != snoop.entry) begin
+      bank_report::fail($sformatf("SNOOP_WINDOW names entry %0d, neither the read's nor the snoop's", env.model.last_error_entry));
+    end
+    read.hold_agent = 0;
+    settle("snoop window");
+  endtask
+
+  // Send one stray update and wait for its error
+  task automatic stray(logic [1:0] source, logic [3:0] opcode, int entry, int code, bit with_data = 0);
+    bank_item update;
+    env.model.expect_error(code, entry);
+    update = env.traffic.stray(source, opcode, entry, with_data);
+    `BANK_WAIT(env.model.errors_pending() == 0, 60, $sformatf("no error for update source %0d opcode %0d entry %0d", source, opcode, entry))
+    bound(update.driven, env.model.last_error_step, 5, "error after its update");
+  endtask
+
+  // Send stale and unexpected responses
+  task automatic case_errors();
+    bank_txn read;
+    bank_txn wb;
+    bank_txn snoop;
+    int old_wb;
+    int old_read;
+    bank_report::note("case: responses to free entries");
+    stray(SOURCE_MESH_RSP, RSP_ACK, 5, BANK_ERROR_STALE);
+    stray(SOURCE_MESH_DAT, DAT_LINE_DONE, 7, BANK_ERROR_STALE, 1);
+    stray(SOURCE_LINK_NDR, NDR_WB_DONE, 9, BANK_ERROR_STALE);
+    stray(SOURCE_LINK_DRS, DRS_DATA_S, ENTRIES - 1, BANK_ERROR_STALE, 1);
+    stray(SOURCE_MESH_RSP, RSP_I, 0, BANK_ERROR_STALE);
+    stray(SOURCE_MESH_RSP, RSP_WB_CANCEL, 18, BANK_ERROR_STALE);
+    tick(30);
+    expect_occupancy(0, "after stale responses");
+
+    bank_report::note("case: responses that an open read does not expect");
+    read = env.traffic.read(REQ_RD_OWN, new_line());
+    read.hold_home = 1;
+    `BANK_WAIT(read.home_sent >= 0, 40, "read not sent")
+    stray(SOURCE_LINK_NDR, NDR_WB_DONE, read.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_MESH_RSP, RSP_ACK, read.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_MESH_RSP, RSP_S, read.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_MESH_RSP, RSP_WB_CANCEL, read.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_MESH_DAT, DAT_LINE_DONE, read.entry, BANK_ERROR_UNEXPECTED, 1);
+
+    bank_report::note("case: responses that an open writeback does not expect");
+    wb = env.traffic.writeback(new_line());
+    wb.hold_agent = 1;
+    `BANK_WAIT(wb.granted >= 0, 40, "writeback not granted")
+    stray(SOURCE_MESH_RSP, RSP_ACK, wb.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_LINK_NDR, NDR_WB_DONE, wb.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_MESH_RSP, RSP_I, wb.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_LINK_DRS, DRS_DATA_E, wb.entry, BANK_ERROR_UNEXPECTED, 1);
+
+    bank_report::note("case: responses that an open snoop does not expect");
+    snoop = env.traffic.snoop(SNP_DATA, new_line());
+    snoop.hold_agent = 1;
+    snoop.forced_response = RSP_S_WB;
+    `BANK_WAIT(snoop.forwarded >= 0, 40, "snoop not forwarded")
+    stray(SOURCE_MESH_RSP, RSP_ACK, snoop.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_LINK_NDR, NDR_WB_DONE, snoop.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_MESH_RSP, RSP_WB_CANCEL, snoop.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_LINK_DRS, DRS_DATA_S, snoop.entry, BANK_ERROR_UNEXPECTED, 1);
+
+    bank_report::note("case: open transactions complete after the errors");
+    read.hold_home = 0;
+    wb.hold_agent = 0;
+    snoop.hold_agent = 0;
+    settle("errors");
+    old_read = read.entry;
+    old_wb = wb.entry;
+
+    bank_report::note("case: repeated responses after retirement");
+    stray(SOURCE_MESH_RSP, RSP_ACK, old_read, BANK_ERROR_STALE);
+    stray(SOURCE_LINK_NDR, NDR_WB_DONE, old_wb, BANK_ERROR_STALE);
+    stray(SOURCE_MESH_RSP, RSP_S_WB, snoop.entry, BANK_ERROR_STALE);
+    tick(30);
+    expect_occupancy(0, "after repeated responses");
+  endtask
+
+  // Run random traffic over a few lines
+  task automatic run_random(int count, int limit = 60000);
+    env.traffic.budget = count;
+    env.traffic.generate_traffic = 1;
+    while (env.traffic.budget > 0 && env.now < limit) tick(100);
+    env.traffic.generate_traffic = 0;
+    settle("random traffic", 20000);
+  endtask
+
+  // Reset in mid-traffic, with the first access right after it
+  task automatic case_reset();
+    int old_entries [$];
+    bank_txn first;
+    bank_txn snoops [$];
+    bank_report::note("case: reset of two cycles in mid-traffic");
+    env.traffic.add_lines(6);
+    env.traffic.budget = 100000;
+    env.traffic.generate_traffic = 1;
+    tick(1500);
+    foreach (env.model.open_txns[index]) begin
+      if (env.model.open_txns[index].entry >= 0 && old_entries.size() < 3) old_entries.push_back(env.model.open_txns[index].entry);
+    end
+    env.traffic.generate_traffic = 0;
+    env.reset(2);
+    tick(1);
+    env.ports.credit_enable[DEST_MESH_SNP] = 0;
+    first = env.traffic.read(REQ_RD_SHARED, new_line());
+    while (env.in_reset || env.now <= env.reset_end + 1) tick();
+    tick(40);
+    if (first.driven < 0) bank_report::fail("no request credit after reset");
+    bank_report::note($sformatf("first request driven %0d cycles after rst_n rose", first.driven - env.reset_end));
+    if (env.ports.credits[PORT_SNP] != BANK_QUEUE_DEPTH || env.ports.credits[PORT_UPD] != BANK_QUEUE_DEPTH ||
+        env.ports.credits[PORT_WDAT] != BANK_WDAT_DEPTH || env.ports.credits[PORT_REQ] != BANK_QUEUE_DEPTH) begin
+      bank_report::fail($sformatf("credits after reset: req %0d snp %0d upd %0d wdat %0d", env.ports.credits[PORT_REQ],
+                                  env.ports.credits[PORT_SNP], env.ports.credits[PORT_UPD], env.ports.credits[PORT_WDAT]));
+    end
+
+    bank_report::note("case: both snoop header credits returned from the first cycle after reset count");
+    snoops.push_back(env.traffic.snoop(SNP_DATA, new_line()));
+    snoops.push_back(env.traffic.snoop(SNP_INV, new_line()));
+    snoops.push_back(env.traffic.snoop(SNP_DATA, new_line()));
+    tick(30);
+    if (snoops[0].forwarded < 0 || snoops[1].forwarded < 0) bank_report::fail("bank did not use both header credits returned after reset");
+    if (snoops[2].forwarded >= 0) bank_report::fail("snoop header sent with no credit");
+    env.ports.credit_enable[DEST_MESH_SNP] = 1;
+    `BANK_WAIT(snoops[2].forwarded >= 0, 40, "snoop not forwarded after a credit")
+
+    bank_report::note("case: responses of the old epoch are stale");
+    foreach (old_entries[index]) begin
+      bit used = 0;
+      foreach (env.model.open_txns[other]) if (env.model.open_txns[other].entry == old_entries[index]) used = 1;
+      if (!used) begin
+        stray(SOURCE_LINK_DRS, DRS_DATA_S, old_entries[index], BANK_ERROR_STALE, 1);
+        stray(SOURCE_MESH_RSP, RSP_ACK, old_entries[index], BANK_ERROR_STALE);
+      end
+    end
+    settle("after reset");
+
+    bank_report::note("case: reset of six cycles under heavy traffic, traffic resumes at once");
+    env.traffic.new_percent = 70;
+    env.traffic.generate_traffic = 1;
+    tick(1200);
+    apply_reset(6);
+    tick(1500);
+
+    bank_report::note("case: scan shift in mid-traffic, then reset, then traffic");
+    env.scan(40);
+    tick(1);
+    while (env.scan_left > 0 || env.in_reset || env.now <= env.reset_end + 1) tick();
+    tick(1500);
+    env.traffic.generate_traffic = 0;
+    settle("scan shift and reset", 20000);
+  endtask
+
+  // Run with scarce header credits and slow line grants
+  task automatic case_credits();
+    bank_report::note("case: random traffic with scarce credits and mesh RSP places withheld for 200 cycles");
+    env.traffic.add_lines(6);
+    env.traffic.read_weight = 60;
+    env.ports.release_max = 12;
+    env.ports.grant_percent = 30;
+    env.ports.valid_percent[PORT_WDAT] = 60;
+    env.ports.valid_percent[PORT_UPD] = 70;
+    env.traffic.budget = 100000;
+    env.traffic.generate_traffic = 1;
+    for (int round = 0; round < 4; round++) begin
+      tick(400);
+      env.ports.credit_enable[DEST_MESH_RSP] = 0;
+      tick(200);
+      env.ports.credit_enable[DEST_MESH_RSP] = 1;
+    end
+    env.traffic.generate_traffic = 0;
+    settle("credits", 20000);
+  endtask
+
+  // Run the selected test
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    $display("bank bench: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    env = new(seed);
+    env.trace = $test$plusargs("trace");
+    env.reset(8);
+    tick(20);
+    case (test_name)
+      "pipeline": begin
+        case_snoop_latency();
+        case_no_wait();
+        case_join_and_retire();
+        case_chain_order();
+      end
+      "reserve": begin
+        case_reserve_edge();
+        case_full_of_reads();
+        case_writeback_without_entry();
+      end
+      "snoops": begin
+        case_dirty_snoop_entry();
+        case_snoop_chain();
+        case_held_responses();
+        case_snoop_window();
+      end
+      "errors": begin
+        case_errors();
+      end
+      "reset": begin
+        case_reset();
+      end
+      "credits": begin
+        case_credits();
+      end
+      "random": begin
+        case (seed % 6)
+          0: begin
+            bank_report::note("random traffic: slow homes fill the bank");
+            env.traffic.add_lines(12);
+            env.traffic.home_max = 120;
+            env.traffic.max_open = 60;
+            env.traffic.new_percent = 60;
+          end
+          1: begin
+            bank_report::note("random traffic: eight lines");
+            env.traffic.add_lines(8);
+            env.traffic.new_percent = 40;
+          end
+          2: begin
+            bank_report::note("random traffic: two lines, many dirty responses");
+            env.traffic.add_lines(2);
+            env.traffic.dirty_percent = 50;
+            env.traffic.max_snoops = 4;
+          end
+          3: begin
+            bank_report::note("random traffic: writebacks and snoops, slow agents");
+            env.traffic.add_lines(3);
+            env.traffic.read_weight = 20;
+            env.traffic.wb_weight = 40;
+            env.traffic.snoop_weight = 40;
+            env.traffic.agent_max = 30;
+          end
+          4: begin
+            bank_report::note("random traffic: one line, scarce header places");
+            env.traffic.add_lines(1);
+            env.traffic.read_weight = 70;
+            env.traffic.new_percent = 50;
+            env.ports.release_max = 6;
+          end
+          default: begin
+            bank_report::note("random traffic: five lines, throttled inputs and grants");
+            env.traffic.add_lines(5);
+            foreach (env.ports.valid_percent[port]) env.ports.valid_percent[port] = 50;
+            env.ports.grant_percent = 50;
+          end
+        endcase
+        run_random(1500);
+      end
+      default: bank_report::fail($sformatf("unknown test %s", test_name));
+    endcase
+    env.summary();
+    if (!env.idle()) begin
+      bank_report::fail("traffic still open at the end");
+      env.model.report_open();
+    end
+    if (bank_report::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", bank_report::errors);
+      $error("bank bench failed");
+    end
+    $finish;
+  end
+
+endmodule

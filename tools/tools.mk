@@ -1,0 +1,24 @@
+# Team tools
+
+# Threads for every run, pinned so that results repeat
+THREADS ?= 8
+
+# Synthesis
+SYNTH ?= gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route, and the placer's own checks
+PNR ?= laypnr
+PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
+
+# Simulation
+SIM ?= poppy
+SIM_RUN = $(SIM) sim
+
+# Equivalence
+EQUIV ?= eqcheck
+EQUIV_RUN = $(EQUIV)
+
+# Summary line of a synthesis log (cells, registers, area, estimated slack)
+SYNTH_SUMMARY = grep FLOW-040

@@ -1,0 +1,41 @@
+# Tracker bank settings
+
+# Floorplan
+# The die is a whole number of 0.432 um columns and 2.16 um rows, so that site, M4 and M5
+# tracks repeat at every placement of the bank at the top, in R0 and in MX.
+set die_width 83.376
+set die_height 66.96
+set core_margin 1.08
+set target_utilization 54.0
+set line_sram_master fakeram7_64x256
+set state_sram_master fakeregfile_32x46
+set pin_strip_width 4.32
+set macro_halo 1.08
+set pin_layers_vertical {M3 M5}
+set pin_layer_horizontal M4
+set clock_pin_layer M5
+set clock_pin_keepout 1.0
+set tap_distance 25
+
+# Power grid
+set supply_pin_layer M6
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m5_strap_offset 1.5
+set m6_strap_width 0.288
+set m6_strap_pitch 5.376
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# Placement
+set place_density 0.70
+set place_seed 1
+
+# Scan
+set scan_chains 2
+set scan_chain_heads {scan_in[0] scan_in[1]}
+set scan_column_width 10.0

@@ -22,3 +22,6 @@ EQUIV_RUN = $(EQUIV)
 
 # Summary line of a synthesis log (cells, registers, area, estimated slack)
 SYNTH_SUMMARY = grep FLOW-040
+
+# Equivalence of a layout netlist against the RTL, scan held off
+EQUIV_CHECK = tools/equiv.sh

@@ -1,0 +1,29 @@
+# Sign-off runs and CI checks
+
+SIGNOFF ?= signoff
+LEVELS = cpa_bank cpa_top
+
+.PHONY: signoff-ci early-ci equiv-ci signoff signoff-bank signoff-top
+
+# Lock, design and bench at both levels, with coverage and mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
+signoff-ci-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-$*
+
+# Early constraint and tap checks: the bank on its placed DEF, the top on its netlist
+early-ci: early-ci-cpa_bank early-ci-cpa_top
+early-ci-cpa_bank: $(BUILD)/cpa_bank/5_global_place.def
+	$(SIGNOFF) run signoff/cpa_bank.toml --early $< --out $(BUILD)/signoff/early-cpa_bank
+early-ci-cpa_top: $(BUILD)/cpa_top/synth.v
+	$(SIGNOFF) run signoff/cpa_top.toml --early $< --out $(BUILD)/signoff/early-cpa_top
+
+# Equivalence of the last CI netlist against the RTL
+equiv-ci: $(BUILD)/cpa_bank/5_global_place.v
+	$(EQUIV_CHECK) cpa_bank rtl/cpa_bank.f $< $(BUILD)/cpa_bank/stages $(BUILD)/equiv/cpa_bank
+
+# Whole sign-off, one level at a time
+signoff-bank:
+	$(SIGNOFF) run signoff/cpa_bank.toml --out $(BUILD)/signoff/cpa_bank
+signoff-top: signoff-bank
+	$(SIGNOFF) run signoff/cpa_top.toml --out $(BUILD)/signoff/cpa_top

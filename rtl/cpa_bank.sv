@@ -95,6 +95,7 @@ module cpa_bank
   logic [$clog2(LINE_QUEUE_DEPTH + 1)-1:0] line_count;
   logic                           read_done;
   logic [ENTRY_BITS-1:0]          read_done_entry;
+  logic [(1<<ENTRY_BITS)-1:0]     line_open;
 
   assign scan_out = 2'b00;
 
@@ -182,6 +183,7 @@ module cpa_bank
     .line_count           (line_count),
     .read_done            (read_done),
     .read_done_entry      (read_done_entry),
+    .line_open            (line_open),
     .msg_valid            (msg_valid),
     .msg_dest             (msg_dest),
     .msg_opcode           (msg_opcode),
@@ -218,6 +220,7 @@ module cpa_bank
     .line_count       (line_count),
     .read_done        (read_done),
     .read_done_entry  (read_done_entry),
+    .line_open        (line_open),
     .rdat_request     (rdat_request),
     .rdat_grant       (rdat_grant),
     .rdat_valid       (rdat_valid),

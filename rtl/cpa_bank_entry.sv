@@ -7,7 +7,7 @@ module cpa_bank_entry
   input  logic                  reset,
   input  logic                  scan_en,
 
-  // Writes from S1, and a superset of them that opens the status gate
+  // Writes from S1, and a superset of the S1 and S2 writes that opens the status gate
   input  logic                  select,
   input  logic                  allocate,
   input  logic                  allocate_writeback,
@@ -23,7 +23,7 @@ module cpa_bank_entry
   input  logic                  set_held,
   input  logic                  clear_held,
 
-  // Writes from S2 and the line data reader
+  // Writes from S2 and the line data unit
   input  logic                  retire,
   input  logic                  read_start,
   input  logic                  read_done,
@@ -64,8 +64,8 @@ module cpa_bank_entry
     snoop <= allocate_snoop;
   end
 
-  // Status bits, gated open by the S1 select rather than the late write decisions
-  assign status_write = select | retire | read_start | read_done | reset;
+  // Status bits, gated open by the stage selects rather than the late write decisions
+  assign status_write = select | read_done | reset;
 
   cpa_clock_gate u_status_gate (
     .clk         (clk),

@@ -27,6 +27,9 @@ module cpa_bank_line_data
   output logic                       read_done,
   output logic [ENTRY_BITS-1:0]      read_done_entry,
 
+  // Entries that still take line data
+  input  logic [(1<<ENTRY_BITS)-1:0] line_open,
+
   // Lines out
   output logic [1:0]                 rdat_request,
   input  logic [1:0]                 rdat_grant,
@@ -64,6 +67,8 @@ module cpa_bank_line_data
   logic                    read_high;
   logic                    capture_low;
   logic                    capture_high;
+  logic                    write_keep;
+  logic                    sram_write;
   logic                    sram_enable;
   logic [5:0]              sram_address;
   logic [DATA_BITS-1:0]    sram_read_data;
@@ -109,16 +114,21 @@ module cpa_bank_line_data
 
   assign {read_entry, read_stream, read_node, read_txn} = read_head;
 
+  // Drop a beat for an entry that no longer takes data, so that a stray beat cannot
+  // overwrite a line that still waits to be read
+  assign write_keep = line_open[write_entry];
+  assign sram_write = write_waiting && write_keep;
+
   // Memory port, writes first
   assign read_low = state == LINE_IDLE && line_count != '0 && !write_waiting;
   assign read_high = state == LINE_HIGH && !write_waiting;
-  assign sram_enable = write_waiting | read_low | read_high;
+  assign sram_enable = sram_write | read_low | read_high;
   assign sram_address = write_waiting ? {write_entry, write_half} : {read_entry, read_high};
 
   cpa_sram_line u_sram (
     .clk          (clk),
     .enable       (sram_enable),
-    .write_enable (write_waiting),
+    .write_enable (sram_write),
     .address      (sram_address),
     .write_data   (write_data),
     .read_data    (sram_read_data)

@@ -39,6 +39,7 @@ module cpa_bank_pipeline
   input  logic [LINE_COUNT_BITS-1:0] line_count,
   input  logic                       read_done,
   input  logic [ENTRY_BITS-1:0]      read_done_entry,
+  output logic [(1<<ENTRY_BITS)-1:0] line_open,
 
   // Headers out
   output logic                       msg_valid,
@@ -683,7 +684,8 @@ module cpa_bank_pipeline
 
   // Write the match flops at the end of S1
   assign s1_commit = s1_valid && !stall;
-  assign select_vector = s1_valid ? ENTRIES'(free_pick | entry_match | entry_select) : '0;
+  assign select_vector = (s1_valid ? ENTRIES'(free_pick | entry_match | entry_select) : '0)
+                       | (s2_valid ? ENTRIES'(SLOTS'(1) << s2_entry) : '0);
   assign allocate_vector = (s1_commit && allocate) ? ENTRIES'(free_pick) : '0;
   assign clear_tail_vector = (s1_commit && join_chain) ? ENTRIES'(tail_hits) : '0;
   assign clear_held_vector = (s1_commit && release_held) ? ENTRIES'(held_hits) : '0;
@@ -861,6 +863,12 @@ module cpa_bank_pipeline
   assign retire_vector = (s2_active && s2_retire) ? SLOTS'(1) << s2_entry : '0;
   assign read_start_vector = line_push ? ENTRIES'(SLOTS'(1) << s2_entry) : '0;
   assign read_done_vector = read_done ? ENTRIES'(SLOTS'(1) << read_done_entry) : '0;
+
+  // An entry takes line data until the update that reports its line has been decided
+  assign line_open = entry_valid
+                   & ((entry_is_read & ~entry_waiting & ~entry_response_seen)
+                    | (entry_is_writeback & entry_unsent)
+                    | (entry_is_snoop & ~entry_waiting & ~entry_data_seen));
 
   // State row write: a new entry, the old tail's next pointer, or a waiting snoop answer
   always_comb begin

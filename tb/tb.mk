@@ -1,0 +1,66 @@
+# Top testbench
+
+ifndef SIM_RUN
+include tools/tools.mk
+endif
+
+TOP_TB_BUILD = build/tb_top
+TOP_TB_TOP = cpa_tb
+TOP_TB_PERIOD = +period_ns=1.111
+TOP_TB_RUNS = test=workload test=stride test=chains test=reserve test=credits test=errors \
+	test=registers test=reset test=ordering test=random,seed=1 test=random,seed=2
+VERILATOR ?= verilator
+
+# The bank and top lists both start with the package, so keep the first copy of each file
+TOP_TB_RTL = $(shell cat rtl/cpa_bank.f rtl/cpa_top.f 2>/dev/null | awk '!seen[$$0]++')
+TOP_TB_SOURCES = $(TOP_TB_RTL) $(shell cat tb/top.f 2>/dev/null)
+TOP_TB_LIST = $(TOP_TB_BUILD)/files.f
+TOP_TB_BINARY = $(TOP_TB_BUILD)/verilator/V$(TOP_TB_TOP)
+
+$(TOP_TB_LIST): rtl/cpa_bank.f rtl/cpa_top.f tb/top.f
+	@mkdir -p $(TOP_TB_BUILD)
+	printf '%s\n' $(TOP_TB_SOURCES) > $@
+
+$(TOP_TB_BINARY): $(TOP_TB_LIST) $(TOP_TB_SOURCES)
+	@mkdir -p $(TOP_TB_BUILD)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 8 \
+		--top-module $(TOP_TB_TOP) -Mdir $(TOP_TB_BUILD)/verilator -f $(TOP_TB_LIST) > $(TOP_TB_BUILD)/verilator.log 2>&1 \
+		|| { grep -A2 '%Error' $(TOP_TB_BUILD)/verilator.log; exit 1; }
+
+# Run each named run, keep its log, and fail at the end if any run failed.
+# A run passes when its last line before the simulator's own report is BENCH PASS.
+define top_tb_runs
+	@mkdir -p $(TOP_TB_BUILD)
+	@failed=0; \
+	for run in $(1); do \
+		log=$(TOP_TB_BUILD)/$(2)$$run.log; \
+		plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		seed=$$(echo "$$run" | tr ',' '\n' | sed -n 's/^seed=//p'); \
+		echo "top bench$(3): $$run"; \
+		start=$$(date +%s); \
+		$(4) > $$log 2>&1; \
+		grep '^FIGURE' $$log | sed 's/^/  /'; \
+		if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+			echo "  pass in $$(( $$(date +%s) - start )) s"; \
+		else \
+			grep -m 5 'BENCH FAIL' $$log | sed 's/^/  /'; \
+			echo "  FAIL, log in $$log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "top bench$(3): $$failed of $(words $(1)) runs failed"; \
+	test $$failed -eq 0
+endef
+
+.PHONY: sim sim-one sim-poppy
+
+sim: $(TOP_TB_BINARY)
+	$(call top_tb_runs,$(TOP_TB_RUNS),,,$(TOP_TB_BINARY) $$plusargs $(TOP_TB_PERIOD))
+
+sim-one: $(TOP_TB_BINARY)
+	$(if $(RUN),,$(error give RUN, for example RUN=test=random,seed=2))
+	$(call top_tb_runs,$(RUN),,,$(TOP_TB_BINARY) $$plusargs $(TOP_TB_PERIOD))
+
+# The same runs in four states, from unknown flop and memory contents
+sim-poppy: $(TOP_TB_LIST)
+	$(call top_tb_runs,$(TOP_TB_RUNS),four-state-, (four-state),$(SIM_RUN) $(SIM_FLAGS) -f $(TOP_TB_LIST) --top $(TOP_TB_TOP) --seed $${seed:-1} $$plusargs $(TOP_TB_PERIOD))

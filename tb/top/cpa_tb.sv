@@ -1,0 +1,1550 @@
+// Coherence proxy agent top testbench
+
+`timescale 1ns / 1ps
+
+module cpa_tb;
+
+  import cpa_pkg::*;
+  import cpa_tb_pkg::*;
+
+  // Clock and reset
+  logic clk;
+  logic rst_n;
+  realtime half_period;
+
+  // Agent ports
+  logic mesh_in_req_valid;
+  logic [HDR_BITS-1:0] mesh_in_req_hdr;
+  logic mesh_in_req_credit;
+  logic mesh_in_rsp_valid;
+  logic [HDR_BITS-1:0] mesh_in_rsp_hdr;
+  logic mesh_in_rsp_credit;
+  logic mesh_in_dat_valid;
+  logic [DATA_BITS-1:0] mesh_in_dat_data;
+  logic [MESH_IN_TAG_BITS-1:0] mesh_in_dat_tag;
+  logic mesh_in_dat_credit;
+  logic mesh_out_snp_valid;
+  logic [HDR_BITS-1:0] mesh_out_snp_hdr;
+  logic mesh_out_snp_credit;
+  logic mesh_out_rsp_valid;
+  logic [HDR_BITS-1:0] mesh_out_rsp_hdr;
+  logic mesh_out_rsp_credit;
+  logic mesh_out_dat_valid;
+  logic [DATA_BITS-1:0] mesh_out_dat_data;
+  logic [MESH_OUT_TAG_BITS-1:0] mesh_out_dat_tag;
+  logic mesh_out_dat_credit;
+  logic link_rx_valid;
+  logic [FLIT_BITS-1:0] link_rx_flit;
+  logic [3:0] link_rx_credit;
+  logic link_tx_valid;
+  logic [FLIT_BITS-1:0] link_tx_flit;
+  logic [3:0] link_tx_credit;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  cpa_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .mesh_in_req_valid(mesh_in_req_valid),
+    .mesh_in_req_hdr(mesh_in_req_hdr),
+    .mesh_in_req_credit(mesh_in_req_credit),
+    .mesh_in_rsp_valid(mesh_in_rsp_valid),
+    .mesh_in_rsp_hdr(mesh_in_rsp_hdr),
+    .mesh_in_rsp_credit(mesh_in_rsp_credit),
+    .mesh_in_dat_valid(mesh_in_dat_valid),
+    .mesh_in_dat_data(mesh_in_dat_data),
+    .mesh_in_dat_tag(mesh_in_dat_tag),
+    .mesh_in_dat_credit(mesh_in_dat_credit),
+    .mesh_out_snp_valid(mesh_out_snp_valid),
+    .mesh_out_snp_hdr(mesh_out_snp_hdr),
+    .mesh_out_snp_credit(mesh_out_snp_credit),
+    .mesh_out_rsp_valid(mesh_out_rsp_valid),
+    .mesh_out_rsp_hdr(mesh_out_rsp_hdr),
+    .mesh_out_rsp_credit(mesh_out_rsp_credit),
+    .mesh_out_dat_valid(mesh_out_dat_valid),
+    .mesh_out_dat_data(mesh_out_dat_data),
+    .mesh_out_dat_tag(mesh_out_dat_tag),
+    .mesh_out_dat_credit(mesh_out_dat_credit),
+    .link_rx_valid(link_rx_valid),
+    .link_rx_flit(link_rx_flit),
+    .link_rx_credit(link_rx_credit),
+    .link_tx_valid(link_tx_valid),
+    .link_tx_flit(link_tx_flit),
+    .link_tx_credit(link_tx_credit),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  environment env;
+  event cycle_done;
+  string test_name;
+  longint cycle_limit;
+  bit enabled;
+  bit counts_exact;
+  logic [31:0] expected_error;
+
+  // Clock from the period given on the command line
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    half_period = period_ns / 2.0;
+    clk = 0;
+    forever begin
+      #(half_period);
+      clk = ~clk;
+    end
+  end
+
+  // Drive every input at the falling edge
+  initial begin
+    rst_n = 1;
+    drive_inputs('0);
+  end
+
+  task automatic drive_inputs(dut_inputs_t inputs);
+    rst_n = inputs.rst_n;
+    mesh_in_req_valid = inputs.mesh_in_req_valid;
+    mesh_in_req_hdr = inputs.mesh_in_req_hdr;
+    mesh_in_rsp_valid = inputs.mesh_in_rsp_valid;
+    mesh_in_rsp_hdr = inputs.mesh_in_rsp_hdr;
+    mesh_in_dat_valid = inputs.mesh_in_dat_valid;
+    mesh_in_dat_data = inputs.mesh_in_dat_data;
+    mesh_in_dat_tag = inputs.mesh_in_dat_tag;
+    mesh_out_snp_credit = inputs.mesh_out_snp_credit;
+    mesh_out_rsp_credit = inputs.mesh_out_rsp_credit;
+    mesh_out_dat_credit = inputs.mesh_out_dat_credit;
+    link_rx_valid = inputs.link_rx_valid;
+    link_rx_flit = inputs.link_rx_flit;
+    link_tx_credit = inputs.link_tx_credit;
+    ahb_hsel = inputs.ahb_hsel;
+    ahb_haddr = inputs.ahb_haddr;
+    ahb_htrans = inputs.ahb_htrans;
+    ahb_hwrite = inputs.ahb_hwrite;
+    ahb_hsize = inputs.ahb_hsize;
+    ahb_hwdata = inputs.ahb_hwdata;
+    ahb_hready = inputs.ahb_hready;
+    scan_en = inputs.scan_en;
+    scan_in = inputs.scan_in;
+  endtask
+
+  always @(negedge clk) begin
+    dut_outputs_t outputs;
+    dut_inputs_t inputs;
+    if (env != null) begin
+      outputs.mesh_in_req_credit = mesh_in_req_credit;
+      outputs.mesh_in_rsp_credit = mesh_in_rsp_credit;
+      outputs.mesh_in_dat_credit = mesh_in_dat_credit;
+      outputs.mesh_out_snp_valid = mesh_out_snp_valid;
+      outputs.mesh_out_snp_hdr = mesh_out_snp_hdr;
+      outputs.mesh_out_rsp_valid = mesh_out_rsp_valid;
+      outputs.mesh_out_rsp_hdr = mesh_out_rsp_hdr;
+      outputs.mesh_out_dat_valid = mesh_out_dat_valid;
+      outputs.mesh_out_dat_data = mesh_out_dat_data;
+      outputs.mesh_out_dat_tag = mesh_out_dat_tag;
+      outputs.link_rx_credit = link_rx_credit;
+      outputs.link_tx_valid = link_tx_valid;
+      outputs.link_tx_flit = link_tx_flit;
+      outputs.ahb_hreadyout = ahb_hreadyout;
+      outputs.ahb_hresp = ahb_hresp;
+      outputs.ahb_hrdata = ahb_hrdata;
+      env.step(outputs, inputs);
+      drive_inputs(inputs);
+      if (env.log.cycle > cycle_limit) begin
+        env.log.error($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+        env.report_state();
+        $display("BENCH FAIL");
+        $finish;
+      end
+      ->cycle_done;
+    end
+  end
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_idle(string what, int limit = 6000);
+    longint start;
+    start = env.log.cycle;
+    while (!env.idle()) begin
+      if (env.log.cycle - start > limit) begin
+        env.log.error($sformatf("%s did not complete within %0d cycles", what, limit));
+        env.report_state();
+        $display("BENCH FAIL");
+        $finish;
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  // Register accesses
+  task automatic register_access(bit write, logic [11:0] address, logic [31:0] write_data,
+                                 output logic [31:0] read_data, output bit error);
+    int id;
+    longint start;
+    id = env.registers.request(write, address, write_data);
+    start = env.log.cycle;
+    while (!env.registers.done.exists(id)) begin
+      if (env.log.cycle - start > 100) begin
+        env.log.error($sformatf("register access to %03h did not complete", address));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      @(cycle_done);
+    end
+    read_data = env.registers.read_data[id];
+    error = env.registers.error_response[id];
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    register_access(0, address, '0, data, error);
+    if (error) begin
+      env.log.error($sformatf("register read of %03h got an ERROR response", address));
+    end
+  endtask
+
+  task automatic register_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    register_access(1, address, data, ignored, error);
+    if (error) begin
+      env.log.error($sformatf("register write of %03h got an ERROR response", address));
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      env.log.error($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, value, expected, mask));
+    end
+  endtask
+
+  // Reset, parameters and enable
+  task automatic reset_agent(int cycles, bit alone);
+    env.start_reset(cycles, alone);
+    while (env.reset_cycles > 0) begin
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic read_parameters();
+    logic [31:0] value;
+    register_read(REG_PARAMS, value);
+    if (value[5:0] < 24 || value[5:0] > 32 || value[11:8] < 1 || value[19:16] != BANKS) begin
+      env.log.error($sformatf("PARAMS reads %08h", value));
+    end
+    if (value[5:0] != ENTRIES || value[11:8] != SNOOP_RESERVE) begin
+      env.log.error($sformatf("PARAMS reads %08h, the package gives ENTRIES %0d and SNOOP_RESERVE %0d", value, ENTRIES, SNOOP_RESERVE));
+    end
+    env.reference.entries = value[5:0];
+    env.reference.snoop_reserve = value[11:8];
+  endtask
+
+  task automatic set_enable(bit value);
+    register_write(REG_CTRL, {31'h0, value});
+    enabled = value;
+  endtask
+
+  task automatic new_environment(int agent_count);
+    env = new(agent_count);
+    env.log.verbose = $test$plusargs("verbose");
+    enabled = 0;
+    counts_exact = 1;
+    expected_error = 0;
+  endtask
+
+  task automatic start_run(int agent_count);
+    new_environment(agent_count);
+    reset_agent(6, 0);
+    read_parameters();
+    set_enable(1);
+    wait_cycles(12);
+  endtask
+
+  // Drain, then hold the credits, registers and counters to the model
+  task automatic finish_run();
+    env.mesh.traffic_percent = 0;
+    env.home.remote_percent = 0;
+    env.home.release_reads();
+    env.mesh.release_acks();
+    env.mesh.release_writeback_data();
+    for (int channel = 0; channel < 3; channel++) begin
+      env.mesh.set_withhold(channel, 0);
+    end
+    env.link.hom.withhold = 0;
+    wait_idle("final drain");
+    wait_cycles(30);
+
+    if (env.mesh.request_credits != (enabled ? MESH_REQ_CREDITS : 0) || env.mesh.response_credits != MESH_RSP_CREDITS ||
+        env.mesh.data_credits != MESH_DAT_CREDITS) begin
+      env.log.error($sformatf("mesh credits after the drain: REQ %0d RSP %0d DAT %0d",
+                              env.mesh.request_credits, env.mesh.response_credits, env.mesh.data_credits));
+    end
+    if (env.link.credits[CLASS_SNP] != (enabled ? LINK_SNP_CREDITS : 0) || env.link.credits[CLASS_NDR] != LINK_NDR_CREDITS ||
+        env.link.credits[CLASS_DRS] != LINK_DRS_CREDITS) begin
+      env.log.error($sformatf("link credits after the drain: SNP %0d NDR %0d DRS %0d",
+                              env.link.credits[CLASS_SNP], env.link.credits[CLASS_NDR], env.link.credits[CLASS_DRS]));
+    end
+
+    expect_register(REG_ERROR, 32'hf, expected_error, "error bits at the end");
+    expect_register(REG_STATUS, 32'h1ff01, 32'h1, "status when idle");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      expect_register(REG_OCCUPANCY + 12'(4 * bank), 32'h3f, 32'h0, "occupancy when idle");
+    end
+    if (counts_exact) begin
+      expect_register(REG_REQUESTS, 32'hffffffff, env.reference.requests, "requests accepted");
+      expect_register(REG_SNOOPS, 32'hffffffff, env.reference.snoops, "snoops accepted");
+      expect_register(REG_TX_LINES, 32'hffffffff, env.reference.tx_lines, "lines sent on the link");
+      expect_register(REG_RX_LINES, 32'hffffffff, env.reference.rx_lines, "lines received on the link");
+    end
+    $display("run %s: %0d cycles, %0d transactions completed, %0d reads checked against the last written value",
+             test_name, env.log.cycle, env.reference.completed, env.store.checks);
+    if (env.log.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", env.log.errors);
+    end
+    $finish;
+  endtask
+
+  // Helpers for the runs
+  task automatic give_up(string what);
+    env.log.error(what);
+    env.report_state();
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic wait_granted(int agent, line_t line);
+    longint start;
+    start = env.log.cycle;
+    while (!env.mesh.granted(agent, line)) begin
+      if (env.log.cycle - start > 400) begin
+        give_up($sformatf("writeback of line %010h was not granted", line));
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic wait_completion(int agent, line_t line);
+    longint start;
+    start = env.log.cycle;
+    while (!env.mesh.completed(agent, line)) begin
+      if (env.log.cycle - start > 600) begin
+        give_up($sformatf("read of line %010h was not completed", line));
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic wait_home_line(line_t line, int limit);
+    longint start;
+    start = env.log.cycle;
+    while (env.home.active.exists(line)) begin
+      if (env.log.cycle - start > limit) begin
+        give_up($sformatf("home of line %010h did not finish its requests", line));
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic wait_home_reads(int count, int limit);
+    longint start;
+    start = env.log.cycle;
+    while (env.home.read_lines.num() < count) begin
+      if (env.log.cycle - start > limit) begin
+        give_up($sformatf("only %0d of %0d reads reached their home", env.home.read_lines.num(), count));
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic wait_snoops_forwarded(int count, int limit);
+    longint start;
+    start = env.log.cycle;
+    while (env.mesh.snoops_seen < count) begin
+      if (env.log.cycle - start > limit) begin
+        give_up($sformatf("only %0d of %0d snoops reached the mesh", env.mesh.snoops_seen, count));
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  function automatic int bound_tid(line_t line, kind_t kind);
+    foreach (env.reference.live[tid]) begin
+      tracked_transaction transaction;
+      transaction = env.reference.live[tid];
+      if (transaction.line == line && transaction.kind == kind) begin
+        return tid;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Cycles for 100 lines between two line events, away from the start and the end
+  function automatic int per_hundred(longint cycles[$], int first, int last);
+    if (cycles.size() <= last) begin
+      env.log.error($sformatf("only %0d lines recorded for a line rate", cycles.size()));
+      return -1;
+    end
+    return int'((cycles[last] - cycles[first]) * 100 / (last - first));
+  endfunction
+
+  task automatic quiet_models();
+    env.mesh.traffic_percent = 0;
+    env.home.remote_percent = 0;
+    env.mesh.snoop_delay_min = 0;
+    env.mesh.snoop_delay_max = 0;
+    env.mesh.ack_delay_max = 0;
+    env.mesh.writeback_delay_max = 0;
+    env.mesh.beat_gap_max = 0;
+    env.mesh.data_first_percent = 0;
+    env.home.delay_min = 0;
+    env.home.delay_max = 0;
+    env.link.gap_percent = 0;
+    env.link.slot_one_percent = 0;
+    env.link.pack_mode = 0;
+    env.link.hom.delay_max = 0;
+    env.mesh.set_credit_delay(0);
+  endtask
+
+  task automatic mixed_traffic(int line_count, int cycles, int remote_per_mille);
+    line_t lines[$];
+    for (int index = 0; index < line_count; index++) begin
+      lines.push_back(env.fresh_line());
+    end
+    env.mesh.traffic_lines = lines;
+    env.mesh.traffic_percent = 30;
+    env.mesh.writeback_percent = 25;
+    env.mesh.own_percent = 40;
+    env.mesh.agent_limit = 12;
+    env.mesh.snoop_delay_max = 4;
+    env.mesh.ack_delay_max = 3;
+    env.mesh.writeback_delay_max = 3;
+    env.mesh.data_first_percent = 30;
+    env.home.remote_lines = lines;
+    env.home.remote_percent = remote_per_mille;
+    env.home.remote_limit = 12;
+    env.home.delay_max = 6;
+    wait_cycles(cycles);
+    env.mesh.traffic_percent = 0;
+    env.home.remote_percent = 0;
+    wait_idle("mixed traffic");
+    quiet_models();
+  endtask
+
+  // Reads and writebacks together at full offered load
+  task automatic measure_line_rates(output int link_tx, output int link_rx, output int mesh_in, output int mesh_out);
+    int pairs;
+    line_t victims[$];
+    pairs = 320;
+    quiet_models();
+    for (int index = 0; index < pairs; index++) begin
+      line_t line;
+      line = env.fresh_line();
+      env.mesh.preload(index % 4, line, env.store.fresh_value());
+      env.home.mark_held(line);
+      victims.push_back(line);
+    end
+    env.mesh.clear_counts();
+    env.link.tx_line_cycles.delete();
+    env.link.rx_line_cycles.delete();
+    env.mesh.record_lines = 1;
+    env.link.record_lines = 1;
+    for (int index = 0; index < pairs; index++) begin
+      env.mesh.issue_read(index % 4, env.fresh_line(), (index % 2 == 1) ? REQ_RD_OWN : REQ_RD_SHARED);
+      env.mesh.issue_writeback(index % 4, victims[index]);
+    end
+    wait_idle("line rate traffic");
+    env.mesh.record_lines = 0;
+    env.link.record_lines = 0;
+    link_tx = per_hundred(env.link.tx_line_cycles, 60, 260);
+    link_rx = per_hundred(env.link.rx_line_cycles, 60, 260);
+    mesh_in = per_hundred(env.mesh.in_line_cycles, 60, 260);
+    mesh_out = per_hundred(env.mesh.out_line_cycles, 60, 260);
+  endtask
+
+  // Cycles from the first offered transfer until the agent has taken 1,000 new transactions.
+  // Writebacks are answered with a cancel and snoops find no copy, so no line moves.
+  task automatic measure_acceptance(bit strided, output int cycles);
+    int offered;
+    line_t writeback_lines[$];
+    line_t snoop_lines[$];
+    line_t base;
+    longint start;
+    offered = 700;
+    quiet_models();
+    base = env.fresh_line();
+    base[5:0] = 0;
+    for (int index = 0; index < offered; index++) begin
+      if (strided) begin
+        writeback_lines.push_back(base + 40'(64 * index));
+        snoop_lines.push_back(base + 40'(64 * index + 1));
+      end else begin
+        writeback_lines.push_back(env.fresh_line());
+        snoop_lines.push_back(env.fresh_line());
+      end
+    end
+    env.skip_lines(64 * offered + 64);
+    env.mesh.set_cancel_writebacks(1);
+    for (int index = 0; index < offered; index++) begin
+      env.mesh.preload(index % 4, writeback_lines[index], env.store.fresh_value());
+    end
+    env.home.always_snoop_remote = 1;
+    env.mesh.clear_counts();
+    start = env.log.cycle;
+    for (int index = 0; index < offered; index++) begin
+      env.mesh.issue_writeback(index % 4, writeback_lines[index]);
+      env.home.remote_request(snoop_lines[index], HOM_RD_SHARED);
+    end
+    while (env.mesh.grants_seen + env.mesh.snoops_seen < 1000) begin
+      if (env.log.cycle - start > 5000) begin
+        give_up("1,000 new transactions were not accepted");
+      end
+      @(cycle_done);
+    end
+    cycles = int'(env.log.cycle - start);
+    wait_idle("acceptance traffic");
+    env.mesh.set_cancel_writebacks(0);
+    env.home.always_snoop_remote = 0;
+  endtask
+
+  // Snoop pairs without conflict, HOM credits withheld and reads joining chains
+  task automatic measure_snoop_latency(output int worst);
+    line_t hot[$];
+    int forwarded;
+    quiet_models();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < 3; index++) begin
+        hot.push_back(env.fresh_line_in_bank(bank));
+      end
+    end
+    env.home.hold_reads = 1;
+    env.link.hom.withhold = 1;
+    env.mesh.traffic_lines = hot;
+    env.mesh.traffic_percent = 4;
+    env.mesh.own_percent = 50;
+    env.mesh.writeback_percent = 0;
+    env.mesh.agent_limit = 24;
+    wait_cycles(150);
+    env.link.pack_mode = 1;
+    env.home.always_snoop_remote = 1;
+    env.reference.measure_latency = 1;
+    env.reference.latency_limit = 10;
+    env.reference.worst_latency = 0;
+    for (int pair = 0; pair < 48; pair++) begin
+      forwarded = env.mesh.snoops_seen;
+      if (pair % 2 == 0) begin
+        env.home.remote_request(env.fresh_line_in_bank(pair / 2 % BANKS), HOM_RD_SHARED);
+        env.home.remote_request(env.fresh_line_in_bank(pair / 2 % BANKS), HOM_RD_OWN);
+      end else begin
+        env.home.remote_request(env.fresh_line(), HOM_RD_SHARED);
+        env.home.remote_request(env.fresh_line(), HOM_RD_OWN);
+      end
+      wait_snoops_forwarded(forwarded + 2, 200);
+      wait_cycles($urandom_range(6));
+    end
+    worst = env.reference.worst_latency;
+    env.reference.measure_latency = 0;
+    env.link.pack_mode = 0;
+    env.home.always_snoop_remote = 0;
+    env.mesh.traffic_percent = 0;
+    wait_cycles(20);
+    env.link.hom.withhold = 0;
+    env.home.release_reads();
+    wait_idle("snoop latency traffic");
+  endtask
+
+  task automatic run_workload();
+    int accept;
+    int link_tx;
+    int link_rx;
+    int mesh_in;
+    int mesh_out;
+    int latency;
+    cycle_limit = 40000;
+    start_run(4);
+
+    $display("workload: reads, writebacks and snoops on shared lines");
+    mixed_traffic(96, 3000, 200);
+
+    $display("workload: reads and writebacks at full offered load");
+    measure_line_rates(link_tx, link_rx, mesh_in, mesh_out);
+
+    $display("workload: new transactions without data at full offered load");
+    measure_acceptance(0, accept);
+
+    $display("workload: snoops in pairs with HOM credits withheld");
+    measure_snoop_latency(latency);
+
+    $display("FIGURE cycles_per_1000_txn %0d", accept);
+    $display("FIGURE link_tx_cycles_per_100_lines %0d", link_tx);
+    $display("FIGURE link_rx_cycles_per_100_lines %0d", link_rx);
+    $display("FIGURE mesh_in_cycles_per_100_lines %0d", mesh_in);
+    $display("FIGURE mesh_out_cycles_per_100_lines %0d", mesh_out);
+    $display("FIGURE snoop_latency_cycles %0d", latency);
+    finish_run();
+  endtask
+
+  task automatic run_stride();
+    int accept;
+    cycle_limit = 20000;
+    start_run(4);
+    $display("stride: new transactions without data on lines 4 KB apart");
+    measure_acceptance(1, accept);
+    $display("FIGURE cycles_per_1000_txn_stride %0d", accept);
+    $display("stride: reads, writebacks and snoops");
+    mixed_traffic(48, 1000, 200);
+    finish_run();
+  endtask
+
+  task automatic run_chains();
+    line_t hot[$];
+    line_t line;
+    cycle_limit = 30000;
+    start_run(6);
+
+    $display("chains: reads, writebacks and snoops on four lines");
+    hot.push_back(env.fresh_line_in_bank(0));
+    hot.push_back(env.fresh_line_in_bank(0));
+    hot.push_back(env.fresh_line_in_bank(5));
+    hot.push_back(env.fresh_line_in_bank(5));
+    env.mesh.traffic_lines = hot;
+    env.mesh.traffic_percent = 30;
+    env.mesh.own_percent = 50;
+    env.mesh.writeback_percent = 20;
+    env.mesh.agent_limit = 4;
+    env.mesh.snoop_delay_max = 10;
+    env.mesh.ack_delay_max = 10;
+    env.mesh.writeback_delay_max = 10;
+    env.mesh.beat_gap_max = 2;
+    env.mesh.data_first_percent = 50;
+    env.home.delay_max = 20;
+    env.home.remote_lines = hot;
+    env.home.remote_percent = 100;
+    env.home.remote_limit = 2;
+    wait_cycles(2500);
+    env.mesh.traffic_percent = 0;
+    env.home.remote_percent = 0;
+    wait_idle("chain traffic");
+    quiet_models();
+
+    $display("chains: a read joins a chain as the old tail is acknowledged");
+    for (int offset = -3; offset <= 8; offset++) begin
+      line = env.fresh_line_in_bank(2);
+      env.mesh.hold_acks = 1;
+      env.mesh.issue_read(0, line, REQ_RD_SHARED);
+      wait_completion(0, line);
+      env.mesh.hold_acks = 0;
+      if (offset >= 0) begin
+        env.mesh.issue_read(1, line, REQ_RD_OWN);
+        wait_cycles(offset);
+        env.mesh.release_acks();
+      end else begin
+        env.mesh.release_acks();
+        wait_cycles(-offset);
+        env.mesh.issue_read(1, line, REQ_RD_OWN);
+      end
+      wait_idle("join against an acknowledgement");
+    end
+
+    $display("chains: writeback with late data, a read and its home's snoop");
+    line = env.fresh_line();
+    env.mesh.preload(0, line, env.store.fresh_value());
+    env.home.mark_held(line);
+    env.mesh.hold_writeback_data = 1;
+    env.mesh.issue_writeback(0, line);
+    wait_granted(0, line);
+    env.mesh.hold_writeback_data = 0;
+    env.mesh.issue_read(1, line, REQ_RD_SHARED);
+    wait_cycles(120);
+    env.mesh.release_writeback_data();
+    wait_idle("writeback with late data");
+
+    $display("chains: snoops of one line back to back");
+    line = env.fresh_line();
+    env.mesh.preload(0, line, env.store.fresh_value());
+    env.home.mark_held(line);
+    env.mesh.snoop_delay_min = 20;
+    env.mesh.snoop_delay_max = 30;
+    env.home.inject_snoop(line, SNP_DATA);
+    env.home.inject_snoop(line, SNP_DATA);
+    env.home.inject_snoop(line, SNP_INV);
+    wait_idle("snoop chain");
+    env.mesh.snoop_delay_min = 0;
+    env.mesh.snoop_delay_max = 0;
+
+    $display("chains: snoops of one line behind an unsent writeback");
+    line = env.fresh_line();
+    env.mesh.preload(2, line, env.store.fresh_value());
+    env.home.mark_held(line);
+    env.mesh.hold_writeback_data = 1;
+    env.mesh.issue_writeback(2, line);
+    wait_granted(2, line);
+    env.mesh.hold_writeback_data = 0;
+    env.home.inject_snoop(line, SNP_INV);
+    env.home.inject_snoop(line, SNP_DATA);
+    wait_cycles(80);
+    env.mesh.release_writeback_data();
+    wait_idle("snoops behind a writeback");
+
+    $display("chains: remote snoops while a local read waits at its home");
+    line = env.fresh_line();
+    env.mesh.preload(0, line, env.store.fresh_value());
+    env.home.mark_held(line);
+    env.home.delay_max = 10;
+    env.mesh.issue_read(1, line, REQ_RD_OWN);
+    env.home.remote_request(line, HOM_RD_OWN);
+    env.home.remote_request(line, HOM_RD_SHARED);
+    wait_idle("snoops behind a local read");
+
+    $display("chains: a writeback while a local read waits at its home");
+    line = env.fresh_line();
+    env.mesh.preload(2, line, env.store.fresh_value());
+    env.home.mark_held(line);
+    env.mesh.issue_read(3, line, REQ_RD_SHARED);
+    env.home.remote_request(line, HOM_RD_SHARED);
+    wait_cycles(5);
+    env.mesh.issue_writeback(2, line);
+    wait_idle("writeback behind a local read");
+    quiet_models();
+    finish_run();
+  endtask
+
+  task automatic run_reserve();
+    int entries;
+    int reserve;
+    int bank;
+    line_t line;
+    line_t writeback_line;
+    cycle_limit = 40000;
+    start_run(40);
+    entries = env.reference.entries;
+    reserve = env.reference.snoop_reserve;
+    bank = 3;
+
+    $display("reserve: a bank full of reads of one line whose home snoops first");
+    line = env.fresh_line_in_bank(bank);
+    env.mesh.preload(0, line, env.store.fresh_value());
+    env.home.mark_held(line);
+    env.home.delay_max = 4;
+    for (int agent = 1; agent <= entries - reserve + 4 && agent < 40; agent++) begin
+      env.mesh.issue_read(agent, line, (agent % 3 == 0) ? REQ_RD_OWN : REQ_RD_SHARED);
+    end
+    wait_idle("reads of one line", 20000);
+    env.home.delay_max = 0;
+
+    $display("reserve: snoops in turn while local reads fill the bank");
+    env.home.hold_reads = 1;
+    for (int index = 0; index < entries - reserve; index++) begin
+      env.mesh.issue_read(index % 40, env.fresh_line_in_bank(bank), REQ_RD_SHARED);
+    end
+    wait_home_reads(entries - reserve, 3000);
+    expect_register(REG_OCCUPANCY + 12'(4 * bank), 32'h3f, entries - reserve, "OCCUPANCY of a bank full of reads");
+    line = env.fresh_line_in_bank(bank);
+    env.mesh.preload(1, line, env.store.fresh_value());
+    env.home.mark_held(line);
+    for (int index = 0; index < 6; index++) begin
+      env.home.remote_request(line, (index % 2 == 1) ? HOM_RD_OWN : HOM_RD_SHARED);
+    end
+    wait_home_line(line, 3000);
+
+    $display("reserve: a writeback without an entry meets a snoop of its line");
+    writeback_line = env.fresh_line_in_bank(bank);
+    env.mesh.preload(2, writeback_line, env.store.fresh_value());
+    env.home.mark_held(writeback_line);
+    env.mesh.issue_writeback(2, writeback_line);
+    wait_cycles(40);
+    if (env.mesh.granted(2, writeback_line)) begin
+      env.log.error("a writeback was granted one of the reserved entries");
+    end
+    expect_register(REG_OCCUPANCY + 12'(4 * bank), 32'h3f, entries - reserve, "OCCUPANCY with a writeback waiting for an entry");
+    env.home.remote_request(writeback_line, HOM_RD_OWN);
+    wait_home_line(writeback_line, 1000);
+    line = env.fresh_line_in_bank(bank);
+    env.mesh.preload(3, line, env.store.fresh_value());
+    env.home.mark_held(line);
+    env.mesh.issue_writeback(3, line);
+    wait_cycles(20);
+    env.home.remote_request(line, HOM_RD_SHARED);
+    wait_home_line(line, 1000);
+    if (env.mesh.granted(2, writeback_line)) begin
+      env.log.error("a writeback was granted one of the reserved entries");
+    end
+    env.home.release_reads();
+    wait_idle("writebacks after the reads");
+
+    $display("reserve: dirty snoops while the link holds their responses");
+    env.link.hom.withhold = 1;
+    for (int index = 0; index < 12; index++) begin
+      line = env.fresh_line_in_bank(bank);
+      env.mesh.preload(4 + index, line, env.store.fresh_value());
+      env.home.mark_held(line);
+      env.home.remote_request(line, (index % 3 == 2) ? HOM_RD_SHARED : HOM_RD_OWN);
+    end
+    wait_cycles(60);
+    line = env.fresh_line_in_bank(bank);
+    env.mesh.preload(20, line, env.store.fresh_value());
+    env.mesh.issue_writeback(20, line);
+    for (int index = 0; index < 4; index++) begin
+      line = env.fresh_line_in_bank(bank);
+      env.mesh.preload(21 + index, line, env.store.fresh_value());
+      env.home.mark_held(line);
+      env.home.remote_request(line, HOM_RD_OWN);
+    end
+    wait_cycles(200);
+    env.link.hom.withhold = 0;
+    wait_idle("dirty snoops");
+    finish_run();
+  endtask
+
+  task automatic run_credits();
+    line_t lines[$];
+    int received;
+    cycle_limit = 30000;
+    start_run(8);
+
+    $display("credits: full load with homes slow to answer");
+    for (int index = 0; index < 200; index++) begin
+      lines.push_back(env.fresh_line());
+    end
+    env.mesh.traffic_lines = lines;
+    env.mesh.traffic_percent = 60;
+    env.mesh.writeback_percent = 25;
+    env.mesh.own_percent = 40;
+    env.mesh.agent_limit = 40;
+    env.mesh.snoop_delay_max = 5;
+    env.home.delay_min = 20;
+    env.home.delay_max = 80;
+    env.home.remote_lines = lines;
+    env.home.remote_percent = 150;
+    env.home.remote_limit = 16;
+    wait_cycles(2000);
+    env.mesh.traffic_percent = 0;
+    env.home.remote_percent = 0;
+    wait_idle("full load");
+    quiet_models();
+
+    $display("credits: mesh RSP credits withheld for 200 cycles during read data");
+    for (int index = 0; index < 48; index++) begin
+      env.mesh.issue_read(index % 8, env.fresh_line(), REQ_RD_SHARED);
+    end
+    received = env.reference.rx_lines;
+    while (env.reference.rx_lines < received + 4) begin
+      @(cycle_done);
+    end
+    env.mesh.set_withhold(CHANNEL_RSP, 1);
+    wait_cycles(200);
+    env.mesh.set_withhold(CHANNEL_RSP, 0);
+    wait_idle("reads after the RSP stall");
+
+    $display("credits: each output channel held in turn");
+    lines.delete();
+    for (int index = 0; index < 100; index++) begin
+      lines.push_back(env.fresh_line());
+    end
+    env.mesh.traffic_lines = lines;
+    env.mesh.traffic_percent = 30;
+    env.mesh.agent_limit = 12;
+    env.home.remote_lines = lines;
+    env.home.remote_percent = 150;
+    env.home.remote_limit = 12;
+    env.home.delay_max = 6;
+    for (int channel = 0; channel < 4; channel++) begin
+      wait_cycles(100);
+      if (channel < 3) begin
+        env.mesh.set_withhold(channel, 1);
+      end else begin
+        env.link.hom.withhold = 1;
+      end
+      wait_cycles(150);
+      if (channel < 3) begin
+        env.mesh.set_withhold(channel, 0);
+      end else begin
+        env.link.hom.withhold = 0;
+      end
+    end
+
+    $display("credits: credits returned late on every channel");
+    env.mesh.set_credit_delay(8);
+    env.link.hom.delay_max = 8;
+    wait_cycles(1000);
+    env.mesh.traffic_percent = 0;
+    env.home.remote_percent = 0;
+    wait_idle("traffic with late credits");
+    quiet_models();
+    finish_run();
+  endtask
+
+  // ERROR holds exactly the given bits and ERROR_INFO the first of them; then clear them
+  task automatic expect_error(logic [3:0] bits, int bit_number, int tid, int other_tid, string what);
+    logic [31:0] info;
+    wait_cycles(40);
+    expect_register(REG_ERROR, 32'hf, {28'h0, bits}, what);
+    register_read(REG_ERROR_INFO, info);
+    if (!info[31] || info[3:0] != bit_number ||
+        (tid >= 0 && info[15:8] != tid && (other_tid < 0 || info[15:8] != other_tid))) begin
+      env.log.error($sformatf("%s: ERROR_INFO reads %08h, expected bit %0d with tid %0d", what, info, bit_number, tid));
+    end
+    register_write(REG_ERROR, 32'hf);
+    expect_register(REG_ERROR, 32'hf, 32'h0, {what, ", after clearing"});
+  endtask
+
+  function automatic logic [TID_BITS-1:0] free_tid(int bank);
+    return {3'(bank), 5'($urandom_range(env.reference.entries - 1))};
+  endfunction
+
+  function automatic header_t noise_header(logic [3:0] opcode, logic [TID_BITS-1:0] tid);
+    return make_header(opcode, tid, 8'($urandom), 12'($urandom), {$urandom, 8'($urandom)});
+  endfunction
+
+  task automatic run_errors();
+    logic [TID_BITS-1:0] tid;
+    int forwarded;
+    int read_tid;
+    int snoop_tid;
+    line_t line;
+    cycle_limit = 20000;
+    start_run(4);
+    counts_exact = 0;
+
+    $display("errors: responses to free entries");
+    tid = free_tid(1);
+    env.mesh.inject_response(noise_header(RSP_ACK, tid));
+    expect_error(4'b0001, ERROR_STALE, tid, -1, "RSP_ACK to a free entry");
+    tid = free_tid(2);
+    env.mesh.inject_response(noise_header(RSP_I, tid));
+    expect_error(4'b0001, ERROR_STALE, tid, -1, "RSP_I to a free entry");
+    tid = free_tid(3);
+    env.mesh.inject_response(noise_header(RSP_WB_CANCEL, tid));
+    expect_error(4'b0001, ERROR_STALE, tid, -1, "RSP_WB_CANCEL to a free entry");
+    tid = free_tid(4);
+    env.mesh.inject_beat({1'b0, tid}, {8{$urandom}});
+    env.mesh.inject_beat({1'b1, tid}, {8{$urandom}});
+    expect_error(4'b0001, ERROR_STALE, tid, -1, "data beats to a free entry");
+    tid = free_tid(5);
+    env.link.inject(CLASS_NDR, noise_header(NDR_WB_DONE, tid), 0, '0);
+    expect_error(4'b0001, ERROR_STALE, tid, -1, "NDR to a free entry");
+    tid = free_tid(6);
+    env.link.inject(CLASS_DRS, noise_header(DRS_DATA_S, tid), 1, env.store.fresh_value());
+    expect_error(4'b0001, ERROR_STALE, tid, -1, "DRS to a free entry");
+    if (env.reference.entries < 32) begin
+      tid = {3'd7, 5'(env.reference.entries + $urandom_range(31 - env.reference.entries))};
+      env.link.inject(CLASS_DRS, noise_header(DRS_DATA_E, tid), 1, env.store.fresh_value());
+      expect_error(4'b0001, ERROR_STALE, tid, -1, "DRS to an entry at or above ENTRIES");
+    end
+
+    $display("errors: responses that the entry does not expect");
+    line = env.fresh_line();
+    env.mesh.preload(0, line, env.store.fresh_value());
+    env.mesh.hold_writeback_data = 1;
+    env.mesh.issue_writeback(0, line);
+    wait_granted(0, line);
+    env.mesh.hold_writeback_data = 0;
+    tid = env.mesh.agent_tid(0, line);
+    env.mesh.inject_response(noise_header(RSP_ACK, tid));
+    expect_error(4'b0010, ERROR_UNEXPECTED, tid, -1, "RSP_ACK to a writeback");
+    env.link.inject(CLASS_NDR, noise_header(NDR_WB_DONE, tid), 0, '0);
+    expect_error(4'b0010, ERROR_UNEXPECTED, tid, -1, "NDR to a writeback without its data");
+    env.mesh.release_writeback_data();
+    wait_idle("writeback after unexpected responses");
+
+    line = env.fresh_line();
+    env.home.held_lines[line] = 1;
+    env.mesh.issue_read(1, line, REQ_RD_SHARED);
+    wait_home_reads(1, 200);
+    read_tid = bound_tid(line, KIND_READ);
+    env.link.inject(CLASS_NDR, noise_header(NDR_WB_DONE, 8'(read_tid)), 0, '0);
+    expect_error(4'b0010, ERROR_UNEXPECTED, read_tid, -1, "NDR to a read");
+    env.mesh.inject_response(noise_header(RSP_I, 8'(read_tid)));
+    expect_error(4'b0010, ERROR_UNEXPECTED, read_tid, -1, "RSP_I to a read");
+    env.mesh.inject_response(noise_header(RSP_ACK, 8'(read_tid)));
+    expect_error(4'b0010, ERROR_UNEXPECTED, read_tid, -1, "RSP_ACK to a read without its data");
+    env.mesh.inject_response(noise_header(RSP_WB_CANCEL, 8'(read_tid)));
+    expect_error(4'b0010, ERROR_UNEXPECTED, read_tid, -1, "RSP_WB_CANCEL to a read");
+    env.home.release_reads();
+    wait_idle("read after unexpected responses");
+
+    line = env.fresh_line();
+    env.mesh.snoop_delay_min = 300;
+    env.mesh.snoop_delay_max = 300;
+    env.home.inject_snoop(line, SNP_DATA);
+    wait_snoops_forwarded(1, 200);
+    env.mesh.snoop_delay_min = 0;
+    env.mesh.snoop_delay_max = 0;
+    snoop_tid = bound_tid(line, KIND_SNOOP);
+    env.mesh.inject_response(noise_header(RSP_WB_CANCEL, 8'(snoop_tid)));
+    expect_error(4'b0010, ERROR_UNEXPECTED, snoop_tid, -1, "RSP_WB_CANCEL to a snoop");
+    env.link.inject(CLASS_DRS, noise_header(DRS_DATA_S, 8'(snoop_tid)), 1, env.store.fresh_value());
+    expect_error(4'b0010, ERROR_UNEXPECTED, snoop_tid, -1, "DRS to a snoop");
+    env.mesh.inject_response(noise_header(RSP_ACK, 8'(snoop_tid)));
+    expect_error(4'b0010, ERROR_UNEXPECTED, snoop_tid, -1, "RSP_ACK to a snoop");
+    wait_idle("snoop after unexpected responses");
+
+    $display("errors: unexpected data for entries whose line waits to leave");
+    for (int source = 0; source < 3; source++) begin
+      env.mesh.set_withhold(CHANNEL_DAT, 1);
+      for (int index = 0; index < 6; index++) begin
+        env.mesh.issue_read(index % 4, env.fresh_line(), REQ_RD_SHARED);
+      end
+      wait_cycles(60);
+      line = env.fresh_line();
+      env.mesh.issue_read(0, line, REQ_RD_OWN);
+      while (!env.reference.received_data(line)) begin
+        @(cycle_done);
+      end
+      read_tid = bound_tid(line, KIND_READ);
+      if (source == 0) begin
+        env.link.inject(CLASS_DRS, noise_header(DRS_DATA_E, 8'(read_tid)), 1, env.store.fresh_value());
+        expect_error(4'b0010, ERROR_UNEXPECTED, read_tid, -1, "second DRS to a read whose data waits for the mesh");
+      end else if (source == 1) begin
+        env.mesh.inject_beat({1'b0, 8'(read_tid)}, {8{$urandom}});
+        env.mesh.inject_beat({1'b1, 8'(read_tid)}, {8{$urandom}});
+        expect_error(4'b0010, ERROR_UNEXPECTED, read_tid, -1, "mesh data beats to a read whose data waits for the mesh");
+      end else begin
+        env.link.inject(CLASS_DRS, noise_header(4'd3, 8'(read_tid)), 1, env.store.fresh_value());
+        expect_error(4'b1000, ERROR_BAD_OPCODE, -1, -1, "DRS with a bad opcode to a read whose data waits for the mesh");
+      end
+      env.mesh.set_withhold(CHANNEL_DAT, 0);
+      wait_idle("reads after unexpected data");
+    end
+
+    env.link.hom.withhold = 1;
+    for (int index = 0; index < 10; index++) begin
+      env.mesh.issue_read(index % 4, env.fresh_line(), REQ_RD_SHARED);
+    end
+    wait_cycles(60);
+    line = env.fresh_line();
+    env.mesh.preload(1, line, env.store.fresh_value());
+    env.mesh.issue_writeback(1, line);
+    wait_granted(1, line);
+    tid = env.mesh.agent_tid(1, line);
+    wait_cycles(20);
+    env.link.inject(CLASS_DRS, noise_header(DRS_DATA_S, tid), 1, env.store.fresh_value());
+    expect_error(4'b0010, ERROR_UNEXPECTED, tid, -1, "DRS to a writeback whose data waits for the link");
+    env.link.hom.withhold = 0;
+    wait_idle("writeback after unexpected data");
+
+    $display("errors: opcodes that no table lists");
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (opcode >= 1 && opcode <= 3) begin
+        continue;
+      end
+      if (opcode == 0 || opcode == 4 || opcode == 15) begin
+        env.mesh.inject_request(noise_header(4'(opcode), 8'($urandom)));
+        expect_error(4'b1000, ERROR_BAD_OPCODE, -1, -1, $sformatf("mesh REQ opcode %0d", opcode));
+      end
+    end
+    for (int index = 0; index < 3; index++) begin
+      int opcode;
+      opcode = (index == 0) ? 0 : (index == 1) ? 7 : 15;
+      env.mesh.inject_response(noise_header(4'(opcode), free_tid(index)));
+      expect_error(4'b1000, ERROR_BAD_OPCODE, -1, -1, $sformatf("mesh RSP opcode %0d", opcode));
+    end
+    env.link.inject(CLASS_SNP, make_header(4'd0, '0, 8'h81, 12'h777, env.fresh_line()), 0, '0);
+    expect_error(4'b1000, ERROR_BAD_OPCODE, -1, -1, "link SNP opcode 0");
+    env.link.inject(CLASS_SNP, make_header(4'd3, '0, 8'h81, 12'h778, env.fresh_line()), 0, '0);
+    expect_error(4'b1000, ERROR_BAD_OPCODE, -1, -1, "link SNP opcode 3");
+    env.link.inject(CLASS_NDR, noise_header(4'd2, free_tid(1)), 0, '0);
+    expect_error(4'b1000, ERROR_BAD_OPCODE, -1, -1, "link NDR opcode 2");
+    env.link.inject(CLASS_DRS, noise_header(4'd0, free_tid(2)), 1, env.store.fresh_value());
+    expect_error(4'b1000, ERROR_BAD_OPCODE, -1, -1, "link DRS opcode 0 with its data");
+    env.link.inject(CLASS_DRS, noise_header(4'd3, free_tid(3)), 1, env.store.fresh_value());
+    expect_error(4'b1000, ERROR_BAD_OPCODE, -1, -1, "link DRS opcode 3 with its data");
+    env.link.hom_credit_allowance = 1;
+    env.link.inject(CLASS_HOM, make_header(HOM_RD_SHARED, free_tid(4), 8'h10, 12'h1, env.fresh_line()), 0, '0);
+    expect_error(4'b1000, ERROR_BAD_OPCODE, -1, -1, "link slot of class HOM");
+    env.link.hom_credit_allowance = 0;
+
+    $display("errors: a snoop between a read's data and its acknowledgement");
+    line = env.fresh_line();
+    env.mesh.hold_acks = 1;
+    env.mesh.issue_read(0, line, REQ_RD_SHARED);
+    wait_completion(0, line);
+    env.mesh.hold_acks = 0;
+    read_tid = bound_tid(line, KIND_READ);
+    forwarded = env.mesh.snoops_seen;
+    env.home.inject_snoop(line, SNP_DATA);
+    wait_snoops_forwarded(forwarded + 1, 100);
+    snoop_tid = env.reference.last_snoop_tid;
+    wait_cycles(30);
+    if (env.home.snoop_lines.num() != 0) begin
+      env.log.error("the snoop inside the acknowledgement window was not answered on the link");
+    end
+    expect_error(4'b0100, ERROR_SNOOP_WINDOW, snoop_tid, read_tid, "snoop inside the acknowledgement window");
+    env.mesh.release_acks();
+    wait_idle("read after the window snoop");
+
+    $display("errors: the first error stays in ERROR_INFO");
+    tid = free_tid(0);
+    env.link.inject(CLASS_NDR, noise_header(NDR_WB_DONE, tid), 0, '0);
+    wait_cycles(40);
+    env.mesh.inject_request(noise_header(4'd9, '0));
+    wait_cycles(40);
+    expect_register(REG_ERROR, 32'hf, 32'h9, "two errors");
+    expect_register(REG_ERROR_INFO, 32'h8000ff0f, {1'b1, 15'h0, tid, 4'h0, 4'(ERROR_STALE)}, "first of two errors");
+    register_write(REG_ERROR, 32'h8);
+    expect_register(REG_ERROR, 32'hf, 32'h1, "one error cleared");
+    expect_register(REG_ERROR_INFO, 32'h8000ff0f, {1'b1, 15'h0, tid, 4'h0, 4'(ERROR_STALE)}, "first error after clearing another");
+    register_write(REG_ERROR, 32'h0);
+    expect_register(REG_ERROR, 32'hf, 32'h1, "write of zeros");
+    register_write(REG_ERROR, 32'h1);
+    expect_register(REG_ERROR, 32'hf, 32'h0, "all errors cleared");
+    env.mesh.inject_request(noise_header(4'd12, '0));
+    expect_error(4'b1000, ERROR_BAD_OPCODE, -1, -1, "new first error");
+
+    $display("errors: opcodes that no table lists amid traffic");
+    fork
+      mixed_traffic(32, 600, 150);
+      for (int index = 0; index < 12; index++) begin
+        wait_cycles(40);
+        case (index % 4)
+          0: env.mesh.inject_request(noise_header(4'(4 + index), 8'($urandom)));
+          1: env.mesh.inject_response(noise_header(4'(7 + index), 8'($urandom)));
+          2: env.link.inject(CLASS_NDR, noise_header(4'(2 + index), 8'($urandom)), 0, '0);
+          default: env.link.inject(CLASS_SNP, make_header(4'(3 + index), '0, 8'h82, 12'(3000 + index), env.fresh_line()), 0, '0);
+        endcase
+      end
+    join
+    expected_error = 32'h8;
+    finish_run();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit error;
+    int ids[$];
+    int sent;
+    logic [11:0] read_only[$];
+    logic [11:0] unmapped[$];
+    cycle_limit = 20000;
+    new_environment(4);
+    reset_agent(6, 0);
+
+    $display("registers: values after reset");
+    expect_register(REG_CTRL, 32'h1, 32'h0, "CTRL after reset");
+    expect_register(REG_STATUS, 32'h1ff01, 32'h1, "STATUS after reset");
+    expect_register(REG_ERROR, 32'hf, 32'h0, "ERROR after reset");
+    expect_register(REG_ERROR_INFO, 32'hffffffff, 32'h0, "ERROR_INFO after reset");
+    for (int address = REG_REQUESTS; address <= REG_RX_LINES; address += 4) begin
+      expect_register(12'(address), 32'hffffffff, 32'h0, "counter after reset");
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      expect_register(REG_OCCUPANCY + 12'(4 * bank), 32'h3f, 32'h0, "OCCUPANCY after reset");
+    end
+    read_parameters();
+
+    $display("registers: no request or snoop credits before CTRL.ENABLE");
+    wait_cycles(30);
+    if (env.mesh.request_credits != 0 || env.link.credits[CLASS_SNP] != 0) begin
+      env.log.error($sformatf("request or snoop credits returned before CTRL.ENABLE: %0d, %0d",
+                              env.mesh.request_credits, env.link.credits[CLASS_SNP]));
+    end
+    if (env.mesh.response_credits != MESH_RSP_CREDITS || env.mesh.data_credits != MESH_DAT_CREDITS ||
+        env.link.credits[CLASS_NDR] != LINK_NDR_CREDITS || env.link.credits[CLASS_DRS] != LINK_DRS_CREDITS) begin
+      env.log.error("response and data credits not all returned after reset");
+    end
+    set_enable(1);
+    expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL after setting ENABLE");
+    wait_cycles(20);
+    if (env.mesh.request_credits != MESH_REQ_CREDITS || env.link.credits[CLASS_SNP] != LINK_SNP_CREDITS) begin
+      env.log.error("request and snoop credits not all returned after CTRL.ENABLE");
+    end
+
+    $display("registers: writes to read-only registers");
+    read_only = '{REG_STATUS, REG_ERROR_INFO, REG_REQUESTS, REG_SNOOPS, REG_TX_LINES, REG_RX_LINES,
+                  REG_OCCUPANCY, REG_OCCUPANCY + 12'h1c, REG_PARAMS};
+    foreach (read_only[index]) begin
+      register_read(read_only[index], previous);
+      register_access(1, read_only[index], 32'hffffffff, value, error);
+      if (error) begin
+        env.log.error($sformatf("write to read-only register %03h got an ERROR response", read_only[index]));
+      end
+      expect_register(read_only[index], 32'hffffffff, previous, "read-only register after a write");
+    end
+
+    $display("registers: unmapped addresses");
+    unmapped = '{12'h044, 12'h048, 12'h07c, 12'h080, 12'h100, 12'h400, 12'h800, 12'hffc};
+    foreach (unmapped[index]) begin
+      register_access(0, unmapped[index], '0, value, error);
+      if (!error) begin
+        env.log.error($sformatf("read of unmapped address %03h got an OKAY response", unmapped[index]));
+      end
+      register_access(1, unmapped[index], 32'h1234, value, error);
+      if (!error) begin
+        env.log.error($sformatf("write of unmapped address %03h got an OKAY response", unmapped[index]));
+      end
+    end
+    expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL after unmapped writes");
+
+    $display("registers: transfers that must be ignored, and byte accesses");
+    void'(env.registers.request(1, REG_CTRL, 32'h0, 3'd2, 2'b00));
+    void'(env.registers.request(1, REG_CTRL, 32'h0, 3'd2, 2'b01));
+    void'(env.registers.request(1, REG_CTRL, 32'h0, 3'd2, 2'b10, 0));
+    void'(env.registers.request(1, REG_CTRL, 32'h0, 3'd2, 2'b10, 1, 0));
+    wait_cycles(10);
+    expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL after ignored transfers");
+    void'(env.registers.request(1, REG_CTRL + 12'h2, 32'h0, 3'd0));
+    wait_cycles(4);
+    expect_register(REG_CTRL, 32'h1, 32'h0, "CTRL after a byte write of zero");
+    void'(env.registers.request(1, REG_CTRL + 12'h3, 32'h1, 3'd0));
+    wait_cycles(4);
+    expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL after a byte write of one");
+    ids.push_back(env.registers.request(0, REG_PARAMS + 12'h1, '0, 3'd0));
+    ids.push_back(env.registers.request(0, REG_PARAMS + 12'h2, '0, 3'd1));
+    wait_cycles(10);
+    foreach (ids[index]) begin
+      if (!env.registers.done.exists(ids[index]) ||
+          env.registers.read_data[ids[index]] !== {12'h0, 4'(BANKS), 4'h0, 4'(env.reference.snoop_reserve), 2'b0, 6'(env.reference.entries)}) begin
+        env.log.error("a narrow read of PARAMS did not return the whole word");
+      end
+    end
+
+    $display("registers: back-to-back write and read");
+    ids.delete();
+    ids.push_back(env.registers.request(1, REG_CTRL, 32'h0));
+    ids.push_back(env.registers.request(0, REG_CTRL, '0));
+    ids.push_back(env.registers.request(1, REG_CTRL, 32'h1));
+    ids.push_back(env.registers.request(0, REG_CTRL, '0));
+    ids.push_back(env.registers.request(0, REG_PARAMS, '0));
+    ids.push_back(env.registers.request(0, 12'h0f0, '0));
+    ids.push_back(env.registers.request(0, REG_STATUS, '0));
+    wait_cycles(16);
+    if (env.registers.read_data[ids[1]][0] !== 1'b0 || env.registers.read_data[ids[3]][0] !== 1'b1) begin
+      env.log.error("a read right after a write of CTRL did not return the written value");
+    end
+    if (env.registers.read_data[ids[4]][5:0] !== 6'(env.reference.entries) || !env.registers.error_response[ids[5]] ||
+        env.registers.error_response[ids[6]] || env.registers.read_data[ids[6]][0] !== 1'b1) begin
+      env.log.error("back-to-back reads around an ERROR response went wrong");
+    end
+
+    $display("registers: counters after traffic");
+    mixed_traffic(32, 600, 150);
+    wait_cycles(20);
+    expect_register(REG_REQUESTS, 32'hffffffff, env.reference.requests, "requests accepted");
+    expect_register(REG_SNOOPS, 32'hffffffff, env.reference.snoops, "snoops accepted");
+    expect_register(REG_TX_LINES, 32'hffffffff, env.reference.tx_lines, "lines sent on the link");
+    expect_register(REG_RX_LINES, 32'hffffffff, env.reference.rx_lines, "lines received on the link");
+
+    $display("registers: occupancy of two banks");
+    env.home.hold_reads = 1;
+    for (int index = 0; index < 5; index++) begin
+      env.mesh.issue_read(index % 4, env.fresh_line_in_bank(2), REQ_RD_SHARED);
+    end
+    for (int index = 0; index < 3; index++) begin
+      env.mesh.issue_read(index % 4, env.fresh_line_in_bank(6), REQ_RD_OWN);
+    end
+    wait_home_reads(8, 400);
+    expect_register(REG_OCCUPANCY + 12'h8, 32'h3f, 32'h5, "OCCUPANCY of bank 2");
+    expect_register(REG_OCCUPANCY + 12'h18, 32'h3f, 32'h3, "OCCUPANCY of bank 6");
+    expect_register(REG_OCCUPANCY + 12'h4, 32'h3f, 32'h0, "OCCUPANCY of bank 1");
+    expect_register(REG_STATUS, 32'h1ff01, 32'h800, "STATUS with eight reads open");
+    env.home.release_reads();
+    wait_idle("held reads");
+    expect_register(REG_STATUS, 32'h1ff01, 32'h1, "STATUS when idle");
+
+    $display("registers: CTRL.ENABLE cleared holds back request and snoop credits");
+    set_enable(0);
+    wait_cycles(10);
+    sent = env.mesh.requests_sent;
+    for (int index = 0; index < MESH_REQ_CREDITS + 4; index++) begin
+      env.mesh.issue_read(index % 4, env.fresh_line(), REQ_RD_SHARED);
+    end
+    wait_cycles(200);
+    if (env.mesh.requests_sent - sent != MESH_REQ_CREDITS) begin
+      env.log.error($sformatf("%0d requests were sent with CTRL.ENABLE clear and %0d credits held",
+                              env.mesh.requests_sent - sent, MESH_REQ_CREDITS));
+    end
+    set_enable(1);
+    wait_idle("requests after CTRL.ENABLE");
+
+    $display("registers: write 1 to clear");
+    env.link.inject(CLASS_NDR, noise_header(NDR_WB_DONE, free_tid(3)), 0, '0);
+    wait_cycles(40);
+    expect_register(REG_ERROR, 32'hf, 32'h1, "STALE set");
+    register_write(REG_ERROR, 32'h0);
+    expect_register(REG_ERROR, 32'hf, 32'h1, "STALE after writing 0");
+    register_write(REG_ERROR, 32'h1);
+    expect_register(REG_ERROR, 32'hf, 32'h0, "STALE after writing 1");
+    finish_run();
+  endtask
+
+  task automatic run_reset();
+    int ids[$];
+    line_t line;
+    cycle_limit = 30000;
+    new_environment(4);
+
+    $display("reset: scan shift from an unknown state, reset, then one request at once");
+    env.scan_enable = 1;
+    wait_cycles(40);
+    env.scan_enable = 0;
+    env.start_reset(6, 0);
+    ids.push_back(env.registers.request(1, REG_CTRL, 32'h1));
+    ids.push_back(env.registers.request(0, REG_PARAMS, '0));
+    env.mesh.issue_read(0, env.fresh_line(), REQ_RD_OWN);
+    wait_idle("first request after reset", 400);
+    enabled = 1;
+    if (env.registers.error_response[ids[0]] || env.registers.read_data[ids[1]][19:16] != BANKS) begin
+      env.log.error("register access in the first cycle after reset failed");
+    end
+    read_parameters();
+
+    $display("reset: agent and peers reset together in mid-traffic");
+    env.mesh.traffic_lines.delete();
+    for (int index = 0; index < 48; index++) begin
+      env.mesh.traffic_lines.push_back(env.fresh_line());
+    end
+    env.home.remote_lines = env.mesh.traffic_lines;
+    env.mesh.traffic_percent = 40;
+    env.mesh.agent_limit = 12;
+    env.home.remote_percent = 200;
+    env.home.remote_limit = 8;
+    env.home.delay_max = 8;
+    wait_cycles(500);
+    env.mesh.traffic_percent = 0;
+    env.home.remote_percent = 0;
+    env.mesh.capacity[CHANNEL_SNP] = 1;
+    env.mesh.capacity[CHANNEL_RSP] = 1;
+    env.link.hom_capacity = 1;
+    env.start_reset(4, 0);
+    ids.delete();
+    ids.push_back(env.registers.request(0, REG_PARAMS, '0));
+    ids.push_back(env.registers.request(1, REG_CTRL, 32'h1));
+    for (int index = 0; index < 6; index++) begin
+      env.mesh.issue_read(index % 4, env.fresh_line(), (index % 2 == 1) ? REQ_RD_OWN : REQ_RD_SHARED);
+      env.home.always_snoop_remote = 1;
+      env.home.remote_request(env.fresh_line(), HOM_RD_OWN);
+    end
+    wait_idle("traffic after a reset together", 3000);
+    if (env.registers.error_response[ids[0]] || env.registers.read_data[ids[0]][5:0] != env.reference.entries) begin
+      env.log.error("PARAMS read in the first cycle after reset failed");
+    end
+    env.home.always_snoop_remote = 0;
+    env.mesh.capacity[CHANNEL_SNP] = 8;
+    env.mesh.capacity[CHANNEL_RSP] = 8;
+    env.link.hom_capacity = 8;
+    for (int count = 1; count < 8; count++) begin
+      env.link.hom.due.push_back(env.log.cycle);
+    end
+    env.mesh.add_credits(CHANNEL_SNP, 7);
+    env.mesh.add_credits(CHANNEL_RSP, 7);
+    expect_register(REG_ERROR, 32'hf, 32'h0, "ERROR after a reset together");
+    mixed_traffic(32, 400, 150);
+
+    $display("reset: agent reset alone in mid-traffic, late responses dropped");
+    env.mesh.traffic_lines.delete();
+    for (int index = 0; index < 64; index++) begin
+      env.mesh.traffic_lines.push_back(env.fresh_line());
+    end
+    env.home.remote_lines = env.mesh.traffic_lines;
+    env.mesh.traffic_percent = 40;
+    env.mesh.agent_limit = 12;
+    env.mesh.ack_delay_max = 20;
+    env.mesh.snoop_delay_max = 20;
+    env.mesh.writeback_delay_max = 20;
+    env.home.remote_percent = 200;
+    env.home.remote_limit = 8;
+    env.home.delay_min = 10;
+    env.home.delay_max = 40;
+    wait_cycles(400);
+    env.mesh.traffic_percent = 0;
+    env.home.remote_percent = 0;
+    env.start_reset(4, 1);
+    enabled = 0;
+    ids.delete();
+    ids.push_back(env.registers.request(0, REG_STATUS, '0));
+    wait_cycles(300);
+    if (!env.mesh.queues_empty() || !env.link.responses_idle()) begin
+      give_up("late responses were not all taken after the reset");
+    end
+    if (env.registers.read_data[ids[0]][0] !== 1'b1 || env.registers.error_response[ids[0]]) begin
+      env.log.error($sformatf("STATUS read in the first cycle after a reset alone: %08h", env.registers.read_data[ids[0]]));
+    end
+    if (env.mesh.request_credits != 0 || env.link.credits[CLASS_SNP] != 0) begin
+      env.log.error("request or snoop credits returned before CTRL.ENABLE after a reset alone");
+    end
+    $display("reset: %0d late responses sent to free entries", env.reference.stale_count);
+    if (env.reference.stale_count > 0) begin
+      expect_error(4'b0001, ERROR_STALE, -1, -1, "late responses after a reset alone");
+    end else begin
+      expect_register(REG_ERROR, 32'hf, 32'h0, "ERROR after a reset alone without late responses");
+    end
+    counts_exact = 0;
+    env.forget_old_epoch();
+    env.reference.stale_expected = 0;
+    quiet_models();
+    set_enable(1);
+    mixed_traffic(32, 500, 150);
+    finish_run();
+  endtask
+
+  task automatic run_ordering();
+    line_t first;
+    line_t second;
+    line_t snoop_line;
+    int forwarded;
+    cycle_limit = 30000;
+    start_run(8);
+
+    $display("ordering: a tid reused right after its acknowledgement");
+    for (int offset = -2; offset <= 6; offset++) begin
+      for (int withheld = 0; withheld < 2; withheld++) begin
+        first = env.fresh_line_in_bank(4);
+        second = env.fresh_line_in_bank(4);
+        env.mesh.hold_acks = 1;
+        env.mesh.issue_read(0, first, REQ_RD_SHARED);
+        wait_completion(0, first);
+        env.mesh.hold_acks = 0;
+        env.link.hom.withhold = withheld;
+        if (offset >= 0) begin
+          env.mesh.release_acks();
+          wait_cycles(offset);
+          env.mesh.issue_read(1, second, REQ_RD_OWN);
+        end else begin
+          env.mesh.issue_read(1, second, REQ_RD_OWN);
+          wait_cycles(-offset);
+          env.mesh.release_acks();
+        end
+        wait_cycles(12);
+        env.link.hom.withhold = 0;
+        wait_idle("read after a reused tid");
+      end
+    end
+
+    $display("ordering: a snoop behind two chain joins in a row");
+    env.reference.worst_latency = 0;
+    for (int offset = -4; offset <= 8; offset++) begin
+      first = env.fresh_line_in_bank(6);
+      second = env.fresh_line_in_bank(6);
+      snoop_line = env.fresh_line_in_bank(6);
+      env.home.held_lines[first] = 1;
+      env.home.held_lines[second] = 1;
+      env.mesh.issue_read(0, first, REQ_RD_SHARED);
+      env.mesh.issue_read(0, second, REQ_RD_SHARED);
+      wait_home_reads(2, 200);
+      env.reference.measure_latency = 1;
+      env.reference.latency_limit = 10;
+      forwarded = env.mesh.snoops_seen;
+      if (offset < 0) begin
+        env.home.inject_snoop(snoop_line, SNP_INV);
+        wait_cycles(-offset);
+      end
+      env.mesh.issue_read(1, first, REQ_RD_SHARED);
+      env.mesh.issue_read(2, second, REQ_RD_OWN);
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        env.home.inject_snoop(snoop_line, SNP_INV);
+      end
+      wait_snoops_forwarded(forwarded + 1, 100);
+      env.reference.measure_latency = 0;
+      env.home.release_reads();
+      wait_idle("reads after the joins");
+    end
+    $display("ordering: worst snoop latency behind chain joins %0d cycles", env.reference.worst_latency);
+    finish_run();
+  endtask
+
+  task automatic run_random();
+    line_t lines[$];
+    cycle_limit = 30000;
+    start_run(6);
+    lines.push_back(env.fresh_line_in_bank(1));
+    lines.push_back(env.fresh_line_in_bank(1));
+    lines.push_back(env.fresh_line_in_bank(2));
+    lines.push_back(env.fresh_line_in_bank(7));
+    lines.push_back(env.fresh_line_in_bank(7));
+    lines.push_back(env.fresh_line_in_bank(7));
+    for (int index = 0; index < 26; index++) begin
+      lines.push_back(env.fresh_line());
+    end
+    env.mesh.traffic_lines = lines;
+    env.home.remote_lines = lines;
+    for (int phase = 0; phase < 3; phase++) begin
+      $display("random: phase %0d", phase);
+      env.mesh.traffic_percent = 20 + $urandom_range(30);
+      env.mesh.own_percent = 30 + $urandom_range(40);
+      env.mesh.writeback_percent = 10 + $urandom_range(30);
+      env.mesh.agent_limit = 4 + $urandom_range(8);
+      env.mesh.snoop_delay_max = $urandom_range(12);
+      env.mesh.ack_delay_max = $urandom_range(8);
+      env.mesh.writeback_delay_max = $urandom_range(8);
+      env.mesh.beat_gap_max = $urandom_range(3);
+      env.mesh.data_first_percent = $urandom_range(100);
+      env.mesh.set_credit_delay($urandom_range(4));
+      env.home.delay_max = $urandom_range(25);
+      env.home.exclusive_percent = $urandom_range(60);
+      env.home.remote_percent = 50 + $urandom_range(200);
+      env.home.remote_limit = 2 + $urandom_range(8);
+      env.link.gap_percent = $urandom_range(30);
+      env.link.slot_one_percent = $urandom_range(40);
+      env.link.pack_mode = (phase == 1) ? 2 : 0;
+      env.link.hom.delay_max = $urandom_range(4);
+      wait_cycles(2000);
+    end
+    env.mesh.traffic_percent = 0;
+    env.home.remote_percent = 0;
+    wait_idle("random traffic");
+    quiet_models();
+    finish_run();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+    end
+    cycle_limit = 60000;
+    $display("run %s starting", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "stride": run_stride();
+      "chains": run_chains();
+      "reserve": run_reserve();
+      "credits": run_credits();
+      "errors": run_errors();
+      "registers": run_registers();
+      "reset": run_reset();
+      "ordering": run_ordering();
+      "random": run_random();
+      default: begin
+        $display("BENCH FAIL: unknown run %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule

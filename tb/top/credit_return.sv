@@ -1,0 +1,56 @@
+// Credits a receiver owes its sender
+
+import cpa_pkg::*;
+import cpa_tb_pkg::*;
+
+class credit_return;
+
+  longint due[$];
+  int held;
+  bit withhold;
+  int delay_max;
+
+  function new();
+    withhold = 0;
+    delay_max = 0;
+    clear();
+  endfunction
+
+  function void clear();
+    due.delete();
+    held = 0;
+  endfunction
+
+  function void schedule(longint cycle);
+    if (delay_max > 0) begin
+      due.push_back(cycle + longint'($urandom_range(delay_max)));
+    end else begin
+      due.push_back(cycle);
+    end
+  endfunction
+
+  // Take a credit for a transfer; returns 0 when the sender had none
+  function bit take();
+    if (held == 0) begin
+      return 0;
+    end
+    held--;
+    return 1;
+  endfunction
+
+  // Return one credit that is due, at most one a cycle
+  function logic pulse(longint cycle);
+    if (withhold) begin
+      return 0;
+    end
+    for (int index = 0; index < due.size(); index++) begin
+      if (due[index] <= cycle) begin
+        due.delete(index);
+        held++;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+endclass

@@ -11,6 +11,8 @@ BUILD ?= build
 include tools/tools.mk
 include flow/flow.mk
 include tb/bank.mk
+include tb/tb.mk
+include scripts/checks.mk
 include signoff/signoff.mk
 
 .PHONY: help ci

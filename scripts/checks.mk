@@ -1,0 +1,153 @@
+# Project's own sign-off checks
+
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export PLATFORM_DIR
+BANK_DIR ?= build/cpa_bank
+TOP_DIR ?= build/cpa_top
+CHECK_DIR = build/checks
+CHECK_CORNERS = slow fast
+CHECK_MODES = func shift
+
+# Databases, netlists and parasitics of both levels
+# Each parasitics file is the prefix followed by the corner name and .spef.
+BANK_FINAL ?= $(BANK_DIR)/final
+TOP_FINAL ?= $(TOP_DIR)/final
+BANK_FLOORPLAN ?= $(BANK_DIR)/2_floorplan
+TOP_FLOORPLAN ?= $(TOP_DIR)/2_floorplan
+BANK_SPEF_PREFIX ?= $(BANK_FINAL)_
+TOP_SPEF_PREFIX ?= $(TOP_FINAL)_
+FLAT_CLOCKS ?= propagated
+
+# Bank clock budget, the mean pin-to-sink latency at each corner, as the flow records it
+# BANK_CLOCK_BUDGETS (for example "slow=140 fast=85") overrides the record.
+BANK_CLOCK_RECORD ?= flow/clock_budget.tcl
+BANK_CLOCK_BUDGETS ?=
+
+# Scan chains and their longest length
+BANK_SCAN_CHAINS = 2
+TOP_SCAN_CHAINS = 8
+BANK_SCAN_MAX_LENGTH = 4000
+TOP_SCAN_MAX_LENGTH = 8000
+SCAN_MODELS = --model tb/models/fakeram7_64x256.sv --model tb/models/fakeregfile_32x46.sv \
+	--model $(CHECK_DIR)/physical_cells.v
+
+OWN_CHECKS = own-flat-timing own-clock-table own-cell-mix own-scan-shift own-reset-xcheck
+CHECK_LINES = grep -E '^(check:|  (pass|FAIL))'
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
+
+# Run every check, and fail at the end if any failed
+own-checks:
+	@status=0; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# Flat setup and hold, one session for each mode and corner
+own-flat-timing:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    echo "own-flat-timing: $$mode mode, $$corner corner"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_BANK_NETLIST=$(BANK_FINAL).v \
+	    FLAT_TOP_SPEF=$(TOP_SPEF_PREFIX)$$corner.spef FLAT_BANK_SPEF=$(BANK_SPEF_PREFIX)$$corner.spef \
+	    FLAT_OUT=$(CHECK_DIR) $(PNR_RUN) scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    $(CHECK_LINES) $(CHECK_DIR)/flat_timing_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	head -n 1 -q $(CHECK_DIR)/flat_timing_*_*.csv 2>/dev/null | head -n 1 > $(CHECK_DIR)/flat_timing.csv; \
+	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  tail -n +2 $(CHECK_DIR)/flat_timing_$${mode}_$$corner.csv 2>/dev/null >> $(CHECK_DIR)/flat_timing.csv; \
+	done; done; \
+	column -s, -t $(CHECK_DIR)/flat_timing.csv; \
+	exit $$status
+
+# Clock insertion and skew by bank instance, one session for each corner
+own-clock-table:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  budget=$$(for entry in $(BANK_CLOCK_BUDGETS); do echo $$entry; done | awk -F= -v corner=$$corner '$$1 == corner { print $$2 }'); \
+	  if [ -z "$$budget" ] && [ -f $(BANK_CLOCK_RECORD) ]; then \
+	    budget=$$(awk -v key="bank_clock_budget($$corner)" '$$1 == "set" && $$2 == key { print $$3 }' $(BANK_CLOCK_RECORD)); \
+	  fi; \
+	  echo "own-clock-table: $$corner corner, bank budget $${budget:-missing} ps"; \
+	  FLAT_CORNER=$$corner CLOCK_BANK_BUDGET=$$budget \
+	  FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_BANK_NETLIST=$(BANK_FINAL).v \
+	  FLAT_TOP_SPEF=$(TOP_SPEF_PREFIX)$$corner.spef FLAT_BANK_SPEF=$(BANK_SPEF_PREFIX)$$corner.spef \
+	  FLAT_OUT=$(CHECK_DIR) $(PNR_RUN) scripts/clock_table.tcl > $(CHECK_DIR)/clock_table_$$corner.log 2>&1 || status=1; \
+	  $(CHECK_LINES) $(CHECK_DIR)/clock_table_$$corner.log; \
+	  [ -f $(CHECK_DIR)/clock_table_$$corner.csv ] && column -s, -t $(CHECK_DIR)/clock_table_$$corner.csv; \
+	done; \
+	exit $$status
+
+# Hold buffers, SLVT share and utilization of each level
+own-cell-mix:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for run in cpa_bank:floorplan:$(BANK_FLOORPLAN) cpa_bank:final:$(BANK_FINAL) \
+	           cpa_top:floorplan:$(TOP_FLOORPLAN) cpa_top:final:$(TOP_FINAL); do \
+	  level=$${run%%:*}; rest=$${run#*:}; stage=$${rest%%:*}; database=$${rest#*:}.odb; \
+	  MIX_LEVEL=$$level MIX_STAGE=$$stage MIX_DB=$$database MIX_OUT=$(CHECK_DIR) \
+	  $(PNR_RUN) scripts/cell_mix.tcl > $(CHECK_DIR)/cell_mix_$${level}_$$stage.log 2>&1 || status=1; \
+	  grep -E '^(check:|  (pass|FAIL)|cell mix: [0-9])' $(CHECK_DIR)/cell_mix_$${level}_$$stage.log; \
+	done; \
+	head -n 1 -q $(CHECK_DIR)/cell_mix_cpa_*.csv 2>/dev/null | head -n 1 > $(CHECK_DIR)/cell_mix.csv; \
+	for level in cpa_bank cpa_top; do for stage in floorplan final; do \
+	  tail -n +2 $(CHECK_DIR)/cell_mix_$${level}_$$stage.csv 2>/dev/null >> $(CHECK_DIR)/cell_mix.csv; \
+	done; done; \
+	column -s, -t $(CHECK_DIR)/cell_mix.csv; \
+	exit $$status
+
+# Scan shift through every chain of the final netlists
+# The netlists hold taps and fillers, which get empty models from the kit's list of them.
+$(CHECK_DIR)/physical_cells.v: $(PLATFORM_DIR)/verilog/stdcell/empty.v
+	@mkdir -p $(CHECK_DIR)
+	for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $<; done > $@
+
+own-scan-shift: $(CHECK_DIR)/physical_cells.v
+	@status=0; \
+	SIM_RUN="$(SIM_RUN)" scripts/scan_shift_sim --top cpa_bank --chains $(BANK_SCAN_CHAINS) \
+	  --max-length $(BANK_SCAN_MAX_LENGTH) --work $(CHECK_DIR)/scan_bank $(SCAN_MODELS) $(BANK_FINAL).v || status=1; \
+	SIM_RUN="$(SIM_RUN)" scripts/scan_shift_sim --top cpa_top --chains $(TOP_SCAN_CHAINS) \
+	  --max-length $(TOP_SCAN_MAX_LENGTH) --work $(CHECK_DIR)/scan_top $(SCAN_MODELS) $(TOP_FINAL).v $(BANK_FINAL).v || status=1; \
+	exit $$status
+
+# Four-state reset of the control outputs, bank and top
+own-reset-xcheck:
+	@status=0; \
+	SIM_RUN="$(SIM_RUN)" scripts/xcheck_reset --design bank --work $(CHECK_DIR)/xcheck_bank || status=1; \
+	SIM_RUN="$(SIM_RUN)" scripts/xcheck_reset --design top --work $(CHECK_DIR)/xcheck_top || status=1; \
+	exit $$status
+
+# Self-test: each check on a bad input must fail, with every line that its .expected file lists
+CASES = tests/cases/checks
+SELFTEST_DIR = $(CHECK_DIR)/selftest
+SELFTEST_FLAT = FLAT_SDC=$(CASES)/flat.sdc FLAT_CORNER=slow FLAT_TOP_NETLIST=$(CASES)/flat_top.v \
+	FLAT_BANK_NETLIST=$(CASES)/flat_bank.v FLAT_TOP_SPEF=$(CASES)/flat_top.spef FLAT_OUT=$(SELFTEST_DIR)
+
+define expect_failure
+	@echo "own-checks-selftest: $(1)"
+	@$(2) > $(SELFTEST_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -E '^  (pass|FAIL)|FAIL|unknown: ' $(SELFTEST_DIR)/$(1).log | sed 's/^/    /'; \
+	if [ $$status -eq 0 ]; then echo "own-checks-selftest: $(1) passed a bad input"; exit 1; fi; \
+	while read -r expected; do \
+	  grep -qF "$$expected" $(SELFTEST_DIR)/$(1).log || { echo "own-checks-selftest: $(1) did not report: $$expected"; exit 1; }; \
+	done < $(CASES)/$(1).expected
+endef
+
+own-checks-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	$(call expect_failure,flat_timing_slack,$(SELFTEST_FLAT) FLAT_BANK_SPEF=$(CASES)/flat_bank.spef $(PNR_RUN) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_parasitics,$(SELFTEST_FLAT) FLAT_BANK_SPEF=$(CASES)/flat_bank_partial.spef $(PNR_RUN) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_missing,$(SELFTEST_FLAT) FLAT_BANK_SPEF=$(CASES)/missing.spef $(PNR_RUN) scripts/flat_timing.tcl)
+	$(call expect_failure,clock_table,$(SELFTEST_FLAT) FLAT_BANK_SPEF=$(CASES)/flat_bank.spef CLOCK_BANK_BUDGET=50 $(PNR_RUN) scripts/clock_table.tcl)
+	$(call expect_failure,cell_mix,MIX_LEVEL=cpa_bank MIX_STAGE=final MIX_DB=$(CASES)/mix_bank.def MIX_OUT=$(SELFTEST_DIR) $(PNR_RUN) scripts/cell_mix.tcl)
+	$(call expect_failure,cell_mix_empty,MIX_LEVEL=cpa_bank MIX_STAGE=final MIX_DB=$(CASES)/mix_empty.def MIX_OUT=$(SELFTEST_DIR) $(PNR_RUN) scripts/cell_mix.tcl)
+	$(call expect_failure,scan_shift,SIM_RUN="$(SIM_RUN)" scripts/scan_shift_sim --top scan_pair_broken --chains 2 --max-length 16 --work $(SELFTEST_DIR)/scan tests/cases/scan/scan_pair_broken.v)
+	$(call expect_failure,reset_xcheck,SIM_RUN="$(SIM_RUN)" scripts/xcheck_reset --design bank --patch tests/cases/xcheck/bank_request_queue_reset.patch --work $(SELFTEST_DIR)/xcheck)
+	@echo "own-checks-selftest: every bad input failed as expected"

@@ -1,0 +1,13 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN cpa_bank ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10800 2700 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 160 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 160 BY 1 STEP 54 0 ;
+COMPONENTS 2 ;
+- tap TAPCELL_ASAP7_75t_L + PLACED ( 4320 1350 ) FS ;
+- filler FILLER_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
+END COMPONENTS
+END DESIGN

@@ -41,3 +41,9 @@ input_ns = [0.0, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Lockup latches where the chains leave the bank
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends on a lockup latch where it leaves the bank, so that the next segment at the top captures on a later clock edge"

@@ -39,3 +39,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added after synthesis; the RTL ties the scan outputs low"
+
+# Lockup latches between chain segments
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top chain segment ends on a lockup latch before it enters a bank, so that the bank's first scan flop captures on a later clock edge"

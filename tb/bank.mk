@@ -54,3 +54,34 @@ $(BANK_TB_BINARY): rtl/cpa_bank.f tb/bank.f $(shell cat rtl/cpa_bank.f tb/bank.f
 
 sim-bank-verilator: $(BANK_TB_BINARY)
 	$(call bank_tb_loop,$(BANK_TB_RUNS),verilator-, (Verilator),$(BANK_TB_BINARY) $$plusargs $(BANK_TB_PERIOD) +verilator+quiet)
+
+# Run the bench on a patched copy of the bank RTL, which at least one run must fail
+BANK_MUTANT_BUILD = $(BANK_TB_BUILD)/mutant
+BANK_MUTANT_BINARY = $(BANK_MUTANT_BUILD)/verilator/V$(BANK_TB_TOP)
+
+.PHONY: sim-bank-mutant
+
+sim-bank-mutant:
+	$(if $(PATCH),,$(error give PATCH, for example PATCH=tests/cases/bank/entry12_held_lost.patch))
+	@rm -rf $(BANK_MUTANT_BUILD)
+	@mkdir -p $(BANK_MUTANT_BUILD)
+	cp -r rtl $(BANK_MUTANT_BUILD)/rtl
+	patch -s -p1 -d $(BANK_MUTANT_BUILD) < $(PATCH)
+	sed 's#^rtl/#$(BANK_MUTANT_BUILD)/rtl/#' rtl/cpa_bank.f > $(BANK_MUTANT_BUILD)/files.f
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 8 \
+		--top-module $(BANK_TB_TOP) -Mdir $(BANK_MUTANT_BUILD)/verilator -f $(BANK_MUTANT_BUILD)/files.f -f tb/bank.f \
+		> $(BANK_MUTANT_BUILD)/verilator.log 2>&1
+	@caught=0; \
+	for run in $(BANK_TB_RUNS); do \
+		log=$(BANK_MUTANT_BUILD)/$$run.log; \
+		plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		timeout 120 $(BANK_MUTANT_BINARY) $$plusargs $(BANK_TB_PERIOD) +verilator+quiet > $$log 2>&1; \
+		if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+			echo "bank bench on $(notdir $(PATCH)): $$run passes"; \
+		else \
+			echo "bank bench on $(notdir $(PATCH)): $$run fails: $$(grep -m 1 'BENCH ERROR' $$log)"; \
+			caught=$$((caught + 1)); \
+		fi; \
+	done; \
+	echo "bank bench on $(notdir $(PATCH)): $$caught of $(words $(BANK_TB_RUNS)) runs fail"; \
+	test $$caught -gt 0

@@ -11,6 +11,13 @@ package bank_env_pkg;
   import bank_checker_pkg::*;
   import bank_traffic_pkg::*;
 
+  // Reset and scan pins driven by the bench
+  typedef struct packed {
+    logic rst_n;
+    logic scan_en;
+    logic [1:0] scan_in;
+  } bank_pins_t;
+
   // Run the port model, the reference model and the traffic once a cycle
   class bank_env;
     bank_random rng;
@@ -29,8 +36,6 @@ package bank_env_pkg;
 
     // Scan shift in mid-traffic, ended by a reset
     int scan_left;
-    logic scan_enable;
-    logic [1:0] scan_bits;
 
     // Quiet periods for the occupancy check
     int activity = 0;
@@ -55,22 +60,22 @@ package bank_env_pkg;
       scan_left = cycles;
     endfunction
 
-    function void step(bank_out_t out, output bank_in_t in, output logic rst_n);
+    // Return the pins as an output rather than as members. Verilator took a scan member's
+    // value from the cycle before, so that scan_en fell a cycle after rst_n.
+    function void step(bank_out_t out, output bank_in_t in, output bank_pins_t pins);
       now++;
       bank_report::now = now;
       ports.now = now;
       model.now = now;
       traffic.now = now;
       in = '{default: '0};
-      scan_enable = 1'b0;
-      scan_bits = 2'b00;
+      pins = '{rst_n: 1'b1, scan_en: 1'b0, scan_in: 2'b00};
 
       // Scan shift scrambles every register, so the outputs mean nothing until a reset
       if (scan_left > 0) begin
         scan_left--;
-        scan_enable = 1'b1;
-        scan_bits = 2'(rng.next());
-        rst_n = 1'b1;
+        pins.scan_en = 1'b1;
+        pins.scan_in = 2'(rng.next());
         if (scan_left == 0) reset_left = 4;
         return;
       end
@@ -86,11 +91,10 @@ package bank_env_pkg;
           traffic.clear();
         end
         reset_left--;
-        rst_n = 0;
+        pins.rst_n = 1'b0;
         if (now >= reset_start + 3) check_quiet(out);
         return;
       end
-      rst_n = 1;
       if (in_reset) begin
         in_reset = 0;
         reset_end = now;
@@ -174,9 +178,28 @@ package bank_env_pkg;
     function void check_quiet(bank_out_t out);
       if ({out.req_credit, out.snp_credit, out.upd_credit, out.wdat_credit, out.msg_valid, out.rdat_request,
            out.rdat_valid, out.csr_request_accepted, out.csr_snoop_accepted, out.csr_error} !== '0) begin
-        bank_report::fail("a valid, credit or pulse output is not low during reset");
+        bank_report::fail($sformatf("a valid, credit or pulse output is not low during reset, %0d cycles after rst_n fell:%s",
+                                    now - reset_start, quiet_outputs(out)));
       end
-      if (out.csr_occupancy !== '0) bank_report::fail("csr_occupancy is not zero during reset");
+      if (out.csr_occupancy !== '0) begin
+        bank_report::fail($sformatf("csr_occupancy is %0d during reset, %0d cycles after rst_n fell", out.csr_occupancy, now - reset_start));
+      end
+    endfunction
+
+    // Name the outputs that should be low during reset
+    function string quiet_outputs(bank_out_t out);
+      string names = "";
+      if (out.req_credit !== 1'b0) names = {names, " req_credit"};
+      if (out.snp_credit !== 1'b0) names = {names, " snp_credit"};
+      if (out.upd_credit !== 1'b0) names = {names, " upd_credit"};
+      if (out.wdat_credit !== 1'b0) names = {names, " wdat_credit"};
+      if (out.msg_valid !== 1'b0) names = {names, " msg_valid"};
+      if (out.rdat_request !== 2'b00) names = {names, " rdat_request"};
+      if (out.rdat_valid !== 1'b0) names = {names, " rdat_valid"};
+      if (out.csr_request_accepted !== 1'b0) names = {names, " csr_request_accepted"};
+      if (out.csr_snoop_accepted !== 1'b0) names = {names, " csr_snoop_accepted"};
+      if (out.csr_error !== 1'b0) names = {names, " csr_error"};
+      return names;
     endfunction
 
     // Tell whether nothing is open, queued or under way

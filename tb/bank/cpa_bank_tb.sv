@@ -135,7 +135,7 @@ module cpa_bank_tb;
   bank_env env;
   bank_in_t drive;
   bank_out_t sample;
-  logic rst_next;
+  bank_pins_t pins;
   string test_name = "random";
   int unsigned seed = 1;
   int step_limit = 200000;
@@ -174,10 +174,11 @@ module cpa_bank_tb;
       sample.csr_error = csr_error;
       sample.csr_error_code = csr_error_code;
       sample.csr_error_entry = csr_error_entry;
-      env.step(sample, drive, rst_next);
-      rst_n <= rst_next;
-      scan_en <= env.scan_enable;
-      scan_in <= env.scan_bits;
+      if (rst_n === 1'b0 && scan_en !== 1'b0) bank_report::fail("scan_en is high at a clock edge with rst_n low");
+      env.step(sample, drive, pins);
+      rst_n <= pins.rst_n;
+      scan_en <= pins.scan_en;
+      scan_in <= pins.scan_in;
       req_valid <= drive.req_valid;
       req_opcode <= drive.req_opcode;
       req_node <= drive.req_node;
@@ -539,6 +540,148 @@ module cpa_bank_tb;
     settle("snoop behind a sent response");
   endtask
 
+  // Deliver read data while snoop replays wait for mesh SNP places
+  task automatic case_replays_waiting();
+    bank_txn heads [$];
+    bank_txn followers [$];
+    bank_txn reads [$];
+    bank_txn fillers [$];
+    int answered;
+    bank_report::note("case: read completions while snoop replays wait for mesh SNP places");
+    for (int index = 0; index < 6; index++) begin
+      reads.push_back(env.traffic.read(REQ_RD_SHARED, new_line()));
+      reads[index].hold_home = 1;
+      reads[index].hold_agent = 1;
+      heads.push_back(env.traffic.snoop(SNP_DATA, new_line()));
+      heads[index].hold_agent = 1;
+    end
+    `BANK_WAIT(heads[$].forwarded >= 0 && reads[$].home_sent >= 0, 100, "snoops and reads not sent")
+    foreach (heads[index]) followers.push_back(env.traffic.snoop(SNP_INV, heads[index].line));
+    `BANK_WAIT(followers[$].accepted >= 0, 100, "chained snoops not accepted")
+    tick(10);
+
+    // Use up the mesh SNP places so that every replayed snoop waits
+    env.ports.credit_enable[DEST_MESH_SNP] = 0;
+    while (env.ports.slots_used[DEST_MESH_SNP] < BANK_MSG_SLOTS && fillers.size() < 4) begin
+      fillers.push_back(env.traffic.snoop(SNP_DATA, new_line()));
+      fillers[$].hold_agent = 1;
+      `BANK_WAIT(fillers[$].forwarded >= 0, 40, "snoop not forwarded with a mesh SNP place free")
+    end
+
+    // Answer one head at a time, then deliver one read, which needs no replay place
+    answered = 0;
+    foreach (heads[index]) begin
+      int waited = 0;
+      void'(env.traffic.send_response(heads[index], RSP_I));
+      while (heads[index].response_sent < 0 && waited < 40) begin
+        tick();
+        waited++;
+      end
+      if (heads[index].response_sent < 0) break;
+      answered++;
+      reads[index].hold_home = 0;
+      `BANK_WAIT(reads[index].completion >= 0, 60, $sformatf("read completion waited behind %0d snoop replays", answered))
+      bound(reads[index].drs_driven, reads[index].completion, 5, $sformatf("completion after DRS with %0d snoop replays waiting", answered));
+    end
+    bank_report::note($sformatf("%0d snoop responses taken while their replays waited, each followed by a read completion", answered));
+    if (answered == heads.size()) bank_report::note("every head was answered before the replays filled their queue");
+
+    // Return the places and let everything finish
+    env.ports.credit_enable[DEST_MESH_SNP] = 1;
+    foreach (heads[index]) heads[index].hold_agent = 0;
+    foreach (fillers[index]) fillers[index].hold_agent = 0;
+    foreach (reads[index]) begin
+      reads[index].hold_home = 0;
+      reads[index].hold_agent = 0;
+    end
+    settle("replays waiting", 8000);
+  endtask
+
+  // Hold one response behind two writebacks, then open a third writeback of the line.
+  // The roles take entries p to p+2 in the given order: H the writeback sent last, F the
+  // one sent first, S the snoop.
+  task automatic held_at(int p, string order);
+    bank_txn holder;
+    bank_txn first;
+    bank_txn snoop;
+    bank_txn late;
+    logic [36:0] line = new_line();
+    string where = $sformatf("order %s from entry %0d", order, p);
+
+    // Allocate the three roles one at a time, so that they take entries in order
+    for (int index = 0; index < 3; index++) begin
+      bank_txn role;
+      if (order[index] == "S") begin
+        role = env.traffic.snoop(SNP_INV, line);
+        snoop = role;
+      end else begin
+        role = env.traffic.writeback(line);
+        if (order[index] == "H") holder = role;
+        else first = role;
+      end
+      role.hold_agent = 1;
+      `BANK_WAIT(role.accepted >= 0 && (role.granted >= 0 || role.forwarded >= 0), 60, $sformatf("%s: role %0d not taken", where, index))
+      if (role.entry != p + index) bank_report::fail($sformatf("%s: %s took entry %0d, the lowest free was %0d", where, role.describe(), role.entry, p + index));
+    end
+    `BANK_WAIT(holder.grant_seen >= 0 && env.now >= holder.grant_seen && first.grant_seen >= 0 && env.now >= first.grant_seen, 40,
+               $sformatf("%s: grants not seen", where))
+
+    // Answer the snoop while both writebacks are unsent
+    void'(env.traffic.send_response(snoop, RSP_I));
+    `BANK_WAIT(snoop.response_driven >= 0, 40, $sformatf("%s: snoop not answered", where))
+    tick(10);
+    if (snoop.response_sent >= 0) bank_report::fail($sformatf("%s: response not held", where));
+
+    // Open a writeback after the response, which must not hold it
+    if (p + 3 < ENTRIES - SNOOP_RESERVE) begin
+      late = env.traffic.writeback(line);
+      late.hold_agent = 1;
+      `BANK_WAIT(late.granted >= 0, 40, $sformatf("%s: late writeback not granted", where))
+    end
+
+    // Send the writebacks one at a time
+    first.hold_agent = 0;
+    `BANK_WAIT(first.wb_sent >= 0, 40, $sformatf("%s: first writeback not sent", where))
+    tick(20);
+    if (snoop.response_sent >= 0) bank_report::fail($sformatf("%s: response released while entry %0d is unsent", where, holder.entry));
+    holder.hold_agent = 0;
+    `BANK_WAIT(holder.wb_sent >= 0 && snoop.response_sent >= 0, 60, $sformatf("%s: held response not released by the last writeback", where))
+    bound(holder.wb_sent, snoop.response_sent, 8, $sformatf("%s: held response after the last writeback", where));
+    if (late != null) late.hold_agent = 0;
+    `BANK_WAIT(holder.retired >= 0 && first.retired >= 0 && snoop.retired >= 0 && (late == null || late.retired >= 0), 100,
+               $sformatf("%s: roles did not retire", where))
+  endtask
+
+  // Tell whether the writebacks of an order stay below the snoop reserve from entry p
+  function automatic bit roles_fit(string order, int p);
+    for (int index = 0; index < order.len(); index++) begin
+      if (order[index] != "S" && p + index >= ENTRIES - SNOOP_RESERVE) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Repeat the held response with its roles at every entry position
+  task automatic case_held_sweep();
+    string orders [3] = '{"HFS", "SHF", "FSH"};
+    foreach (orders[turn]) begin
+      bank_txn fillers [$];
+      bank_report::note($sformatf("case: held response, roles in order %s from every entry", orders[turn]));
+      for (int p = 0; roles_fit(orders[turn], p); p++) begin
+
+        // Fill the entries below p with reads held at their home
+        `BANK_WAIT(int'(env.occupancy) == fillers.size(), 60, "entries of the last roles not freed")
+        while (fillers.size() < p) begin
+          fillers.push_back(env.traffic.read(REQ_RD_SHARED, new_line()));
+          fillers[$].hold_home = 1;
+          `BANK_WAIT(fillers[$].home_sent >= 0, 40, "filler read not sent")
+        end
+        held_at(p, orders[turn]);
+      end
+      foreach (fillers[index]) fillers[index].hold_home = 0;
+      settle("held sweep", 8000);
+    end
+  endtask
+
   // Hold responses behind writebacks, and release them by a send or a cancel
   task automatic case_held_responses();
     bank_txn wb;
@@ -702,6 +845,56 @@ module cpa_bank_tb;
     stray(SOURCE_MESH_RSP, RSP_S_WB, snoop.entry, BANK_ERROR_STALE);
     tick(30);
     expect_occupancy(0, "after repeated responses");
+    case_waiting_read_errors();
+  endtask
+
+  // Send responses to a read that waits in its chain, with a request passing a blocked update
+  task automatic case_waiting_read_errors();
+    bank_txn head;
+    bank_txn chained;
+    bank_txn passing;
+    bank_txn grants [$];
+    logic [36:0] line = new_line();
+    bank_report::note("case: responses that a read waiting in its chain does not expect");
+    head = env.traffic.read(REQ_RD_SHARED, line);
+    head.hold_home = 1;
+    `BANK_WAIT(head.home_sent >= 0, 40, "head read not sent")
+    chained = env.traffic.read(REQ_RD_OWN, line);
+    `BANK_WAIT(chained.accepted >= 0, 40, "chained read not accepted")
+
+    // The bank is otherwise empty, so the chained read holds the lowest free entry
+    chained.entry = head.entry + 1;
+
+    // Use up the mesh RSP places, so that an update for the chained read waits at the head of its queue
+    env.ports.credit_enable[DEST_MESH_RSP] = 0;
+    while (env.ports.slots_used[DEST_MESH_RSP] < BANK_MSG_SLOTS && grants.size() < 4) begin
+      grants.push_back(env.traffic.writeback(new_line()));
+      grants[$].hold_agent = 1;
+      `BANK_WAIT(grants[$].granted >= 0, 40, "writeback not granted with a mesh RSP place free")
+    end
+    void'(env.traffic.stray(SOURCE_LINK_NDR, NDR_WB_DONE, chained.entry));
+    tick(8);
+
+    // Pass the waiting update with a read, which needs only a link HOM place
+    passing = env.traffic.read(REQ_RD_SHARED, new_line());
+    passing.hold_home = 1;
+    `BANK_WAIT(passing.home_sent >= 0, 40, "read did not pass an update that waits for a mesh RSP place")
+    tick(8);
+    env.model.expect_error(BANK_ERROR_UNEXPECTED, chained.entry);
+    env.ports.credit_enable[DEST_MESH_RSP] = 1;
+    `BANK_WAIT(env.model.errors_pending() == 0, 60, "no error for a completion to a read that waits in its chain")
+
+    // Home data and an acknowledgement for the waiting read are both unexpected
+    stray(SOURCE_LINK_DRS, DRS_DATA_S, chained.entry, BANK_ERROR_UNEXPECTED, 1);
+    stray(SOURCE_MESH_RSP, RSP_ACK, chained.entry, BANK_ERROR_UNEXPECTED);
+    stray(SOURCE_LINK_DRS, DRS_DATA_E, chained.entry, BANK_ERROR_UNEXPECTED, 1);
+
+    // Let the chain and the writebacks finish
+    head.hold_home = 0;
+    passing.hold_home = 0;
+    foreach (grants[index]) grants[index].hold_agent = 0;
+    settle("waiting read errors");
+    if (chained.home_sent < 0) bank_report::fail("chained read was never sent");
   endtask
 
   // Run random traffic over a few lines
@@ -823,7 +1016,9 @@ module cpa_bank_tb;
       "snoops": begin
         case_dirty_snoop_entry();
         case_snoop_chain();
+        case_replays_waiting();
         case_held_responses();
+        case_held_sweep();
         case_snoop_window();
       end
       "errors": begin

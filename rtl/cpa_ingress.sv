@@ -45,8 +45,15 @@ module cpa_ingress
   input  logic [OPCODE_BITS-1:0] link_update_opcode,
   output logic link_update_credit,
 
+  // Bank headers, which tell the entries that wait for mesh data
+  input  logic [BANKS-1:0] msg_valid,
+  input  logic [BANKS-1:0][1:0] msg_dest,
+  input  logic [BANKS-1:0][OPCODE_BITS-1:0] msg_opcode,
+  input  logic [BANKS-1:0][ENTRY_BITS-1:0] msg_entry,
+
   // Mesh data beats to the crossbar
   output logic beat_valid,
+  output logic beat_drop,
   output logic [TID_BITS-1:0] beat_tid,
   output logic beat_half,
   output logic [DATA_BITS-1:0] beat_data,
@@ -56,7 +63,8 @@ module cpa_ingress
 );
 
   localparam int REQ_WIDTH = OPCODE_BITS + NODE_BITS + TXN_BITS + MATCH_BITS;
-  localparam int BEAT_WIDTH = MESH_IN_TAG_BITS + DATA_BITS;
+  localparam int BEAT_WIDTH = 1 + MESH_IN_TAG_BITS + DATA_BITS;
+  localparam int SLOTS = 1 << ENTRY_BITS;
   localparam int LINE_DONE_DEPTH = 4;
   localparam int LINE_DONE_COUNT_BITS = $clog2(LINE_DONE_DEPTH + 1);
 
@@ -257,6 +265,43 @@ module cpa_ingress
     .count(rsp_count_unused)
   );
 
+  // Mark a beat to be dropped unless its entry waits for a mesh line, because the bank writes
+  // beats into the entry's rows before the update that reports them. A writeback waits from its
+  // grant and a snoop from its forward until a line's second beat arrives. A dropped line still
+  // sends its line-done update, so the bank reports the error.
+  logic [BANKS-1:0][SLOTS-1:0] mesh_expected;
+  logic [BANK_BITS-1:0] dat_port_bank;
+  logic [ENTRY_BITS-1:0] dat_port_entry;
+  logic dat_port_half;
+  logic dat_expected;
+
+  assign {dat_port_half, dat_port_bank, dat_port_entry} = dat_port_tag;
+  assign dat_expected = mesh_expected[dat_port_bank][dat_port_entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mesh_expected <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int entry = 0; entry < SLOTS; entry++) begin
+          logic header;
+          logic line_done;
+
+          header = msg_valid[bank] && msg_entry[bank] == ENTRY_BITS'(entry);
+          line_done = dat_port_valid && dat_port_half && dat_expected
+                      && dat_port_bank == BANK_BITS'(bank) && dat_port_entry == ENTRY_BITS'(entry);
+          if (header && (msg_dest[bank] == DEST_MESH_SNP
+                         || (msg_dest[bank] == DEST_MESH_RSP && msg_opcode[bank] == CMP_WB_GRANT))) begin
+            mesh_expected[bank][entry] <= 1'b1;
+          end else if (line_done || (header && msg_dest[bank] == DEST_LINK_HOM
+                                     && (msg_opcode[bank] == HOM_RD_SHARED || msg_opcode[bank] == HOM_RD_OWN))) begin
+            mesh_expected[bank][entry] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // Buffer data beats
   logic beat_head_valid;
   logic [BEAT_WIDTH-1:0] beat_head;
@@ -271,14 +316,14 @@ module cpa_ingress
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(dat_port_valid),
-    .push_data({dat_port_tag, dat_port_data}),
+    .push_data({!dat_expected, dat_port_tag, dat_port_data}),
     .pop(beat_pop),
     .head_valid(beat_head_valid),
     .head_data(beat_head),
     .count(beat_count_unused)
   );
 
-  assign {beat_half, beat_tid, beat_data} = beat_head;
+  assign {beat_drop, beat_half, beat_tid, beat_data} = beat_head;
 
   // A second beat waits until its line-done update has a place
   assign beat_valid = beat_head_valid & (!beat_half | line_done_room);

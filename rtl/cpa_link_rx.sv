@@ -24,6 +24,12 @@ module cpa_link_rx
   output logic [MATCH_BITS-1:0] snp_line,
   input  logic [BANKS-1:0] snp_credit,
 
+  // Bank headers, which tell the reads that wait for a DRS
+  input  logic [BANKS-1:0] msg_valid,
+  input  logic [BANKS-1:0][1:0] msg_dest,
+  input  logic [BANKS-1:0][OPCODE_BITS-1:0] msg_opcode,
+  input  logic [BANKS-1:0][ENTRY_BITS-1:0] msg_entry,
+
   // Updates to mesh ingress
   output logic link_update_valid,
   output logic [TID_BITS-1:0] link_update_tid,
@@ -46,6 +52,7 @@ module cpa_link_rx
   localparam int DRS_SLOTS = LINK_DRS_CREDITS;
   localparam int DRS_SLOT_BITS = $clog2(DRS_SLOTS);
   localparam int UPDATE_CREDIT_BITS = $clog2(UPDATE_QUEUE_DEPTH + 1);
+  localparam int SLOTS = 1 << ENTRY_BITS;
 
   // Load the port register
   logic port_valid;
@@ -245,13 +252,48 @@ module cpa_link_rx
   logic [DRS_SLOTS-1:0][OPCODE_BITS-1:0] drs_opcode;
   logic [DRS_SLOTS-1:0][TID_BITS-1:0] drs_tid;
   logic [2*DRS_SLOTS-1:0][DATA_BITS-1:0] drs_beat_selected;
+  logic [DRS_SLOTS-1:0] drs_used;
+  logic [DRS_SLOTS-1:0] drs_dataless;
   logic drs_free;
+  logic drs_skip;
   logic data_half;
 
   assign drs_arrives = |is_drs;
   assign drs_arriving_opcode = is_drs[0] ? slot_opcode[0] : slot_opcode[1];
   assign drs_arriving_tid = is_drs[0] ? slot_tid[0] : slot_tid[1];
   assign data_half = flits_left == 2'd1;
+
+  // Drop the data of a DRS unless its entry is a read that waits for one, because the bank
+  // writes beats into the entry's rows before the update that reports them. A read waits from
+  // its HOM request until its DRS arrives. A dropped DRS still takes a slot, so that its update
+  // reaches the bank in order.
+  logic [BANKS-1:0][SLOTS-1:0] link_expected;
+  logic drs_keep;
+
+  assign drs_keep = drs_arrives & link_expected[drs_arriving_tid[TID_BITS-1 -: BANK_BITS]][drs_arriving_tid[ENTRY_BITS-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_expected <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int entry = 0; entry < SLOTS; entry++) begin
+          logic header;
+          logic arrived;
+
+          header = msg_valid[bank] && msg_entry[bank] == ENTRY_BITS'(entry);
+          arrived = drs_keep && drs_arriving_tid == {BANK_BITS'(bank), ENTRY_BITS'(entry)};
+          if (header && msg_dest[bank] == DEST_LINK_HOM
+              && (msg_opcode[bank] == HOM_RD_SHARED || msg_opcode[bank] == HOM_RD_OWN)) begin
+            link_expected[bank][entry] <= 1'b1;
+          end else if (arrived || (header && (msg_dest[bank] == DEST_MESH_SNP
+                                              || (msg_dest[bank] == DEST_MESH_RSP && msg_opcode[bank] == CMP_WB_GRANT)))) begin
+            link_expected[bank][entry] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -262,7 +304,7 @@ module cpa_link_rx
       flits_left <= flits_left - 2'd1;
     end else if (header_flit && carries_data != 2'b00) begin
       flits_left <= 2'd2;
-      keep_data <= drs_arrives;
+      keep_data <= drs_keep;
       data_slot <= drs_write_slot;
     end
   end
@@ -299,9 +341,17 @@ module cpa_link_rx
       drs_update_slot <= '0;
       drs_streamed <= '0;
       drs_written <= '0;
+      drs_used <= '0;
+      drs_dataless <= '0;
     end else begin
       if (drs_arrives) begin
         drs_write_slot <= drs_write_slot + 1'b1;
+        drs_used[drs_write_slot] <= 1'b1;
+        drs_dataless[drs_write_slot] <= !drs_keep;
+      end
+      if (drs_skip) begin
+        drs_streamed[drs_stream_slot] <= 1'b1;
+        drs_stream_slot <= drs_stream_slot + 1'b1;
       end
       if (data_flit && keep_data) begin
         drs_written[data_slot][data_half] <= 1'b1;
@@ -316,6 +366,8 @@ module cpa_link_rx
       if (drs_free) begin
         drs_streamed[drs_update_slot] <= 1'b0;
         drs_written[drs_update_slot] <= 2'b00;
+        drs_used[drs_update_slot] <= 1'b0;
+        drs_dataless[drs_update_slot] <= 1'b0;
         drs_update_slot <= drs_update_slot + 1'b1;
       end
     end
@@ -328,7 +380,9 @@ module cpa_link_rx
     end
   end
 
-  // Offer the next beat to the crossbar
+  // Pass over a DRS without data, and offer the next beat to the crossbar
+  assign drs_skip = drs_used[drs_stream_slot] & drs_dataless[drs_stream_slot] & !drs_streamed[drs_stream_slot];
+
   assign beat_valid = drs_written[drs_stream_slot][drs_stream_half] & !drs_streamed[drs_stream_slot];
   assign beat_tid = drs_tid[drs_stream_slot];
   assign beat_half = drs_stream_half;
@@ -340,19 +394,42 @@ module cpa_link_rx
     end
   end
 
-  // Send one update a cycle to mesh ingress, alternating when both are ready
+  // Move a streamed DRS to the completion queue, which frees its slot and credit at once
+  logic drs_ready;
+  logic done_valid;
+  logic done_pop;
+  logic [OPCODE_BITS+TID_BITS-1:0] done_head;
+  logic [$clog2(DRS_SLOTS+1)-1:0] done_count;
+
+  assign drs_ready = drs_streamed[drs_update_slot];
+  assign drs_free = drs_ready && done_count != ($clog2(DRS_SLOTS+1))'(DRS_SLOTS);
+
+  cpa_fifo #(
+    .WIDTH(OPCODE_BITS + TID_BITS),
+    .DEPTH(DRS_SLOTS)
+  ) u_drs_done_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(drs_free),
+    .push_data({drs_opcode[drs_update_slot], drs_tid[drs_update_slot]}),
+    .pop(done_pop),
+    .head_valid(done_valid),
+    .head_data(done_head),
+    .count(done_count)
+  );
+
+  // Send one update a cycle to mesh ingress, alternating when both kinds wait
   logic [UPDATE_CREDIT_BITS-1:0] update_credits;
   logic update_room;
-  logic drs_ready;
   logic prefer_ndr;
   logic send_drs;
   logic send_ndr;
 
   assign update_room = update_credits != '0;
-  assign drs_ready = drs_streamed[drs_update_slot];
-  assign send_drs = update_room & drs_ready & (!ndr_head_valid | !prefer_ndr);
+  assign send_drs = update_room & done_valid & (!ndr_head_valid | !prefer_ndr);
   assign send_ndr = update_room & ndr_head_valid & !send_drs;
-  assign drs_free = send_drs;
+  assign done_pop = send_drs;
   assign ndr_pop = send_ndr;
 
   always_ff @(posedge clk) begin
@@ -362,7 +439,7 @@ module cpa_link_rx
       link_update_valid <= 1'b0;
     end else begin
       update_credits <= update_credits + UPDATE_CREDIT_BITS'(link_update_credit) - UPDATE_CREDIT_BITS'(send_drs | send_ndr);
-      if (drs_ready && ndr_head_valid && update_room) begin
+      if (done_valid && ndr_head_valid && update_room) begin
         prefer_ndr <= !prefer_ndr;
       end
       link_update_valid <= send_drs | send_ndr;
@@ -371,9 +448,8 @@ module cpa_link_rx
 
   always_ff @(posedge clk) begin
     if (send_drs) begin
-      link_update_tid <= drs_tid[drs_update_slot];
+      {link_update_opcode, link_update_tid} <= done_head;
       link_update_source <= SOURCE_LINK_DRS;
-      link_update_opcode <= drs_opcode[drs_update_slot];
     end else begin
       link_update_tid <= ndr_head_tid;
       link_update_source <= SOURCE_LINK_NDR;
@@ -381,17 +457,24 @@ module cpa_link_rx
     end
   end
 
-  // Return credits one a cycle per class, snoop credits only while enabled
+  // Return credits one a cycle per class, a freed place in the cycle it frees,
+  // snoop credits only while enabled
   logic [3:0] snp_owed;
   logic [3:0] ndr_owed;
   logic [3:0] drs_owed;
+  logic [1:0] snp_freed;
+  logic [1:0] ndr_freed;
+  logic [1:0] drs_freed;
   logic snp_return;
   logic ndr_return;
   logic drs_return;
 
-  assign snp_return = rst_n & enable & snp_owed != '0;
-  assign ndr_return = rst_n & ndr_owed != '0;
-  assign drs_return = rst_n & drs_owed != '0;
+  assign snp_freed = 2'(snoop_pop) + bad_snoops;
+  assign ndr_freed = 2'(ndr_pop) + bad_ndrs;
+  assign drs_freed = 2'(drs_free) + bad_drss;
+  assign snp_return = rst_n & enable & (snp_owed != '0 || snp_freed != '0);
+  assign ndr_return = rst_n & (ndr_owed != '0 || ndr_freed != '0);
+  assign drs_return = rst_n & (drs_owed != '0 || drs_freed != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -399,9 +482,9 @@ module cpa_link_rx
       ndr_owed <= 4'(LINK_NDR_CREDITS);
       drs_owed <= 4'(LINK_DRS_CREDITS);
     end else begin
-      snp_owed <= snp_owed + 4'(snoop_pop) + 4'(bad_snoops) - 4'(snp_return);
-      ndr_owed <= ndr_owed + 4'(ndr_pop) + 4'(bad_ndrs) - 4'(ndr_return);
-      drs_owed <= drs_owed + 4'(drs_free) + 4'(bad_drss) - 4'(drs_return);
+      snp_owed <= snp_owed + 4'(snp_freed) - 4'(snp_return);
+      ndr_owed <= ndr_owed + 4'(ndr_freed) - 4'(ndr_return);
+      drs_owed <= drs_owed + 4'(drs_freed) - 4'(drs_return);
     end
   end
 

@@ -136,6 +136,7 @@ module cpa_top
   logic [OPCODE_BITS-1:0] link_update_opcode;
   logic link_update_credit;
   logic mesh_beat_valid;
+  logic mesh_beat_drop;
   logic [TID_BITS-1:0] mesh_beat_tid;
   logic mesh_beat_half;
   logic [DATA_BITS-1:0] mesh_beat_data;
@@ -204,7 +205,12 @@ module cpa_top
     .link_update_source(link_update_source),
     .link_update_opcode(link_update_opcode),
     .link_update_credit(link_update_credit),
+    .msg_valid(msg_valid),
+    .msg_dest(msg_dest),
+    .msg_opcode(msg_opcode),
+    .msg_entry(msg_entry),
     .beat_valid(mesh_beat_valid),
+    .beat_drop(mesh_beat_drop),
     .beat_tid(mesh_beat_tid),
     .beat_half(mesh_beat_half),
     .beat_data(mesh_beat_data),
@@ -230,6 +236,10 @@ module cpa_top
     .snp_txn(snp_txn),
     .snp_line(snp_line),
     .snp_credit(snp_credit),
+    .msg_valid(msg_valid),
+    .msg_dest(msg_dest),
+    .msg_opcode(msg_opcode),
+    .msg_entry(msg_entry),
     .link_update_valid(link_update_valid),
     .link_update_tid(link_update_tid),
     .link_update_source(link_update_source),
@@ -250,6 +260,7 @@ module cpa_top
     .rst_n(xbar_rst_n),
     .scan_en(scan_en),
     .mesh_beat_valid(mesh_beat_valid),
+    .mesh_beat_drop(mesh_beat_drop),
     .mesh_beat_tid(mesh_beat_tid),
     .mesh_beat_half(mesh_beat_half),
     .mesh_beat_data(mesh_beat_data),

@@ -9,6 +9,7 @@ module cpa_xbar
 
   // Mesh beats from ingress
   input  logic mesh_beat_valid,
+  input  logic mesh_beat_drop,
   input  logic [TID_BITS-1:0] mesh_beat_tid,
   input  logic mesh_beat_half,
   input  logic [DATA_BITS-1:0] mesh_beat_data,
@@ -59,11 +60,13 @@ module cpa_xbar
   localparam int COLUMNS = BANKS / 2;
   localparam int WRITE_CREDIT_BITS = $clog2(BANK_WDAT_DEPTH + 1);
 
-  // Inbound: one beat a bank a cycle, the two streams taking turns when they meet
+  // Inbound: one beat a bank a cycle, the two streams taking turns when they meet, and a
+  // mesh beat marked to be dropped leaves its buffer without reaching a bank
   logic [BANK_BITS-1:0] mesh_bank;
   logic [BANK_BITS-1:0] link_bank;
   logic [BANKS-1:0][WRITE_CREDIT_BITS-1:0] write_credits;
   logic mesh_ready;
+  logic mesh_write;
   logic link_ready;
   logic clash;
   logic link_first;
@@ -72,16 +75,17 @@ module cpa_xbar
 
   assign mesh_bank = mesh_beat_tid[TID_BITS-1 -: BANK_BITS];
   assign link_bank = link_beat_tid[TID_BITS-1 -: BANK_BITS];
-  assign mesh_ready = mesh_beat_valid && write_credits[mesh_bank] != '0;
+  assign mesh_ready = mesh_beat_valid && !mesh_beat_drop && write_credits[mesh_bank] != '0;
   assign link_ready = link_beat_valid && write_credits[link_bank] != '0;
   assign clash = mesh_ready && link_ready && mesh_bank == link_bank;
-  assign mesh_beat_pop = mesh_ready & !(clash & link_first);
+  assign mesh_write = mesh_ready & !(clash & link_first);
+  assign mesh_beat_pop = mesh_write | (mesh_beat_valid & mesh_beat_drop);
   assign link_beat_pop = link_ready & !(clash & !link_first);
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       write_from_link[bank] = link_beat_pop && link_bank == BANK_BITS'(bank);
-      write_valid[bank] = write_from_link[bank] || (mesh_beat_pop && mesh_bank == BANK_BITS'(bank));
+      write_valid[bank] = write_from_link[bank] || (mesh_write && mesh_bank == BANK_BITS'(bank));
     end
   end
 

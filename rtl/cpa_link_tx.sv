@@ -441,7 +441,7 @@ module cpa_link_tx
     link_tx_flit <= send_data ? data_beat : header_flit;
   end
 
-  // Give the banks their places back one a cycle
+  // Give the banks their places back one a cycle, a place in the cycle it frees
   logic [BANKS-1:0][SLOT_COUNT_BITS-1:0] hom_owed;
   logic [BANKS-1:0][SLOT_COUNT_BITS-1:0] ack_owed;
   logic [BANKS-1:0][1:0] acks_freed;
@@ -461,10 +461,12 @@ module cpa_link_tx
       ack_msg_credit <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        hom_msg_credit[bank] <= hom_owed[bank] != '0;
-        ack_msg_credit[bank] <= ack_owed[bank] != '0;
-        hom_owed[bank] <= hom_owed[bank] + SLOT_COUNT_BITS'(hom_pop[bank]) - SLOT_COUNT_BITS'(hom_owed[bank] != '0);
-        ack_owed[bank] <= ack_owed[bank] + SLOT_COUNT_BITS'(acks_freed[bank]) - SLOT_COUNT_BITS'(ack_owed[bank] != '0);
+        hom_msg_credit[bank] <= hom_owed[bank] != '0 || hom_pop[bank];
+        ack_msg_credit[bank] <= ack_owed[bank] != '0 || acks_freed[bank] != '0;
+        hom_owed[bank] <= hom_owed[bank] + SLOT_COUNT_BITS'(hom_pop[bank])
+                          - SLOT_COUNT_BITS'(hom_owed[bank] != '0 || hom_pop[bank]);
+        ack_owed[bank] <= ack_owed[bank] + SLOT_COUNT_BITS'(acks_freed[bank])
+                          - SLOT_COUNT_BITS'(ack_owed[bank] != '0 || acks_freed[bank] != '0);
       end
     end
   end

@@ -138,7 +138,7 @@ module cpa_mesh_channel
     port_hdr <= header;
   end
 
-  // Give each bank its places back one a cycle
+  // Give each bank its places back one a cycle, a place in the cycle it frees
   logic [BANKS-1:0][SLOT_COUNT_BITS-1:0] owed;
 
   always_ff @(posedge clk) begin
@@ -147,8 +147,8 @@ module cpa_mesh_channel
       msg_credit <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        msg_credit[bank] <= owed[bank] != '0;
-        owed[bank] <= owed[bank] + SLOT_COUNT_BITS'(pick[bank]) - SLOT_COUNT_BITS'(owed[bank] != '0);
+        msg_credit[bank] <= owed[bank] != '0 || pick[bank];
+        owed[bank] <= owed[bank] + SLOT_COUNT_BITS'(pick[bank]) - SLOT_COUNT_BITS'(owed[bank] != '0 || pick[bank]);
       end
     end
   end

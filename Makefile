@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bank.mk
 include tb/tb.mk
+include model/model.mk
 include scripts/checks.mk
 include signoff/signoff.mk
 

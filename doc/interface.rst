@@ -476,7 +476,12 @@ Transactions
 
 The on-die caching agents return exactly one response for each snoop. An
 on-die requester acknowledges a read completion only after it has received
-the RSP header and both DAT beats.
+the RSP header and both DAT beats. A caching agent sends no new request for a line while
+it has a writeback of that line open, that is, until it has received
+``CMP_WB_DONE`` or sent ``RSP_WB_CANCEL``. The agent does not order a read
+behind a writeback (rule 1), so without this a read could reach the home
+ahead of its own agent's writeback and be served stale data; the message
+model found this case (``doc/models.rst``).
 
 Conflicts and ordering
 ----------------------

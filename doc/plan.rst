@@ -23,18 +23,27 @@ Levels
    * - top
      - ``cpa_top``
      - 1
-     - 16,000
+     - 16,000 planned, 34,066 at the first synthesis
      - none
    * - tracker bank
      - ``cpa_bank``
      - 8, ``u_bank0`` to ``u_bank7``
-     - 22,000 each
+     - 22,000 planned, 10,823 at the first synthesis
      - ``fakeram7_64x256`` (line data), ``fakeregfile_32x46`` (entry state)
 
 The banks are written out by name in ``cpa_top`` so that scripts and
 sign-off see plain instance names. A bank holds ``ENTRIES`` transactions
 (``cpa_pkg``, 32 planned, 24 to 32 accepted). The SRAMs keep their size
 whatever ``ENTRIES`` is.
+
+``ENTRIES`` is 32. It was set from the first synthesis, where the value
+whose bank comes nearest the planned 22,000 cells is the largest accepted
+one: the bank synthesized to 10,823 cells (3,676 registers, 89 clock gates,
+1,827 um2 of standard cells) at 32 entries. The plan's estimate counted
+more logic per entry than the bank needs. No logic is added to reach it.
+The top came to 34,066 cells against the planned 16,000, because every
+bank's header outputs run to both ends of the band and the four data
+streams are registered at each slice.
 
 Tracker bank
 ------------
@@ -90,6 +99,12 @@ others:
 - An entry that retires in S2 is masked out of the S1 match in the same
   cycle.
 - An entry is freed only after its line-data reads have read both halves.
+
+The match flip-flops, the held and unsent flags among them, are written at
+the end of S1, so the next event's S1 match already sees them. The message
+and pipeline models showed that flags written in S2 instead would let a
+writeback's cancel in S1 miss a response that S2 marks held in the same
+cycle, so that the response never leaves.
 
 The line-data SRAM has one port. A line is written as two consecutive beats
 and read as two consecutive beats. Writes from the two-beat data buffer take
@@ -223,8 +238,8 @@ south-edge signals, on M7.
      - figure
      - derivation
    * - bank
-     - 100 x 77 um (estimate)
-     - 54% standard-cell utilization at the floorplan over the core less macros and halos
+     - 83.376 x 66.96 um
+     - 54% standard-cell utilization at the floorplan over the core less macros and halos (below)
    * - line-data SRAM
      - 33.25 x 46.8 um
      - at the bank's far corner, pins facing into the bank
@@ -232,11 +247,25 @@ south-edge signals, on M7.
      - 6.08 x 16.8 um
      - beside the tracker control
    * - band
-     - 104 um high (estimate)
-     - from the wire count below
+     - 120.96 um high
+     - from the wire count and the top's global route (below)
+   * - channel
+     - 9.936 um
+     - at most 12 um
    * - die
-     - about 430 x 258 um
+     - 363.312 x 254.88 um
      - four bank columns with three channels, two bank rows and the band
+
+Bank outline
+~~~~~~~~~~~~
+
+The first synthesis gave 1,827 um2 of standard cells. At 54% that needs
+3,383 um2 of free core. The two SRAMs with a 1.08 um halo take
+35.41 x 48.96 + 8.24 x 18.96 = 1,890 um2, so the core needs about
+5,270 um2. The bank is 83.376 x 66.96 um (193 columns of 0.432 um and 31
+rows of 2.16 um), with the core 1.08 um inside the edge, which keeps the
+site, M4 and M5 tracks aligned in the R0 and MX copies. Its utilization at
+the floorplan is 53.5%.
 
 Band height
 ~~~~~~~~~~~
@@ -249,8 +278,12 @@ and credit wires, and the register port's bank signals. The band routes them
 on M4 (0.048 um pitch) and M6 (0.064 um pitch) at 55% use, and the M6
 supply straps take about 17% of the M6 tracks. One micrometre of band height
 then carries 0.55 x (20.8 + 0.83 x 15.6) = 18.6 wires, so 1,900 wires need
-102 um. The band is planned at 104 um, to be checked by the top's global
-route (overflow and centre-line crossings on M4 and M6).
+102 um. The top's first global route, with the band at 103.68 um, showed
+3,115 nets crossing the centre line (the header buses run to both ends of
+the band, which the estimate counted once) and 1,007 tracks of overflow.
+At 55% use of M4 and M6 those nets need about 124 um before the straps. The
+band is 120.96 um, where the global route leaves 352 tracks of overflow
+after repair and the detailed route is clean (``runs/top-route-1.rst``).
 
 Bank pins
 ~~~~~~~~~

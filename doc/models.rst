@@ -1,0 +1,339 @@
+Protocol models
+===============
+
+Two Murphi models check the conflict and ordering rules of the tracker
+bank. The message
+model checks the rules between the caching agents, this agent and a remote
+home, with the agent reduced to its rules. The pipeline model checks one
+bank cycle by cycle, with its tables, its S0, S1 and S2 stages and the
+stalls and bypasses of the plan. Both run at the smallest size at which
+requests collide: one or two lines, three entries, one entry reserved for
+snoops (``SNOOP_RESERVE`` is 2 in the RTL).
+
+Running the models
+------------------
+
+You need the model checker rumur (``apt-get install rumur``). The make
+target installs nothing and stops with that hint if rumur is missing.
+
+.. code-block:: sh
+
+   make model          # both models, then every negative run
+   make model-pass     # both models only
+   make model-wide     # the pipeline with a wider environment, about 50 minutes
+
+``model/run_model.sh`` generates C from each model, compiles it with
+``cc -O2 -mcx16 -lpthread`` and runs it under a time limit
+(``MODEL_TIME_LIMIT``, 300 s) on ``MODEL_THREADS`` threads (4). A model
+passes only if it explores every state, reaches every ``cover`` and finds no
+error. A run that exceeds the limit fails. Logs, generated C and verifiers
+are placed in ``build/model``.
+
+Each negative run, listed in ``model/negative_runs.txt``, sets one constant
+of a model so that one rule or mechanism is broken. The run must stop with
+an error whose report contains the text given in the list, so every check
+of the models is seen to fail once. Negative runs use one thread, which
+gives the shortest counterexample, and four of them run at a time.
+
+Results
+-------
+
+The figures are from ``make model`` on the project machine with rumur
+2025.02.02 from the Debian package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Check time, 4 threads
+     - Result
+   * - message
+     - one line, 3 entries, 1 reserved, 2 on-die caching agents, 2 remote
+       requesters, one home
+     - 259,436
+     - 22 s
+     - no error, 8 covers reached
+   * - pipeline
+     - one bank, 3 entries, 1 reserved, 2 lines, output queues of one slot
+     - 1,161,107
+     - about 140 s
+     - no error, 6 covers reached
+
+Most of the check time is rumur's progress check, which runs after the
+state search. The whole target, with generation, compilation and the 15
+negative runs, takes about 7 minutes.
+
+Message model
+-------------
+
+The message model (``model/message.m``) has one line, two on-die caching
+agents behind the mesh, this agent, the link, one remote home and
+requesters on two other sockets. The mesh channels REQ, RSP, SNP and DAT are
+each in order, with no order between channels. The link classes SNP, HOM,
+NDR and DRS are each in order, and acknowledgements travel in the HOM
+order. The home follows the home-snooped flow of "Intel's Quick Path
+Evolved", section "Coherency Protocol": it takes one request at a time for
+the line, snoops every other holder, sends data and completion to the
+requester and waits for the requester's acknowledgement before it starts
+the next request. It accepts writebacks and snoop responses at any time.
+
+The agent is reduced to rules R1 to R11: request chains of reads, grant and
+send of writebacks, snoop chains, held snoop responses, retirement on the
+acknowledgement, the snoop reserve, the order of acknowledgements, and the
+answers of a caching agent whose writeback has no entry yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How the model checks it
+   * - Ownership
+     - Invariant: at most one agent holds the line exclusive, modified or
+       as an unsent dirty writeback, and then no other agent holds it.
+   * - Data
+     - Every read returns the latest written value, checked when an on-die
+       or remote requester installs its data. Every valid copy holds the
+       latest value.
+   * - Order
+     - The home stops on a snoop response that arrives ahead of a writeback
+       that its caching agent sent before it answered (R4), on a writeback
+       from an agent it does not see as owner, and on a second request from
+       this socket while one is open (R1, R10).
+   * - Unexpected messages
+     - Every receiver stops on a message that its state does not expect,
+       including a response for a free entry (R7) and a snoop between the
+       data and the acknowledgement of a read (SNOOP_WINDOW, R5).
+   * - Deadlock
+     - From every state, a state can be reached in which every request of
+       every agent has completed.
+
+Pipeline model
+--------------
+
+The pipeline model (``model/pipeline.m``) has one bank of three entries with
+its match flops (valid, line, tail, kind, home response seen, writeback
+unsent, response held), its state table rows (phase, next pointer and its
+valid, response, dirty and data flags), the free list and the line-data
+rows, two halves per entry. Each rule firing is one clock cycle. Events
+arrive from a small environment: new snoops, new local reads and
+writebacks, updates by tracker ID for entries in the right phase, and line
+data for the write port. The environment takes the headers from three
+output queues (mesh SNP, mesh RSP, link HOM with acknowledgements) of one
+slot each. Its home keeps the window of R5 and sends no data for a read of a
+line while a snoop it sent for that line is unanswered.
+
+The model has the three stalls and the bypasses of the plan:
+
+* S0 issues an event only when the entry and output slots it needs remain
+  after counting the events in S1 and S2.
+* A join holds S2 for two cycles, and in the second cycle S1 holds and S0
+  issues nothing.
+* A new local request waits while only ``SNOOP_RESERVE`` entries are free.
+* The S2 row write is forwarded to the next event's S2, merged under the
+  write mask.
+* S1 matches the flops as S2 leaves them in the same cycle. This extends
+  the plan's bypass for retiring entries, see the first counterexample
+  below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How the model checks it
+   * - No event lost
+     - Every queue push is checked for room, a new transaction in S1 must
+       find a free entry, and every update must find its entry in the
+       expected phase. The bank must be able to drain from every state.
+   * - Chain integrity
+     - Invariant: every chained entry is the target of a valid next
+       pointer, of a pending join write or of a queued replay. A read is
+       sent, and a snoop is forwarded, only when no older entry of its kind
+       and line is open, so replays follow arrival order.
+   * - One sent read per line
+     - Invariant: at most one read of a line is sent or delivered.
+   * - Reserve
+     - A local request never takes one of the last ``SNOOP_RESERVE`` free
+       entries.
+   * - Line data (R9)
+     - A line-data write must not reach rows with a read outstanding, a
+       read must find rows that still belong to its entry, and a free entry
+       has no read outstanding.
+   * - Deadlock
+     - From every state, a state can be reached with every entry free and
+       the pipeline and input queues empty.
+
+Decisions the rules did not settle
+----------------------------------
+
+These choices were made for the models. The ones marked as open need a
+decision before the bank RTL or the interface specification is written.
+
+#. (Open) A caching agent sends no request for a line while it has a
+   writeback of that line open, until it receives WB_CMP or has sent
+   WB_CANCEL. R1 lets a read pass an unsent writeback, so without this rule
+   a read can reach the home ahead of the same agent's writeback, and the
+   home returns memory data without the written value (run
+   ``message-read-during-writeback``). The rule belongs in the mesh
+   interface as a requirement on the caching agents. The alternative is a
+   change to R1: a read waits for unsent writebacks of its own requester.
+#. (Open) S1 matches the match flops as S2 leaves them in the same cycle.
+   The plan's bypass masks only a retiring entry, which is not enough when
+   S2 writes the held and unsent flops (run ``pipeline-retire-mask-only``,
+   first counterexample below). The wider bypass is a per-entry term from
+   the S2 decode, like the retirement mask, and adds no address compare to
+   the one-cycle match. Writing the held and unsent flops at the end of S1,
+   as the bank RTL does, gives the next event the same view and closes the
+   hazard as well. The model has not been run in that form, and the plan's
+   list of bypasses must name whichever form is kept.
+#. The home keeps presence per caching agent and sends one snoop for each
+   on-die agent that holds the line. Two snoops for one line can therefore
+   be open in a bank at once, which is what forms snoop chains.
+#. The home serves one request for the line at a time and holds it until
+   the requester's acknowledgement. This keeps the R5 window.
+#. A caching agent whose writeback has no grant yet answers every snoop
+   with RSP_I_WB and its dirty data, since it keeps no copy of the line. It
+   answers the later grant with WB_CANCEL.
+#. R4 is decided when the snoop response header arrives. The message model
+   holds it for the writebacks of the line unsent at that moment. In the
+   pipeline the send event of a writeback clears the held flags of its
+   line and queues a replay for each held response. The replay matches
+   the line again and is held again if a writeback is still unsent, which
+   can also hold it for a writeback granted after the response arrived.
+   Writebacks never wait, so the response is always released.
+#. The free flop of a new entry is cleared at the end of S1, together with
+   its match flops. S0 therefore counts the entry claims of new
+   transactions in S1 and the slot claims of events in S1 and S2.
+#. An event held in S1 during a join does its S1 work, including the row
+   read, in the cycle in which it leaves S1.
+#. S0 takes the highest-priority source whose entry and slots fit, so a
+   new snoop that waits for a mesh SNP slot does not block a replay.
+   Line-data arrivals go ahead of header updates.
+#. The data of a read is written to the line-data rows before the bank
+   sees its DRS update. A line write starts only when its data-in update
+   has room, and a line read, once started, takes two consecutive cycles.
+#. Data versions are a fresh flag per copy rather than a counter. A write
+   marks every other copy stale, which is exact for the data check and
+   keeps the state space small. A line and its two beats or flits travel
+   as one message in the message model.
+#. A read for shared data always gets DATA_S.
+
+Counterexamples
+---------------
+
+Two counterexamples came up while the models were built. The model change
+each led to is part of the models above.
+
+**Held response released by nobody.** With the bypasses exactly as in the
+plan, a snoop response in S2 sets the held flop of its entry in the same
+cycle in which a writeback cancel of the same line looks for held responses
+in S1. The cancel sees no held response and releases nothing, the snoop
+stays held, and a second snoop chained behind it never leaves. The first
+form found was two writeback send events in consecutive cycles that both
+released one held response, which queued its replay twice. The fix is the
+wider bypass of decision 2. Test case:
+``tests/cases/model/held_response_release_same_cycle.txt``.
+
+**Reserve taken without an error.** With S0 ignoring only the entry claimed
+in S1, a snoop and then a writeback were issued back to back, and the
+writeback took the reserved entry. Nothing failed at this size, because
+the reserve hid the case of a new transaction that finds no entry. The
+pipeline model now checks at allocation that a local request leaves
+``SNOOP_RESERVE`` entries free. Test case:
+``tests/cases/model/reserved_entry_counted_in_flight.txt``.
+
+Each negative run reproduces a review finding or shows why a rule is
+needed. Every run and its test case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Broken rule
+     - Check that stops it
+     - Test case
+   * - message-no-hold
+     - R4, DR-1
+     - snoop response ahead of the writeback
+     - writeback_ahead_of_held_response.txt
+   * - message-snoop-retires-in-chain
+     - R3 replaced by the plan's retirement in the chain, DR-7
+     - deadlock
+     - answered_snoops_free_the_reserve.txt
+   * - message-ack-overtaken
+     - R10
+     - second request from this socket
+     - acknowledgement_before_reused_tracker.txt
+   * - message-writeback-answers-clean
+     - R8
+     - stale data
+     - writeback_waiting_without_entry_snooped.txt
+   * - message-reads-unchained
+     - R1
+     - second request from this socket
+     - reads_of_one_line_in_order.txt
+   * - message-read-during-writeback
+     - decision 1
+     - writeback from an agent not seen as owner
+     - read_behind_own_writeback.txt
+   * - message-no-reserve
+     - R6 at 2 entries, DR-6
+     - deadlock
+     - snoop_takes_reserved_entry.txt
+   * - pipeline-join-late
+     - join stall one cycle late, DR-3
+     - orphaned chain entry
+     - join_then_update_to_tail.txt
+   * - pipeline-no-slot-count
+     - slot claims of S1 and S2 ignored, DR-8
+     - event lost
+     - output_slot_counted_in_flight.txt
+   * - pipeline-free-before-read
+     - R9
+     - line data read after its entry was freed
+     - dirty_snoop_freed_after_data_read.txt
+   * - pipeline-no-forward
+     - S2 write forward
+     - orphaned chain entry
+     - next_pointer_forward.txt
+   * - pipeline-no-retire-mask
+     - retirement mask of the S1 match
+     - orphaned chain entry
+     - retiring_entry_masked_from_match.txt
+   * - pipeline-retire-mask-only
+     - decision 2
+     - deadlock
+     - held_response_release_same_cycle.txt
+   * - pipeline-no-entry-count
+     - entry claims of S1 ignored, DR-8
+     - reserved entry taken
+     - reserved_entry_counted_in_flight.txt
+   * - pipeline-no-reserve
+     - R6, DR-6
+     - deadlock
+     - snoop_reserve_behind_reads.txt
+
+The message model cannot show DR-6 at three entries. With two caching
+agents at most two reads are open, and a writeback always completes, so a
+third entry is always left for a snoop. The run therefore uses two entries.
+
+What the models leave out
+-------------------------
+
+The message model leaves out the bank pipeline, credits and queue depths.
+Its channels are sized so that they never fill, and a full channel stops
+the model. It leaves out reset (R11), the remote requesters' own link
+traffic, which the home applies at once, and a home that breaks the R5
+window. Responses for free entries (R7) cannot occur in it and would stop
+it as errors.
+
+The pipeline model leaves out data values and coherence, which the message
+model covers, reset, and back pressure on line data leaving the bank. Its
+environment is cut down so that the check finishes in time: output credits
+are returned to all three queues together or withheld from all, at most two
+snoops are open at once, and the input queues and output queues hold one
+item each. With credits returned per queue and two snoops open per line
+(``make model-wide``) the model has 5,811,572 states and finds no error,
+progress check included, but the run takes 49 minutes on four threads, so
+it is not part of ``make model``.

@@ -1,0 +1,30 @@
+# Protocol models
+
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
+MODEL_TIME_LIMIT ?= 300
+RUMUR ?= rumur
+MODEL_CC ?= cc
+
+MODEL_ENV = RUMUR=$(RUMUR) MODEL_CC=$(MODEL_CC) MODEL_THREADS=$(MODEL_THREADS) \
+            MODEL_TIME_LIMIT=$(MODEL_TIME_LIMIT)
+
+.PHONY: model model-pass model-fail model-wide
+
+model: model-pass model-fail
+
+# Check both models in full, one after the other on MODEL_THREADS threads
+model-pass:
+	$(MODEL_ENV) MODEL_BUILD=$(MODEL_BUILD) model/run_model.sh pass message model/message.m
+	$(MODEL_ENV) MODEL_BUILD=$(MODEL_BUILD) model/run_model.sh pass pipeline model/pipeline.m
+
+# Break each rule in turn and require the models to catch it, four single-thread runs at a time
+model-fail:
+	grep -v '^#' model/negative_runs.txt | \
+	  $(MODEL_ENV) MODEL_BUILD=$(MODEL_BUILD)/negative xargs -P 4 -L 1 \
+	  sh -c 'run=$$0 source=$$1 settings=$$2; shift 2; model/run_model.sh fail "$$run" "model/$$source.m" "$$settings" "$$*"'
+
+# Check the pipeline with credits returned per queue and two snoops open per line (about 50 minutes)
+model-wide:
+	$(MODEL_ENV) MODEL_TIME_LIMIT=5400 MODEL_BUILD=$(MODEL_BUILD) \
+	  model/run_model.sh pass pipeline-wide model/pipeline.m CREDIT_CHOICES=7,SNOOPS_OPEN=4

@@ -10,11 +10,13 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # Place and route, and the placer's own checks
 PNR ?= laypnr
-PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
+PNR_SETTINGS = tools/pnr_settings.tcl
+PNR_RUN = PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 
 # Simulation
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
+SIM_FLAGS ?= --threads 4 --build-threads 4
 
 # Equivalence
 EQUIV ?= eqcheck

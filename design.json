@@ -75,7 +75,8 @@
       "+test=reset",
       "+test=ordering",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=model"
     ],
     "timescale": "1ns/1ps"
   },

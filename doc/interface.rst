@@ -694,8 +694,14 @@ read-only register is ignored with an OKAY response.
 
 ``ERROR.BAD_OPCODE`` is set by a mesh REQ or RSP header with an opcode that
 the tables above do not list, by a link slot of class HOM, and by a link SNP,
-NDR or DRS slot with an opcode not listed. Such a message is dropped, and its
-credit is returned. A snoop in the rule 5 window is still processed.
+NDR or DRS slot with an opcode not listed or a DRS slot without its
+``data`` bit. Such a message is dropped. Its credit is returned, except for a
+HOM slot, whose sender held no credit because the agent never returns HOM
+credits (``link_rx_credit[1]`` is always 0). ``ERROR_INFO.tid`` is 0 for
+``BAD_OPCODE``, the responding tid for ``STALE`` and ``UNEXPECTED``, and the
+new snoop's own tid for ``SNOOP_WINDOW``. When several errors arrive in one
+cycle, ``ERROR_INFO`` keeps the one from the lowest bank, and a bank error
+before a bad opcode. A snoop in the rule 5 window is still processed.
 
 Latency and throughput
 ----------------------

@@ -47,3 +47,7 @@ load_ff = 10
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends on a lockup latch where it leaves the bank, so that the next segment at the top captures on a later clock edge"
+
+# Power from the first random mix, the bank's busiest run
+[power]
+workload = "test=random,seed=1"

@@ -45,3 +45,7 @@ reason = "scan flip-flops and chains are added after synthesis; the RTL ties the
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each top chain segment ends on a lockup latch before it enters a bank, so that the bank's first scan flop captures on a later clock edge"
+
+# Power from the sustained workload run
+[power]
+workload = "test=workload"

@@ -24,7 +24,7 @@ class caching_agent;
     this.log = log;
     this.store = store;
     this.node = node;
-    next_txn = 0;
+    next_txn = 12'($urandom);
     outstanding = 0;
     cancel_writebacks = 0;
   endfunction
@@ -174,7 +174,8 @@ class caching_agent;
     end
   endfunction
 
-  // Writeback grant; returns 1 with the data to send, 0 to cancel, -1 for a grant out of turn
+  // Writeback grant; returns 1 with the data to send, 0 to cancel, -1 for a grant out of turn.
+  // A cancelled writeback stays open until its cancel has been sent.
   function int grant(header_t header, output line_data_t data, output line_t line);
     data = '0;
     if (!find_line(txn_of(header), line)) begin
@@ -187,9 +188,7 @@ class caching_agent;
     pending[line].granted = 1;
     pending[line].tid = tid_of(header);
     if (pending[line].cancel_on_grant || cancel_writebacks) begin
-      line_of_txn.delete(int'(pending[line].txn));
-      pending.delete(line);
-      outstanding--;
+      pending[line].ack_queued = 1;
       return 0;
     end
     data = value[line];

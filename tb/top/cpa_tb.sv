@@ -99,6 +99,8 @@ module cpa_tb;
 
   environment env;
   event cycle_done;
+  int seed;
+  bit seeded;
   string test_name;
   longint cycle_limit;
   bit enabled;
@@ -155,6 +157,12 @@ module cpa_tb;
     dut_outputs_t outputs;
     dut_inputs_t inputs;
     if (env != null) begin
+
+      // Seed this process too, since the models draw their traffic here
+      if (!seeded) begin
+        void'($urandom(seed));
+        seeded = 1;
+      end
       outputs.mesh_in_req_credit = mesh_in_req_credit;
       outputs.mesh_in_rsp_credit = mesh_in_rsp_credit;
       outputs.mesh_in_dat_credit = mesh_in_dat_credit;
@@ -822,6 +830,24 @@ module cpa_tb;
     wait_cycles(200);
     env.link.hom.withhold = 0;
     wait_idle("dirty snoops");
+
+    $display("reserve: bursts of dirty snoops in every bank above held reads");
+    for (int fill = 12; fill <= 21; fill += 9) begin
+      env.home.hold_reads = 1;
+      for (int index = 0; index < fill * BANKS; index++) begin
+        env.mesh.issue_read(index % 40, env.fresh_line_in_bank(index % BANKS), REQ_RD_SHARED);
+      end
+      wait_home_reads(fill * BANKS, 3000);
+      for (int index = 0; index < 8 * BANKS; index++) begin
+        line = env.fresh_line_in_bank(index % BANKS);
+        env.mesh.preload(index % 40, line, env.store.fresh_value());
+        env.home.mark_held(line);
+        env.home.remote_request(line, HOM_RD_OWN);
+      end
+      wait_cycles(400);
+      env.home.release_reads();
+      wait_idle("dirty snoop bursts");
+    end
     finish_run();
   endtask
 
@@ -1184,12 +1210,15 @@ module cpa_tb;
                   REG_OCCUPANCY, REG_OCCUPANCY + 12'h1c, REG_PARAMS};
     foreach (read_only[index]) begin
       register_read(read_only[index], previous);
-      register_access(1, read_only[index], 32'hffffffff, value, error);
+      register_access(1, read_only[index], (index % 2 == 1) ? 32'hffffffff : 32'h0, value, error);
       if (error) begin
         env.log.error($sformatf("write to read-only register %03h got an ERROR response", read_only[index]));
       end
       expect_register(read_only[index], 32'hffffffff, previous, "read-only register after a write");
+      expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL after a write to another register");
     end
+    register_write(REG_ERROR, 32'h0);
+    expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL after a write of zero to ERROR");
 
     $display("registers: unmapped addresses");
     unmapped = '{12'h044, 12'h048, 12'h07c, 12'h080, 12'h100, 12'h400, 12'h800, 12'hffc};
@@ -1198,7 +1227,7 @@ module cpa_tb;
       if (!error) begin
         env.log.error($sformatf("read of unmapped address %03h got an OKAY response", unmapped[index]));
       end
-      register_access(1, unmapped[index], 32'h1234, value, error);
+      register_access(1, unmapped[index], 32'h1234 + index, value, error);
       if (!error) begin
         env.log.error($sformatf("write of unmapped address %03h got an OKAY response", unmapped[index]));
       end
@@ -1473,6 +1502,109 @@ module cpa_tb;
     finish_run();
   endtask
 
+  // Counterexamples of the protocol models, at full size
+  task automatic run_model();
+    int entries;
+    int reserve;
+    line_t line;
+    line_t other;
+    cycle_limit = 30000;
+    start_run(40);
+    entries = env.reference.entries;
+    reserve = env.reference.snoop_reserve;
+
+    $display("model: reads of one line go to the home one at a time");
+    for (int count = 2; count <= 4; count++) begin
+      line = env.fresh_line();
+      env.home.delay_max = 6;
+      for (int agent = 0; agent < count; agent++) begin
+        env.mesh.issue_read(agent, line, REQ_RD_SHARED);
+      end
+      wait_idle("reads of one line");
+    end
+
+    $display("model: acknowledgement before a request that reuses its tracker ID");
+    for (int withheld = 0; withheld < 2; withheld++) begin
+      line = env.fresh_line_in_bank(2);
+      other = env.fresh_line_in_bank(2);
+      env.mesh.hold_acks = 1;
+      env.mesh.issue_read(1, line, REQ_RD_SHARED);
+      env.mesh.issue_read(0, line, REQ_RD_SHARED);
+      wait_completion(1, line);
+      env.mesh.hold_acks = 0;
+      env.link.hom.withhold = withheld;
+      env.mesh.release_acks();
+      wait_cycles(2);
+      env.mesh.issue_read(2, other, REQ_RD_SHARED);
+      wait_cycles(20);
+      env.link.hom.withhold = 0;
+      wait_idle("reads around a reused tracker ID");
+    end
+
+    $display("model: writeback ahead of a held snoop response");
+    line = env.fresh_line();
+    env.mesh.issue_read(1, line, REQ_RD_OWN);
+    wait_idle("read for ownership");
+    env.mesh.hold_writeback_data = 1;
+    env.mesh.issue_writeback(1, line);
+    wait_granted(1, line);
+    env.mesh.hold_writeback_data = 0;
+    env.home.inject_snoop(line, SNP_DATA);
+    wait_cycles(300);
+    env.mesh.release_writeback_data();
+    wait_idle("writeback ahead of a held response");
+
+    $display("model: answered snoops free the reserve");
+    line = env.fresh_line_in_bank(5);
+    env.home.held_lines[line] = 1;
+    for (int agent = 0; agent < entries - reserve; agent++) begin
+      env.mesh.issue_read(agent, line, REQ_RD_SHARED);
+    end
+    wait_home_reads(1, 400);
+    wait_cycles(80);
+    for (int count = 0; count <= reserve; count++) begin
+      env.home.inject_snoop(line, SNP_INV);
+    end
+    wait_cycles(200);
+    if (env.home.snoop_lines.num() != 0) begin
+      env.log.error("snoops behind a bank full of reads of their line were not all answered");
+    end
+    env.home.release_reads();
+    wait_idle("reads after the snoops");
+
+    $display("model: snoop takes a reserved entry when reads fill the bank");
+    line = env.fresh_line_in_bank(6);
+    env.mesh.preload(0, line, env.store.fresh_value());
+    env.home.mark_held(line);
+    env.home.delay_max = 4;
+    env.home.remote_request(line, HOM_RD_OWN);
+    for (int agent = 1; agent <= entries - reserve + 1; agent++) begin
+      env.mesh.issue_read(agent, line, (agent % 2 == 0) ? REQ_RD_OWN : REQ_RD_SHARED);
+    end
+    wait_idle("reads behind a remote request", 20000);
+
+    $display("model: writeback waiting without an entry is snooped");
+    env.home.hold_reads = 1;
+    for (int index = 0; index < entries - reserve; index++) begin
+      env.mesh.issue_read(index, env.fresh_line_in_bank(1), REQ_RD_SHARED);
+    end
+    wait_home_reads(entries - reserve, 3000);
+    line = env.fresh_line_in_bank(1);
+    env.mesh.preload(39, line, env.store.fresh_value());
+    env.home.mark_held(line);
+    env.mesh.issue_writeback(39, line);
+    wait_cycles(20);
+    env.home.remote_request(line, HOM_RD_OWN);
+    wait_home_line(line, 1000);
+    if (env.mesh.granted(39, line)) begin
+      env.log.error("a writeback was granted one of the reserved entries");
+    end
+    env.home.release_reads();
+    wait_idle("writeback after the reads");
+    env.home.delay_max = 0;
+    finish_run();
+  endtask
+
   task automatic run_random();
     line_t lines[$];
     cycle_limit = 30000;
@@ -1521,12 +1653,11 @@ module cpa_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    begin
-      int seed;
-      if ($value$plusargs("seed=%d", seed)) begin
-        void'($urandom(seed));
-      end
+    seeded = 0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
     end
+    void'($urandom(seed));
     cycle_limit = 60000;
     $display("run %s starting", test_name);
     case (test_name)
@@ -1540,6 +1671,7 @@ module cpa_tb;
       "reset": run_reset();
       "ordering": run_ordering();
       "random": run_random();
+      "model": run_model();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;

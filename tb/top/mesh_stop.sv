@@ -86,7 +86,7 @@ class mesh_stop;
   function void add_agent();
     caching_agent agent;
     logic [NODE_BITS-1:0] node;
-    node = 8'h10 + 8'(agents.size());
+    node = 8'(8'h15 + 73 * agents.size());
     agent = new(log, store, node);
     agent_of_node[int'(node)] = agents.size();
     agents.push_back(agent);
@@ -428,7 +428,7 @@ class mesh_stop;
         if (action == 1) begin
           queue_line(data, tid_of(header), hold_writeback_data ? longint'(-1) : log.cycle + random_delay(0, writeback_delay_max));
         end else if (action == 0) begin
-          queue_response(make_header(RSP_WB_CANCEL, tid_of(header), '0, '0, '0), log.cycle + random_delay(0, ack_delay_max), -1);
+          queue_response(make_header(RSP_WB_CANCEL, tid_of(header), '0, '0, '0), log.cycle + random_delay(0, ack_delay_max), agent);
         end
       end
       CMP_WB_DONE: agents[agent].writeback_done(header);

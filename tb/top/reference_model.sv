@@ -261,8 +261,16 @@ class reference_model;
     if (by_requester.exists(key)) begin
       log.error($sformatf("bench reused requester %05h while it is open", key));
     end
-    by_requester[key] = transaction;
     line_record = lists(transaction.line);
+
+    // A caching agent sends no request for a line while its writeback of that line is open
+    foreach (line_record.writebacks[index]) begin
+      if (line_record.writebacks[index].node == transaction.node) begin
+        log.error($sformatf("bench protocol error: %s sent while %s is open", transaction.describe(),
+                            line_record.writebacks[index].describe()));
+      end
+    end
+    by_requester[key] = transaction;
     if (kind == KIND_READ) begin
       line_record.reads.push_back(transaction);
     end else begin

@@ -41,7 +41,7 @@ class remote_home;
     this.store = store;
     this.peer = peer;
     foreach (next_txn[home]) begin
-      next_txn[home] = 0;
+      next_txn[home] = 12'($urandom);
     end
     delay_min = 0;
     delay_max = 0;
@@ -76,7 +76,11 @@ class remote_home;
   endfunction
 
   function logic [NODE_BITS-1:0] home_node(line_t line);
-    return 8'h80 + 8'(line % 3);
+    case (line % 3)
+      0: return 8'h80;
+      1: return 8'h3f;
+      default: return 8'he6;
+    endcase
   endfunction
 
   function int random_delay();

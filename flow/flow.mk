@@ -1,4 +1,4 @@
-# Layout flow, up to detailed placement
+# Layout flow
 
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export PLATFORM_DIR
@@ -8,77 +8,176 @@ TOP_FILE_LIST ?= rtl/cpa_top.f
 
 BANK_DIR = build/cpa_bank
 TOP_DIR = build/cpa_top
-KIT = flow/kit.tcl flow/setup.tcl
+STAMP_DIR = build/stamps
+HANDOFF_DIR = build/handoff
+KIT = flow/kit.tcl flow/setup.tcl $(PNR_SETTINGS)
 
-.PHONY: bank-synth bank-floorplan bank-place top-synth top-place ci-flow
+# Stage stamps
+# A stamp holds a hash of the names and contents of a stage's inputs, and is written again
+# only when that hash changes. Each stage depends on its stamp, so it is redone when the
+# content of an input changes, and not when only a date does. The inputs of a stage include
+# the stamp of the stage before it, so a change runs on down the chain.
+stamp = $(shell mkdir -p $(STAMP_DIR) && \
+  sum=$$(for file in $(2); do echo "$$file"; cat "$$file" 2>/dev/null; done | sha256sum | cut -c1-64) && \
+  { [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(STAMP_DIR)/$(1); } && \
+  echo $(STAMP_DIR)/$(1))
 
-# Tracker bank
-bank-synth: $(BANK_DIR)/synth.v
-bank-floorplan: $(BANK_DIR)/3_pdn.odb
-bank-place: $(BANK_DIR)/6_detail_place.odb
+# One layout stage: level, stage, scripts (the first is run), stage before
+# The stage's own stamp covers its scripts, the level's settings and constraints, the
+# kit's views and the stamp of the stage before it.
+define layout_stage
+$(1)_$(2) := $$(call stamp,$(1).$(2),$(3) flow/$(1)/settings.tcl constraints/$(1).sdc $(KIT) $(STAMP_DIR)/$(1).$(4))
+build/$(1)/$(2).odb: $$($(1)_$(2)) | $(if $(filter 1_synth,$(4)),build/$(1)/synth.v,build/$(1)/$(4).odb)
+	$$($(1)_RUN) -log build/$(1)/logs/$(2).log $(firstword $(3)) > /dev/null || \
+	  { tail -20 build/$(1)/logs/$(2).log; exit 1; }
+	@grep -h "^flow: [0-9]" build/$(1)/logs/$(2).log || true
+endef
 
-$(BANK_DIR)/synth.v: $(BANK_FILE_LIST) $(shell cat $(BANK_FILE_LIST) 2>/dev/null) constraints/cpa_bank.sdc $(SYNTH_SCRIPT) flow/kit.tcl
+cpa_bank_RUN = LEVEL=cpa_bank $(PNR_RUN)
+cpa_top_RUN = LEVEL=cpa_top BLOCK_VIEWS=cpa_bank $(PNR_RUN)
+
+.PHONY: bank-synth bank-floorplan bank-place bank-route bank-abstract
+.PHONY: top-synth top-floorplan top-place top-route
+.PHONY: ci-flow gds pictures handoff
+
+# Tracker bank synthesis
+BANK_SOURCES := $(shell cat $(BANK_FILE_LIST) 2>/dev/null)
+cpa_bank_1_synth := $(call stamp,cpa_bank.1_synth,$(BANK_FILE_LIST) $(BANK_SOURCES) constraints/cpa_bank.sdc \
+  $(SYNTH_SCRIPT) flow/kit.tcl tools/tools.mk)
+
+$(BANK_DIR)/synth.v: $(cpa_bank_1_synth)
 	@mkdir -p $(BANK_DIR)/logs
 	SYNTH_TOP=cpa_bank SYNTH_FILE_LIST=$(BANK_FILE_LIST) SYNTH_SDC=constraints/cpa_bank.sdc \
 	SYNTH_OUT_DIR=$(BANK_DIR) THREADS=$(THREADS) \
-	$(SYNTH_RUN) > $(BANK_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(BANK_DIR)/logs/1_synth.log; exit 1)
+	$(SYNTH_RUN) > $(BANK_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(BANK_DIR)/logs/1_synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BANK_DIR)/logs/1_synth.log
 
-$(BANK_DIR)/2_floorplan.odb: $(BANK_DIR)/synth.v flow/cpa_bank/floorplan.tcl flow/cpa_bank/settings.tcl $(KIT)
-	LEVEL=cpa_bank $(PNR_RUN) -log $(BANK_DIR)/logs/2_floorplan.log flow/cpa_bank/floorplan.tcl > /dev/null
+# Tracker bank layout
+$(eval $(call layout_stage,cpa_bank,2_floorplan,flow/cpa_bank/floorplan.tcl,1_synth))
+$(eval $(call layout_stage,cpa_bank,3_pdn,flow/cpa_bank/pdn.tcl,2_floorplan))
+$(eval $(call layout_stage,cpa_bank,4_scan,flow/scan.tcl,3_pdn))
+$(eval $(call layout_stage,cpa_bank,5_global_place,flow/global_place.tcl flow/stitch.tcl,4_scan))
+$(eval $(call layout_stage,cpa_bank,6_detail_place,flow/detail_place.tcl,5_global_place))
+$(eval $(call layout_stage,cpa_bank,7_clock_tree,flow/cpa_bank/clock_tree.tcl flow/clock.tcl flow/stitch.tcl,6_detail_place))
+$(eval $(call layout_stage,cpa_bank,8_global_route,flow/global_route.tcl flow/clock.tcl flow/clock_budget.tcl,7_clock_tree))
+$(eval $(call layout_stage,cpa_bank,9_detail_route,flow/detail_route.tcl,8_global_route))
+$(eval $(call layout_stage,cpa_bank,10_final,flow/final.tcl,9_detail_route))
+$(eval $(call layout_stage,cpa_bank,final,flow/eco.tcl,10_final))
 
-$(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/2_floorplan.odb flow/cpa_bank/pdn.tcl $(KIT)
-	LEVEL=cpa_bank $(PNR_RUN) -log $(BANK_DIR)/logs/3_pdn.log flow/cpa_bank/pdn.tcl > /dev/null
+bank-synth: $(BANK_DIR)/synth.v
+bank-floorplan: $(BANK_DIR)/3_pdn.odb
+bank-place: $(BANK_DIR)/6_detail_place.odb
+bank-route: $(BANK_DIR)/reports/final_func.summary $(BANK_DIR)/reports/final_shift.summary
 
-$(BANK_DIR)/4_scan.odb: $(BANK_DIR)/3_pdn.odb flow/scan.tcl $(KIT)
-	LEVEL=cpa_bank $(PNR_RUN) -log $(BANK_DIR)/logs/4_scan.log flow/scan.tcl > /dev/null
+# Final timing of a level, one mode a session
+define final_report
+$(1)_report_$(2) := $$(call stamp,$(1).report_$(2),flow/final_report.tcl flow/clock.tcl flow/clock_budget.tcl \
+  $(KIT) flow/$(1)/settings.tcl constraints/$(1).sdc $(STAMP_DIR)/$(1).final)
+build/$(1)/reports/final_$(2).summary: $$($(1)_report_$(2)) | build/$(1)/final.odb
+	SIGNOFF_MODE=$(2) $$($(1)_RUN) -log build/$(1)/logs/report_$(2).log flow/final_report.tcl > /dev/null || \
+	  { tail -20 build/$(1)/logs/report_$(2).log; exit 1; }
+	@grep -h "^final:\|^clock tree: [sf]" build/$(1)/logs/report_$(2).log
+endef
+$(eval $(call final_report,cpa_bank,func))
+$(eval $(call final_report,cpa_bank,shift))
+$(eval $(call final_report,cpa_top,func))
+$(eval $(call final_report,cpa_top,shift))
 
-$(BANK_DIR)/5_global_place.odb: $(BANK_DIR)/4_scan.odb flow/global_place.tcl flow/stitch.tcl $(KIT)
-	LEVEL=cpa_bank $(PNR_RUN) -log $(BANK_DIR)/logs/5_global_place.log flow/global_place.tcl > /dev/null
+# Block views of a level: LEF and one Liberty view per corner, each corner a session
+define block_views
+$(1)_abstract := $$(call stamp,$(1).abstract,flow/abstract.tcl $(KIT) constraints/$(1).sdc $(STAMP_DIR)/$(1).final)
+build/$(1)/abstract/$(1)_slow.lib: $$($(1)_abstract) | build/$(1)/final.odb
+	for corner in slow typical fast; do \
+	  CORNER=$$$$corner $$($(1)_RUN) -log build/$(1)/logs/abstract_$$$$corner.log flow/abstract.tcl > /dev/null || \
+	    { tail -20 build/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
+	done
+endef
+$(eval $(call block_views,cpa_bank))
+$(eval $(call block_views,cpa_top))
 
-$(BANK_DIR)/6_detail_place.odb: $(BANK_DIR)/5_global_place.odb flow/detail_place.tcl $(KIT)
-	LEVEL=cpa_bank $(PNR_RUN) -log $(BANK_DIR)/logs/6_detail_place.log flow/detail_place.tcl > /dev/null
-
-# Tracker bank views for the top
-# Each corner's timing view is written in a session of its own.
-BANK_STAGE ?= 6_detail_place
 bank-abstract: $(BANK_DIR)/abstract/cpa_bank_slow.lib
 
-$(BANK_DIR)/abstract/cpa_bank_slow.lib: $(BANK_DIR)/$(BANK_STAGE).odb flow/abstract.tcl constraints/cpa_bank.sdc
-	for corner in slow typical fast; do \
-	  LEVEL=cpa_bank CORNER=$$corner ABSTRACT_STAGE=$(BANK_STAGE) \
-	  $(PNR_RUN) -log $(BANK_DIR)/logs/7_abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; \
-	done
+# Top synthesis
+# The top reads the bank's file list too, for the modules that both levels use, and keeps
+# the bank as a box that its slow view stands in for. The crossbar's column slices stay
+# modules of their own.
+TOP_SOURCES := $(shell cat $(TOP_FILE_LIST) $(BANK_FILE_LIST) 2>/dev/null)
+cpa_top_1_synth := $(call stamp,cpa_top.1_synth,$(TOP_FILE_LIST) $(BANK_FILE_LIST) $(TOP_SOURCES) \
+  constraints/cpa_top.sdc $(SYNTH_SCRIPT) flow/kit.tcl tools/tools.mk $(STAMP_DIR)/cpa_bank.abstract)
 
-# Top
+$(TOP_DIR)/synth.v: $(cpa_top_1_synth) | $(BANK_DIR)/abstract/cpa_bank_slow.lib
+	@mkdir -p $(TOP_DIR)/logs
+	SYNTH_TOP=cpa_top SYNTH_FILE_LIST="$(TOP_FILE_LIST) $(BANK_FILE_LIST)" SYNTH_BLACKBOXES=cpa_bank \
+	SYNTH_KEEP_MODULES=cpa_xbar_slice SYNTH_SDC=constraints/cpa_top.sdc SYNTH_OUT_DIR=$(TOP_DIR) THREADS=$(THREADS) \
+	SYNTH_EXTRA_LIBS=$(BANK_DIR)/abstract/cpa_bank_slow.lib SYNTH_EXTRA_LEFS=$(BANK_DIR)/abstract/cpa_bank.lef \
+	$(SYNTH_RUN) > $(TOP_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(TOP_DIR)/logs/1_synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(TOP_DIR)/logs/1_synth.log
+
+# Top layout
+$(eval $(call layout_stage,cpa_top,2_floorplan,flow/cpa_top/floorplan.tcl,1_synth))
+$(eval $(call layout_stage,cpa_top,3_pdn,flow/cpa_top/pdn.tcl,2_floorplan))
+$(eval $(call layout_stage,cpa_top,4_scan,flow/scan.tcl,3_pdn))
+$(eval $(call layout_stage,cpa_top,5_global_place,flow/global_place.tcl flow/stitch.tcl,4_scan))
+$(eval $(call layout_stage,cpa_top,6_detail_place,flow/detail_place.tcl,5_global_place))
+$(eval $(call layout_stage,cpa_top,7_clock_tree,flow/cpa_top/clock_tree.tcl flow/clock.tcl flow/clock_budget.tcl flow/stitch.tcl,6_detail_place))
+$(eval $(call layout_stage,cpa_top,8_global_route,flow/global_route.tcl flow/clock.tcl flow/clock_budget.tcl,7_clock_tree))
+$(eval $(call layout_stage,cpa_top,9_detail_route,flow/detail_route.tcl,8_global_route))
+$(eval $(call layout_stage,cpa_top,10_final,flow/final.tcl,9_detail_route))
+$(eval $(call layout_stage,cpa_top,final,flow/eco.tcl,10_final))
+
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/6_detail_place.odb
+top-route: $(TOP_DIR)/reports/final_func.summary $(TOP_DIR)/reports/final_shift.summary
 
-TOP_RUN = LEVEL=cpa_top BLOCK_VIEWS=cpa_bank $(PNR_RUN)
+# GDS of each level, the kit's cells and the bank's own GDS merged in by KLayout
+# Both SRAM models lack a layout, so their cells stay empty.
+PYTHON_EXE ?= python3
+GDS_RUN = $(PYTHON_EXE) flow/gds.py
+GDS_ALLOW_EMPTY = fake.*
+cpa_bank_gds := $(call stamp,cpa_bank.gds,flow/gds.py $(STAMP_DIR)/cpa_bank.final)
+$(BANK_DIR)/final.gds: $(cpa_bank_gds) | $(BANK_DIR)/final.odb
+	LEVEL=cpa_bank GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_RUN) > $(BANK_DIR)/logs/gds.log 2>&1 || \
+	  { tail -20 $(BANK_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(BANK_DIR)/logs/gds.log
 
-$(TOP_DIR)/synth.v: $(TOP_FILE_LIST) $(shell cat $(TOP_FILE_LIST) 2>/dev/null) constraints/cpa_top.sdc $(SYNTH_SCRIPT) flow/kit.tcl $(BANK_DIR)/abstract/cpa_bank_slow.lib
-	@mkdir -p $(TOP_DIR)/logs
-	SYNTH_TOP=cpa_top SYNTH_FILE_LIST=$(TOP_FILE_LIST) SYNTH_SDC=constraints/cpa_top.sdc \
-	SYNTH_OUT_DIR=$(TOP_DIR) THREADS=$(THREADS) \
-	SYNTH_EXTRA_LIBS=$(BANK_DIR)/abstract/cpa_bank_slow.lib SYNTH_EXTRA_LEFS=$(BANK_DIR)/abstract/cpa_bank.lef \
-	$(SYNTH_RUN) > $(TOP_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(TOP_DIR)/logs/1_synth.log; exit 1)
-	@$(SYNTH_SUMMARY) $(TOP_DIR)/logs/1_synth.log
+cpa_top_gds := $(call stamp,cpa_top.gds,flow/gds.py $(STAMP_DIR)/cpa_top.final $(STAMP_DIR)/cpa_bank.gds)
+$(TOP_DIR)/final.gds: $(cpa_top_gds) | $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds
+	LEVEL=cpa_top BLOCK_VIEWS=cpa_bank GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_RUN) > $(TOP_DIR)/logs/gds.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/gds.log
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v flow/cpa_top/floorplan.tcl flow/cpa_top/settings.tcl $(KIT)
-	$(TOP_RUN) -log $(TOP_DIR)/logs/2_floorplan.log flow/cpa_top/floorplan.tcl > /dev/null
+gds: $(BANK_DIR)/final.gds $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/cpa_top/pdn.tcl $(KIT)
-	$(TOP_RUN) -log $(TOP_DIR)/logs/3_pdn.log flow/cpa_top/pdn.tcl > /dev/null
+# Layout pictures, drawn by KLayout from the GDS
+PICTURE_RUN = $(PYTHON_EXE) flow/picture.py
+pictures: build/pictures/cpa_bank.png build/pictures/cpa_top.png
+build/pictures/%.png: build/%/final.gds flow/picture.py
+	@mkdir -p build/pictures
+	$(PICTURE_RUN) $< $@
 
-$(TOP_DIR)/4_scan.odb: $(TOP_DIR)/3_pdn.odb flow/scan.tcl $(KIT)
-	$(TOP_RUN) -log $(TOP_DIR)/logs/4_scan.log flow/scan.tcl > /dev/null
-
-$(TOP_DIR)/5_global_place.odb: $(TOP_DIR)/4_scan.odb flow/global_place.tcl flow/stitch.tcl $(KIT)
-	$(TOP_RUN) -log $(TOP_DIR)/logs/5_global_place.log flow/global_place.tcl > /dev/null
-
-$(TOP_DIR)/6_detail_place.odb: $(TOP_DIR)/5_global_place.odb flow/detail_place.tcl $(KIT)
-	$(TOP_RUN) -log $(TOP_DIR)/logs/6_detail_place.log flow/detail_place.tcl > /dev/null
+# Hand-off views of both levels
+HANDOFF_VIEWS = gds lef lib_slow lib_typical lib_fast v spef_slow spef_fast sdc_func sdc_shift
+handoff: $(BANK_DIR)/final.gds $(TOP_DIR)/final.gds \
+         $(BANK_DIR)/abstract/cpa_bank_slow.lib $(TOP_DIR)/abstract/cpa_top_slow.lib \
+         $(BANK_DIR)/reports/final_func.summary $(TOP_DIR)/reports/final_func.summary \
+         $(BANK_DIR)/reports/final_shift.summary $(TOP_DIR)/reports/final_shift.summary
+	@for level in cpa_bank cpa_top; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level && \
+	  cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds && \
+	  cp build/$$level/abstract/$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef && \
+	  for corner in slow typical fast; do \
+	    cp build/$$level/abstract/$${level}_$$corner.lib $(HANDOFF_DIR)/$$level/$${level}_$$corner.lib; \
+	  done && \
+	  cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v && \
+	  for corner in slow fast; do \
+	    cp build/$$level/final_$$corner.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; \
+	  done && \
+	  for mode in func shift; do \
+	    cp build/$$level/final_$$mode.sdc $(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc; \
+	  done || exit 1; \
+	  echo "handoff: $(HANDOFF_DIR)/$$level: $$(ls $(HANDOFF_DIR)/$$level | tr '\n' ' ')"; \
+	done
 
 # Floorplan and scan check
 CHECK_RUN = $(PNR_RUN) scripts/check_floorplan.tcl
@@ -112,11 +211,3 @@ ci-flow: $(BANK_DIR)/5_global_place.odb check-floorplan-selftest
 	tclsh flow/check_reports.tcl cpa_bank 5_global_place
 	CHECK_LEVEL=cpa_bank CHECK_STAGE=floorplan CHECK_DEF=$(BANK_DIR)/3_pdn.def $(CHECK_RUN)
 	CHECK_LEVEL=cpa_bank CHECK_STAGE=placed CHECK_DEF=$(BANK_DIR)/5_global_place.def $(CHECK_RUN)
-
-# Layout pictures, drawn by OpenROAD from the DEF
-.PHONY: pictures
-pictures: $(BANK_DIR)/6_detail_place.odb $(TOP_DIR)/6_detail_place.odb
-	QT_QPA_PLATFORM=offscreen LEVEL=cpa_bank PICTURE_DEF=$(BANK_DIR)/6_detail_place.def \
-	  PICTURE_FILE=$(BANK_DIR)/reports/6_detail_place.png openroad -exit -no_splash flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=cpa_top BLOCK_VIEWS=cpa_bank PICTURE_DEF=$(TOP_DIR)/6_detail_place.def \
-	  PICTURE_FILE=$(TOP_DIR)/reports/6_detail_place.png openroad -exit -no_splash flow/picture.tcl

@@ -13,6 +13,11 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Stitch the chains by place and connect the lockup latches
 stitch_scan_chains $scan_chain_heads $scan_column_width
+
+# Buffer every port, the scan outputs behind their lockup latches too
+# Each port that switches gets its own buffer, and a bank's outputs drive the band's wires.
+buffer_ports -inputs -buffer_cell $input_port_cell
+buffer_ports -outputs -buffer_cell $output_port_cell
 global_connect
 
 # Place again from where the cells stand, so that the latches find their places

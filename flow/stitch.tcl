@@ -107,3 +107,71 @@ proc stitch_scan_chains {heads column_width} {
         set start $stop
     }
 }
+
+# Stitch the chains again, in the order of the clock tree's leaves
+# Once the tree stands, neighbours on a chain that hang on different leaves see the skew
+# between them, and each such scan path needs hold buffers. The flops are therefore taken
+# leaf by leaf, the leaves in the order of the column walk above, and each leaf's flops in
+# that order too. The chains keep their heads, their lengths and their lockup latches.
+proc restitch_scan_chains {heads column_width} {
+    set chain_count [llength $heads]
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set column [expr {int($x / ($column_width * 1000))}]
+        set key [expr {$column % 2 ? -$y : $y}]
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $column $key [$inst getName] $inst]
+    }
+
+    # Order the leaves by their first flop, then the flops within each leaf
+    set groups {}
+    dict for {leaf flops} $leaves {
+        set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]]
+        lappend groups [list {*}[lrange [lindex $flops 0] 0 2] $flops]
+    }
+    set flops {}
+    foreach group [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $groups]]] {
+        lappend flops {*}[lindex $group 3]
+    }
+    set total [llength $flops]
+
+    # Take the scan inputs and the latches off their nets, then connect them in the new order
+    foreach entry $flops { [[lindex $entry 3] findITerm SI] disconnect }
+    set start 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set stop [expr {($chain + 1) * $total / $chain_count}]
+        set previous [chain_head_net [lindex $heads $chain]]
+        for {set index $start} {$index < $stop} {incr index} {
+            set inst [lindex $flops $index 3]
+            [$inst findITerm SI] connect $previous
+            set previous [net_of [$inst findITerm QN] [$inst getName]_scan_out]
+        }
+        set latch [$block findInst scan_lockup_$chain]
+        [$latch findITerm D] disconnect
+        [$latch findITerm D] connect $previous
+        puts "stitch: chain $chain has [expr {$stop - $start}] flops on [llength [lsort -unique [lmap entry [lrange $flops $start [expr {$stop - 1}]] {[[[lindex $entry 3] findITerm CLK] getNet] getName}]]] leaves"
+        set start $stop
+    }
+    remove_idle_buffers
+}
+
+# Remove buffers that drive nothing, and those left idle behind them
+proc remove_idle_buffers {} {
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set changed 1
+        }
+    }
+    puts "stitch: removed $removed idle buffers"
+}

@@ -3,3 +3,9 @@ bank-place-1,2026-12-20,cpa_bank,global_place,0.131,0.000,,0.0995,,2157,11280,53
 bank-place-1,2026-12-20,cpa_bank,detail_place,0.128,0.000,,,,2160,11321,53.5,uncommitted,utilization at the floorplan; 63.3% of the free area after scan swap and repair
 top-place-1,2026-12-20,cpa_top,global_place,0.019,0.000,,0.0998,,,61826,16.6,uncommitted,first top placement on the placed bank's abstract; die 363.312 x 237.6 um
 top-place-1,2026-12-20,cpa_top,detail_place,0.064,0.000,,,,10724,60108,16.6,uncommitted,25000 repeaters on the band crossings; horizontal routing estimate 1.10 of target in the worst 5%
+bank-route-1,2026-12-20,cpa_bank,final,0.0499,0.000,0.0070,9,0,2373,13535,53.9,uncommitted,first routed bank; SRAM clock pins on own leaf buffers; delay cells for hold; chains restitched by leaf; hold buffers 4.4% of cell area
+top-place-2,2026-12-20,cpa_top,detail_place,0.0662,0.000,,,,8079,45652,14.2,uncommitted,crossbar slices kept as modules; router crosstalk repair off; port buffers; 11666 cells added to synthesis against 26743
+top-clock-1,2026-12-20,cpa_top,clock_tree,0.0136,0.000,0.0080,,,8469,47997,14.2,uncommitted,H-tree to four column taps; column trees from the taps; delay buffers balance columns; chains restitched by leaf; bank budget set again to 137.0/83.5 ps
+top-route-1,2026-12-20,cpa_top,final,0.0412,0.000,0.0068,352,0,8715,49781,14.2,uncommitted,band 120.96 um (DR-11); W/E pins on M4; channel pins clear of M7 straps; flat func setup +48.5/+184.1 ps hold +15.6/+3.2 ps SS/FF; skew 41.4 ps; insertion 358.7 ps
+bank-route-2,2026-12-20,cpa_bank,final,0.0661,0.000,0.0064,9,0,2375,13556,53.9,uncommitted,ports buffered after stitching; sign-off placement macros grid routing drc lvs timing electrical pass (figures from sign-off)
+top-route-2,2026-12-20,cpa_top,final,0.0470,0.000,0.0111,87,0,9246,54156,15.4,uncommitted,banks aligned with their column's flops; top hold margin 15 ps; flat func setup +45.5/+182.8 hold +24.0/+8.9 ps SS/FF; skew 35.6 ps; insertion 366.4 ps

@@ -282,7 +282,7 @@ if {$stage eq "placed"} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
                 if {[reaches_port [[$inst findITerm Y] getNet] $port]} { return 1 }
             }
         }
@@ -313,7 +313,7 @@ if {$stage eq "placed"} {
             set master [[$inst getMaster] getName]
             if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
                 lappend found $inst
-            } elseif {([string match BUF* $master] || [string match INV* $master]) && $pin eq "A"} {
+            } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
                 lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
             }
         }

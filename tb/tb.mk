@@ -52,7 +52,7 @@ define top_tb_runs
 	test $$failed -eq 0
 endef
 
-.PHONY: sim sim-one sim-poppy
+.PHONY: sim sim-one sim-four-state
 
 sim: $(TOP_TB_BINARY)
 	$(call top_tb_runs,$(TOP_TB_RUNS),,,$(TOP_TB_BINARY) $$plusargs $(TOP_TB_PERIOD))
@@ -62,5 +62,5 @@ sim-one: $(TOP_TB_BINARY)
 	$(call top_tb_runs,$(RUN),,,$(TOP_TB_BINARY) $$plusargs $(TOP_TB_PERIOD))
 
 # The same runs in four states, from unknown flop and memory contents
-sim-poppy: $(TOP_TB_LIST)
+sim-four-state: $(TOP_TB_LIST)
 	$(call top_tb_runs,$(TOP_TB_RUNS),four-state-, (four-state),$(SIM_RUN) $(SIM_FLAGS) -f $(TOP_TB_LIST) --top $(TOP_TB_TOP) --seed $${seed:-1} $$plusargs $(TOP_TB_PERIOD))

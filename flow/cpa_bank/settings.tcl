@@ -31,7 +31,13 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
 
+# Global routing
+# Each layer keeps a quarter of its capacity for the detailed router, as the kit's own flow does.
+set routing_adjustments {M2-M6 0.25}
+
 # Placement
+set input_port_cell BUFx2_ASAP7_75t_L
+set output_port_cell BUFx4f_ASAP7_75t_L
 set place_density 0.70
 set place_seed 1
 
@@ -39,3 +45,21 @@ set place_seed 1
 set scan_chains 2
 set scan_chain_heads {scan_in[0] scan_in[1]}
 set scan_column_width 10.0
+
+# Clock tree
+# The tree is priced as M5 wire, where it is routed, and built of BUFx12-class cells.
+set clock_wire_layer M5
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_tree_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_max_skew 25
+set macro_clock_cell BUFx12f_ASAP7_75t_L
+
+# Hold repair
+# The kit's delay cells (HB*xp67) give about three times the delay of BUFx2 in the same
+# area, so they are freed for hold repair alone. The 5 ps margin covers the few picoseconds
+# by which flat timing reads hold inside the bank worse than the bank alone.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 5
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

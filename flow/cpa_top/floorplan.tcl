@@ -69,10 +69,19 @@ set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:$chann
 set clock_x [expr {0.016 + 0.064 * round((($channel_low + $channel_high) / 2.0 - 0.016) / 0.064)}]
 place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x 0] -force_to_die_boundary
 
+# Keep the south pins off the M7 straps that cross the channel
+# The straps are centred on the offset and then every half pitch, VDD and VSS in turn.
+set strap_exclusions {}
+set reach [expr {$m7_strap_width / 2.0 + 0.25}]
+for {set x $m7_strap_offset} {$x - $reach < $channel_high} {set x [expr {$x + $m7_strap_pitch / 2.0}]} {
+    if {$x + $reach < $channel_low} continue
+    lappend strap_exclusions -exclude bottom:[expr {$x - $reach}]-[expr {$x + $reach}]
+}
+
 # Place the other pins
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -exclude top:* \
-    -exclude bottom:0-$channel_low -exclude bottom:$channel_high-$die_width \
+    -exclude bottom:0-$channel_low -exclude bottom:$channel_high-$die_width {*}$strap_exclusions \
     -exclude left:0-$band_low -exclude left:$band_high-$die_height \
     -exclude right:0-$band_low -exclude right:$band_high-$die_height
 

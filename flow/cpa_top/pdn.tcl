@@ -32,7 +32,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Join the banks' M6 pins to the M7 straps over them
-define_pdn_grid -name banks -macro -cells [list $bank_master] -voltage_domains CORE
+# The halo keeps the band's M5 and M6 straps out of the channels, where they would end
+# against the banks' own M6 straps.
+define_pdn_grid -name banks -macro -cells [list $bank_master] -voltage_domains CORE \
+    -halo [list $channel_width $band_gap $channel_width $band_gap]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen

@@ -6,7 +6,7 @@
 set bank_master cpa_bank
 set bank_columns 4
 set channel_width 9.936
-set band_height 103.68
+set band_height 120.96
 set band_gap 1.08
 set north_orientation R0
 set south_orientation MX
@@ -14,11 +14,12 @@ set tap_distance 25
 
 # Pins
 # The mesh stop is on the west edge and the link layer on the east edge, both within the
-# band. The register port, scan, reset and clock pins sit in the south row's central channel.
+# band, on M4, which carries no supply strap. The register port, scan, reset and clock pins
+# sit in the south row's central channel, clear of the M7 strap that crosses it.
 set west_ports {mesh_*}
 set east_ports {link_*}
 set south_ports {ahb_* scan_* rst_n}
-set pin_layers_horizontal {M4 M6}
+set pin_layers_horizontal {M4}
 set pin_layers_vertical {M5 M7}
 set clock_pin_layer M7
 set south_channel 1
@@ -48,8 +49,29 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
 
+# Clock tree
+# The H-tree and the column taps are BUFx16f. The trees below the taps are priced as M5
+# wire, where they are routed, and built of BUFx12-class cells. Each delay buffer ahead of a
+# tap adds about 20 ps at the slow corner.
+set htree_cell BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_tree_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_delay_cell BUFx4f_ASAP7_75t_L
+set clock_balance_step 20
+
+# Hold repair
+# The kit's delay cells (HB*xp67) are freed for hold repair alone, as in the bank. Flat
+# timing counts the port budgets from a register near the mean over the banks' registers
+# too, whose early arrival came 8 to 10 ps before the top's own reference at FF, so the top's
+# input ports need that much more hold than the top alone shows. The margin covers it.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 15
+
 # Placement
-set place_density 0.55
+set input_port_cell BUFx2_ASAP7_75t_L
+set output_port_cell BUFx4f_ASAP7_75t_L
+set place_density 0.45
 set place_seed 1
 
 # Scan
@@ -59,3 +81,10 @@ set scan_chains 8
 set scan_chain_heads {}
 for {set bank 0} {$bank < 8} {incr bank} { lappend scan_chain_heads "u_bank$bank/scan_out\[1\]" }
 set scan_column_width 20.0
+
+# Global routing
+# Each layer keeps a quarter of its capacity for the detailed router, as the kit's own flow does.
+set routing_adjustments {M2-M7 0.25}
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

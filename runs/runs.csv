@@ -8,4 +8,5 @@ top-place-2,2026-12-20,cpa_top,detail_place,0.0662,0.000,,,,8079,45652,14.2,unco
 top-clock-1,2026-12-20,cpa_top,clock_tree,0.0136,0.000,0.0080,,,8469,47997,14.2,uncommitted,H-tree to four column taps; column trees from the taps; delay buffers balance columns; chains restitched by leaf; bank budget set again to 137.0/83.5 ps
 top-route-1,2026-12-20,cpa_top,final,0.0412,0.000,0.0068,352,0,8715,49781,14.2,uncommitted,band 120.96 um (DR-11); W/E pins on M4; channel pins clear of M7 straps; flat func setup +48.5/+184.1 ps hold +15.6/+3.2 ps SS/FF; skew 41.4 ps; insertion 358.7 ps
 bank-route-2,2026-12-20,cpa_bank,final,0.0661,0.000,0.0064,9,0,2375,13556,53.9,uncommitted,ports buffered after stitching; sign-off placement macros grid routing drc lvs timing electrical pass (figures from sign-off)
-top-route-2,2026-12-20,cpa_top,final,0.0470,0.000,0.0111,87,0,9246,54156,15.4,uncommitted,banks aligned with their column's flops; top hold margin 15 ps; flat func setup +45.5/+182.8 hold +24.0/+8.9 ps SS/FF; skew 35.6 ps; insertion 366.4 ps
+top-route-2,2026-12-20,cpa_top,final,0.0418,0.000,0.0105,87,0,9246,54156,15.4,uncommitted,banks aligned with their column's flops; top hold margin 15 ps; H-tree nets renamed; sign-off layout decks timing pass (figures from sign-off); flat func setup +45.5/+182.8 hold +24.0/+8.9 ps SS/FF; skew 35.6 ps; insertion 366.4 ps
+bank-pdn-1,2026-12-20,cpa_bank,final,0.0645,0.000,0.0072,14,0,2372,13523,53.9,uncommitted,state SRAM macro grid (0.312 um M5 straps at 0.864 um) and core M5 straps at 2.7 um; static drop VDD 0.34% VSS 0.25% from 2.04% and 2.49%; sign-off grid routing drc lvs slack ir pass (figures from sign-off)

@@ -25,6 +25,9 @@ showed on the new layout.
 * Sign-off's electrical check found ``scan_out[1]`` of the bank driven by its
   lockup latch with no buffer, because the ports were buffered before the
   chains were stitched.
+* Sign-off's parasitics check found the 14 nets of the hand-placed H-tree with
+  no parasitics at any corner (``clk_column_0`` and 13 more). Each net had the
+  name of its driving instance, and the parasitics file then named both alike.
 
 Fix
 ---
@@ -35,6 +38,7 @@ Fix
   of the mean of its column's top flops. Then the columns are balanced as
   before. Six banks took one buffer each, and the taps seven in all.
 * Ports are buffered after the chains are stitched, at both levels.
+* The H-tree's nets are named ``clknet_*``, apart from their buffers.
 
 Results
 -------
@@ -69,19 +73,42 @@ Results
    * - bank sign-off, electrical
      - fail (scan_out[1])
      - pass
+   * - top sign-off, parasitics
+     - fail (14 nets)
+     - pass
 
 The top alone ends at +47.0 / +25.5 ps (setup / hold, SS) and +181.0 /
 +11.1 ps (FF) on its extracted wires, with no router DRC marker. The global
 route's overflow after repair was 87 tracks (M2 15, M4 49, M6 22), and 3,433
 nets cross the centre line. Shift mode meets everywhere.
 
-The bank passed sign-off's placement, macros, grid, routing, drc, lvs,
+Both levels passed sign-off's placement, macros, grid, routing, drc, lvs,
 corners, parasitics, slack, clocks, electrical, sdc, constrained and
-exceptions checks (setup +66.1 ps, hold +6.4 ps). Antenna is not applicable
-on ASAP7.
+exceptions checks, each level in a run of its own (``--only`` those checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup slack (ps)
+     - hold slack (ps)
+     - run time
+   * - cpa_bank
+     - +66.1
+     - +6.4
+     - 6 min
+   * - cpa_top
+     - +41.8
+     - +10.5
+     - 50 min
+
+Antenna is not applicable on ASAP7. The top's DRC ran on 193 of its 962
+windows, as the command draws them, and its LVS traced the banks to their
+pins only.
 
 Unchecked
 ---------
 
-Sign-off's checks of the top were not all run on this layout (see the table
-of runs). The SRAM paths rest on typical-only views.
+Sign-off's function, logic, power and IR checks were not part of these runs.
+The top's sign-off times the banks by their Liberty views, and flat timing is
+the project's own check. The SRAM paths rest on typical-only views.

@@ -27,3 +27,12 @@ signoff-bank:
 	$(SIGNOFF) run signoff/cpa_bank.toml --out $(BUILD)/signoff/cpa_bank
 signoff-top: signoff-bank
 	$(SIGNOFF) run signoff/cpa_top.toml --out $(BUILD)/signoff/cpa_top
+
+# Every level from the sources to GDS, the sign-off command at each level, then the own checks
+# Each part runs even when an earlier one fails, and the target fails at the end if any did.
+signoff: gds handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/cpa_bank.toml --out $(BUILD)/signoff/cpa_bank || status=1; \
+	$(SIGNOFF) run signoff/cpa_top.toml --out $(BUILD)/signoff/cpa_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

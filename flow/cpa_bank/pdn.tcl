@@ -30,10 +30,28 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the SRAMs' M4 supply pins to the M5 straps
-define_pdn_grid -name srams -macro -cells [list $line_sram_master $state_sram_master] \
+# Join the line SRAM's M4 supply pins to the core's M5 straps
+define_pdn_grid -name line_sram -macro -cells $line_sram_master \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
-add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid line_sram -layers {M4 M5}
+
+# Cover the state SRAM with its own M5 straps
+# Its supply pins are 6 um of thin M4, so one core strap and its two-cut via per pin gave
+# 2% of drop. Wide straps at a short pitch, with one VDD and one VSS strap either side of
+# the centre line, give every pin several vias close to its middle.
+set state_sram [[ord::get_db] findMaster $state_sram_master]
+set state_sram_width [expr {[$state_sram getWidth] / 1000.0}]
+set state_strap_offset [expr {fmod($state_sram_width / 2.0 - $state_sram_strap_pitch / 4.0, $state_sram_strap_pitch)}]
+
+# Build the state SRAM's grid without a halo
+# The core straps stop at the halo of a grid that has straps of its own. With a halo they
+# missed the rails of the rows next to the SRAM, so they run here up to its edge.
+define_pdn_grid -name state_sram -macro -cells $state_sram_master -starts_with POWER \
+    -halo {0 0 0 0} -voltage_domains CORE
+add_pdn_stripe -grid state_sram -layer M5 -width $state_sram_strap_width \
+    -pitch $state_sram_strap_pitch -offset [format %.3f $state_strap_offset]
+add_pdn_connect -grid state_sram -layers {M4 M5}
+add_pdn_connect -grid state_sram -layers {M5 M6}
 
 pdngen
 

@@ -21,10 +21,16 @@ set tap_distance 25
 set supply_pin_layer M6
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 5.4
+# Rows cut short beside an SRAM are fed from one end only, and a 5.4 um pitch left the
+# SRAM clock buffer there 6 mV below its rail. At 2.7 um each net has a strap within one
+# pitch of every row end.
+set m5_strap_pitch 2.7
 set m5_strap_offset 1.5
 set m6_strap_width 0.288
 set m6_strap_pitch 5.376
+# State SRAM straps, a width of the M5 width table
+set state_sram_strap_width 0.312
+set state_sram_strap_pitch 0.864
 
 # Routing layers
 set signal_layers M2-M6

@@ -27,7 +27,8 @@ if {$mode eq "shift"} {
 # In func the scan outputs come from lockup latches whose data only the next level's SI
 # pins read, and scan_en = 0 shuts those, so their paths are not timed there. Shift times
 # them in full.
-if {$mode eq "func"} {
+# Before the chains are stitched the outputs are tied low and there is no path to except.
+if {$mode eq "func" && [llength [get_cells -quiet scan_lockup_*]] > 0} {
     set_false_path -to [get_ports {scan_out[*]}]
 }
 

@@ -21,7 +21,7 @@ reading of the plan.
      - A writeback waits for its data, a read is chained behind it and a snoop is forwarded at once. Nothing released the snoop's link response when the writeback was sent, and releasing it early serves stale memory data.
      - high
      - Match flip-flops carry "writeback unsent" and "response held". The writeback's send event releases a held response (interface rule 4), and writebacks never wait in a chain (rule 2).
-     - message model; top bench run ``review``
+     - message model (its negative run with rule 4 broken stops); top bench run ``chains``
    * - DR-2
      - Every received line needs a HOM request and an acknowledgement on transmit, so reads and writebacks together needed 350 cycles per 100 lines.
      - high
@@ -31,72 +31,72 @@ reading of the plan.
      - S0 had already issued the next event when S1 learnt of a chain join. An acknowledgement retiring the old tail then met the join's next-pointer write in S2, and the new tail hung.
      - high
      - The join flag is registered at the end of S1; in the next cycle S1 holds its event and S0 issues nothing, so the S2 forward supplies the next pointer.
-     - pipeline model; bank bench run ``join``
+     - pipeline model; bank bench run ``pipeline``; top bench run ``chains`` (offsets -3 to +8)
    * - DR-4
      - One in-order ingress queue and one new-transaction port per bank reached about 1,250 cycles per 1,000 transactions, and a 4 KB stride hashed to one bank.
      - medium
      - Separate request and snoop queues of four per bank with credits, and a bank hash that folds all 40 line-address bits.
-     - top bench runs ``workload`` and ``stride``
+     - top bench runs ``workload`` and ``stride`` (780 cycles per 1,000 transactions in both)
    * - DR-5
      - A snoop in a flit's second slot, a shared ingress arbiter and an update ahead of it in S0 reached 10 or 11 cycles before any band register, and a full HOM queue held snoops without bound.
      - high
      - Snoops have their own path, go first in S0 and need only a mesh SNP place; the latency table counts the second slot and the join stall; no band register on the snoop path.
-     - top bench run ``latency``
+     - top bench runs ``workload`` (8 cycles) and ``ordering`` (9 behind two joins)
    * - DR-6
      - A bank full of local requests for a contended line could not take the snoop that their home waited for.
      - high
      - Local requests never take the last ``SNOOP_RESERVE`` entries (rule 6).
-     - pipeline model; top bench run ``review``; bank bench run ``reserve``
+     - both models; top bench run ``reserve``; bank bench run ``reserve``
    * - DR-7
      - Snoop chains and writebacks behind a local request deadlocked against the home.
      - high
      - A snoop waits only behind an older snoop until that one has sent its link response (rule 3), and writebacks never wait (rule 2). The message model has requesters on two other sockets.
-     - message model; top bench run ``review``
+     - message model; top bench run ``chains``
    * - DR-8
      - S0 admission ignored events already in the pipeline: with one entry free two allocations passed S0, and a completion found no queue place in S2.
      - high
      - S0 counts the entries and queue places taken by the events in S1 and S2.
-     - pipeline model; top bench run ``credits``; bank bench run ``admission``
+     - pipeline model; top bench run ``credits``; bank bench runs ``reserve`` and ``credits``
    * - DR-9
      - Per-entry clock gates opened only on a write, so match flip-flops kept power-up values through reset.
      - medium
      - Every clock gate's enable includes the reset.
-     - four-state reset check; scan shift then reset then traffic
+     - ``scripts/xcheck_reset`` (four-state, from X); top bench run ``reset`` and bank bench run ``reset`` (scan shift, then reset, then traffic)
    * - DR-10
      - A link peer that was not reset kept its credits, and a stale DRS delivered another line's data.
      - medium
      - The peers clear their credits in the same reset cycle, a reset of the block alone drops its transactions, and a response for a free entry or one at or above ``ENTRIES`` is dropped and logged (rule 7).
-     - top bench run ``reset``; sign-off's runs from all ones
+     - top bench runs ``reset`` and ``errors``; bank bench run ``errors``; sign-off's gate-level runs from all ones
    * - DR-11
      - 90 um of band at 55% use of M4 and M6 gave 1,805 tracks against about 1,900 signals, before the M6 straps.
      - medium
      - The band is derived from the wire count with the straps (104 um, ``doc/plan.rst``).
-     - top global route: M4 and M6 overflow in the band and centre-line crossings
+     - top global route: 3,381 nets cross the centre line, 352 tracks of overflow after repair with the band at 120.96 um (``runs/top-route-1.rst``)
    * - DR-12
      - The top's supply could not reach the banks' M6 pins, and the drop was shared unevenly.
      - medium
      - M7 straps over every bank and M5 to M7 straps in the band, a bank grid symmetric about its centre line, bumps as pad-sized sources on M9, and 2.5% at the top with 0.5% in each bank.
-     - grid check and IR at both levels; a flat IR run with one north and one south bank
+     - sign-off's grid and IR checks at both levels (bank 0.34% and 0.25%, ``runs/bank-pdn-1.rst``); the flat IR run with one north and one south bank has not been run and stays open
    * - R2-1
      - A writeback still waiting in the request queue has no entry, so a snoop's response finds no unsent writeback and overtakes it, or the writeback later overwrites newer data.
      - high
      - A caching agent that has not yet been granted answers snoops with its dirty data and answers the later grant with a cancel, which retires the writeback unsent and releases held responses (rules 2 and 8).
-     - message model; top bench run ``review``
+     - message model; top bench run ``reserve``; bank bench run ``reserve``
    * - R2-2
      - Answered snoops stayed in a chain behind local requests and used up the reserved entries, which deadlocked.
      - high
      - A snoop never joins a request chain; it waits only behind an unanswered snoop, and its entry is freed once its response has been sent (rule 3).
-     - message model; pipeline model; top bench run ``review``
+     - both models; top bench run ``reserve``
    * - R2-3
      - A dirty snoop's entry was freed before its line was read, so a new writeback could overwrite the rows and another line reached the home.
      - high
      - An entry is freed only after both halves of its line have been read (rule 9), in the plan and the pipeline model.
-     - pipeline model; bank bench run ``dirty``
+     - pipeline model; top bench run ``reserve``; bank bench run ``snoops``
    * - R2-4
      - After a reset of the block alone, a late response was taken by a new entry with the same tracker ID.
      - medium
      - ``CTRL.ENABLE`` is 0 after reset, and request and snoop credits are returned only once software sets it.
-     - top bench run ``reset``
+     - top bench run ``reset`` (late responses after a reset alone, then ENABLE)
    * - R2-5
      - A new request could reach the home before the acknowledgement that freed its tracker ID.
      - high
@@ -106,4 +106,4 @@ reading of the plan.
      - Two back-to-back chain joins made an unconflicted snoop take 11 cycles.
      - medium
      - The mesh egress takes a header straight into its port register when its queues are empty, which saves one cycle.
-     - top bench run ``latency``; bank bench run ``latency``
+     - top bench run ``ordering`` (9 cycles behind two joins); bank bench run ``pipeline``

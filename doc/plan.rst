@@ -154,7 +154,8 @@ Snoop latency
 A remote snoop without conflict must reach the mesh port within 10 cycles of
 the link port. The path has no band register. The mesh egress takes a header
 straight into its port register when its queues are empty, which leaves room
-for two back-to-back chain joins ahead of the snoop in its bank.
+for two back-to-back chain joins ahead of the snoop in its bank. The table
+follows a snoop in the second slot of its flit.
 
 .. list-table::
    :header-rows: 1
@@ -162,23 +163,26 @@ for two back-to-back chain joins ahead of the snoop in its bank.
    * - cycle
      - stage
    * - t
-     - flit at ``link_rx``, captured by the link port register
+     - flit at ``link_rx``, loaded into the link port register
    * - t+1
      - slot decode
    * - t+2
-     - a snoop in the flit's second slot waits
+     - the second slot waits for the first
    * - t+3
-     - steering across the band to the bank's snoop queue
+     - steering across the band into the bank's snoop queue
    * - t+4
      - S0, a snoop goes first
-   * - t+5, t+6
-     - S0 or S1 held, one cycle for each chain join ahead (at most two)
-   * - t+5 to t+7
-     - S1, then S2, header into the bank's output register
-   * - t+6 to t+9
-     - mesh egress into the mesh port register
-   * - t+7 to t+10
-     - ``mesh_out_snp_valid`` at the port
+   * - t+5
+     - S1, one cycle later for each chain join ahead of it (at most two)
+   * - t+6
+     - S2, header into the bank's output register
+   * - t+7
+     - mesh egress, across the band into the mesh port register
+   * - t+8
+     - ``mesh_out_snp_valid`` at the port, or t+10 behind two joins
+
+The workload run measures 8 cycles, and the ``ordering`` run 9 behind two
+joins, against the bound of 10.
 
 Each band crossing on this path (link decode to any bank, any bank to the
 mesh egress) is at most about 430 um of buffered M6 in one cycle.
@@ -327,11 +331,20 @@ leaf clusters.
    * - skew over all levels, SRAM clock pins included
      - 100 ps at most
    * - bank pin to its sinks
-     - one target with a tolerance of 20 ps for all eight instances, set from the first routed bank and rebudgeted at most once
+     - 137.0 ps at SS and 83.5 ps at FF, each within 20 ps, for all eight instances; set from the first routed bank and rebudgeted once (below)
    * - top leaf clusters
      - delayed to match a bank's pin-to-sink latency
 
+The first bank budget, 153.5 ps at SS and 91.5 ps at FF, was read from the
+routed bank alone, whose clock port the bank's constraints drive through a
+buffer cell. In place the top's tree drives the bank's clock pin with a
+sharper edge, and the bank then takes 137.0 and 83.5 ps. The budget was set
+again to those figures, once, and the top's leaf clusters are delayed to
+match them (``flow/clock_budget.tcl``, ``runs/top-clock-1.rst``).
+
 The SRAM clock pins are balanced with the flip-flops on the register tree.
+Each SRAM clock pin has its own leaf buffer, fed from the tree net whose
+latency brings it nearest the flip-flops' mean.
 There are no synchronizers, since every port is on ``clk``. Clock gates
 (``ICGx1``) stand behind ``cpa_clock_gate``, with the test enable on
 ``scan_en``, and gate the per-entry match flip-flops, the 256-bit data

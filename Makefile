@@ -19,7 +19,7 @@ include signoff/signoff.mk
 .PHONY: help ci
 
 help:
-	@echo "make ci          what CI runs: sign-off lock, design, bench and mutants at both levels, the bank flow to global placement, equivalence, early sign-off, floorplan checks"
+	@echo "make ci          what CI runs: sign-off lock, design, bench, coverage and mutants at both levels, the bank flow to global placement, equivalence, early sign-off, floorplan checks"
 	@echo "make sim-bank    bank testbench, every run"
 	@echo "make bank-place  bank to detailed placement; top-place likewise"
 	@echo "make signoff-bank, signoff-top   whole sign-off of one level"

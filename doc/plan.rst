@@ -398,3 +398,14 @@ The project's own scripts measure what sign-off does not: flat setup and
 hold across both levels with extracted parasitics, insertion delay and skew
 per bank instance, hold-buffer area (under 10% of cell area), SLVT share (at
 most 32% of cells), utilization, and the scan shift through every chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit edb0aa3, the last commit that changed ``rtl/``.
+The die is 363.312 x 254.88 um. The bank's standard-cell utilization is
+53.9% at the floorplan and 69.5% when routed; the top's is 15.4% of its free
+core at the floorplan and 21.2% when routed (``runs/own-checks-1.rst``).
+From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message. The open line-rate figures
+(``runs/throughput-1.rst``) are such a reason.

@@ -6,7 +6,7 @@ LEVELS = cpa_bank cpa_top
 .PHONY: signoff-ci early-ci equiv-ci signoff signoff-bank signoff-top
 
 # Lock, design and bench at both levels, with coverage and mutants
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
 signoff-ci-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci-$*

@@ -53,5 +53,21 @@ the bank's IR share (``bank-pdn-1.rst``), joins the SRAM's 0.096 um M4 pins to
 four times the M4 minimum width, which rule M4.W.3 forbids. The next run
 changes the pads to an odd multiple and runs both levels again.
 
-The four line-rate goals fail as listed in ``signoff/pending``
-(``throughput-1.rst``).
+The run ended with::
+
+   PASS  routing      6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  goals        2 of 6 items passed
+           fail bench_link_tx_cycles_per_100_lines: 326 (at most 300)
+           fail bench_link_rx_cycles_per_100_lines: 326 (at most 300)
+           fail bench_mesh_in_cycles_per_100_lines: 322 (at most 300)
+           fail bench_mesh_out_cycles_per_100_lines: 331 (at most 300)
+   figures: bench_cycles_per_1000_txn=780 bench_snoop_latency_cycles=8 synth_cells=38018
+            die_area_um2=92601 cell_area_um2=9169.5 power_mw=140.31
+            setup_slack_ns=0.030809 hold_slack_ns=0.005357
+   SIGNOFF FAIL cpa_top (not signed off): 26 passed; failed: structure, drc, goals
+
+The four line-rate goals are open items in ``signoff/pending``
+(``throughput-1.rst``); the run read the list before those rows were
+written, so it reports them as failures. The structure failures are listed
+under ``[[allow]]`` since. The DRC fault stands.

@@ -37,7 +37,7 @@ add_pdn_connect -grid line_sram -layers {M4 M5}
 
 # Cover the state SRAM with its own M5 straps
 # Its supply pins are 6 um of thin M4, so one core strap and its two-cut via per pin gave
-# 2% of drop. Wide straps at a short pitch, with one VDD and one VSS strap either side of
+# 2% of drop. Straps at a short pitch, with one VDD and one VSS strap either side of
 # the centre line, give every pin several vias close to its middle.
 set state_sram [[ord::get_db] findMaster $state_sram_master]
 set state_sram_width [expr {[$state_sram getWidth] / 1000.0}]

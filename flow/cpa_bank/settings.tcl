@@ -28,9 +28,12 @@ set m5_strap_pitch 2.7
 set m5_strap_offset 1.5
 set m6_strap_width 0.288
 set m6_strap_pitch 5.376
-# State SRAM straps, a width of the M5 width table
-set state_sram_strap_width 0.312
-set state_sram_strap_pitch 0.864
+# State SRAM straps
+# At 0.312 um the router's M4-to-M5 vias onto the SRAM's pins took the pins' full 0.096 um
+# height, an even multiple of the M4 width that DRC refuses. At 0.12 um the via pads are
+# 0.024 um tall, and the shorter pitch keeps the number of cuts on each pin.
+set state_sram_strap_width 0.12
+set state_sram_strap_pitch 0.432
 
 # Routing layers
 set signal_layers M2-M6

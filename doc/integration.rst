@@ -42,6 +42,8 @@ stop's port registers face the west edge and the link layer's face the east
 edge. The port budgets assume no more than a buffer and a short wire outside
 the block. The block uses M1 to M7 for signals and M8 and M9 for supply.
 Supply must reach the M9 straps from bumps at a 50 um pitch for each rail.
+The drop figures assume 16 um pads on the straps at the places given in
+``doc/plan.rst`` (section Power grid).
 
 Clock
 -----

@@ -307,11 +307,20 @@ MX copies match. The top routes signals up to M7 and uses M8 and M9 for
 supply. Because M6 and M8 both run east to west, the top adds M7 supply
 straps over every bank, crossing its M6 pins, and M5 to M7 straps in the band.
 Power enters through bumps at a 50 um pitch for each rail, given to sign-off
-as pad-sized sources on M9.
+as pad-sized sources on M9. M8 and M9 carry nothing but supply, so their
+straps are 2 um wide, the layers' width limit, every 6.25 um for each net.
+The bumps are 16 um pads on a 50 um grid for each rail, with the VSS grid
+half a pitch away in both directions, and each pad is centred on a strap of
+its net and feeds the three straps of its net that lie under it.
+``scripts/bump_sources.py`` writes these feed points from the top's DEF into
+``signoff/cpa_top.toml``, one point for every micrometre of strap under a pad.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add: 2.5% at the top and 0.5% in each bank. For the drop
-analysis each line-data SRAM draws 3 mW and each state SRAM 1 mW.
+analysis each line-data SRAM draws 3 mW and each state SRAM 1 mW on top of
+its Liberty power. Each level's sign-off run sees only its own share, so
+``make own-flat-ir`` solves the whole path once, from the bumps through the
+top grid into one north and one south bank, against the 3% limit.
 
 Clocking
 --------

@@ -35,12 +35,15 @@ set m6_strap_offset 1.5
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.7
-set m8_strap_width 1.6
-set m8_strap_pitch 25.0
-set m8_strap_offset 6.0
-set m9_strap_width 1.6
-set m9_strap_pitch 25.0
-set m9_strap_offset 6.0
+# M8 and M9 carry supply alone, so their straps take the layers' 2 um width limit at a
+# 6.25 um pitch a net. With 1.6 um straps every 25 um, the bumps' current spread over them
+# left the corner banks 2.85% below the supply.
+set m8_strap_width 2.0
+set m8_strap_pitch 6.25
+set m8_strap_offset 3.0
+set m9_strap_width 2.0
+set m9_strap_pitch 6.25
+set m9_strap_offset 3.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 

@@ -31,7 +31,7 @@ TOP_SCAN_MAX_LENGTH = 8000
 SCAN_MODELS = --model tb/models/fakeram7_64x256.sv --model tb/models/fakeregfile_32x46.sv \
 	--model $(CHECK_DIR)/physical_cells.v
 
-OWN_CHECKS = own-flat-timing own-clock-table own-cell-mix own-scan-shift own-reset-xcheck
+OWN_CHECKS = own-flat-timing own-clock-table own-cell-mix own-scan-shift own-reset-xcheck own-flat-ir
 CHECK_LINES = grep -E '^(check:|  (pass|FAIL))'
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
@@ -124,6 +124,41 @@ own-reset-xcheck:
 	SIM_RUN="$(SIM_RUN)" scripts/xcheck_reset --design top --work $(CHECK_DIR)/xcheck_top || status=1; \
 	exit $$status
 
+# Flat static IR drop with one north and one south bank expanded
+# The analysis is bounded by a time-out, which fails like any other fault.
+PYTHON_EXE ?= python3
+FLAT_IR_DIR = $(CHECK_DIR)/flat-ir
+FLAT_IR_BANKS = u_bank0,u_bank4
+FLAT_IR_CONFIG ?= signoff/cpa_top.toml
+FLAT_IR_TOP_POWER ?= build/signoff/cpa_top/power/instances.tsv
+FLAT_IR_BANK_POWER ?= build/signoff/cpa_bank/power/instances.tsv
+FLAT_IR_BANK_LEF ?= $(BANK_DIR)/abstract/cpa_bank.lef
+FLAT_IR_TIMEOUT = 3600
+
+# Build, solve and report one flat IR run: top DEF, top power, output folder
+define flat_ir_run
+	mkdir -p $(3) && rm -f $(3)/flat.def $(3)/*.voltage.csv $(3)/flat_ir.csv && \
+	$(PYTHON_EXE) scripts/flat_ir.py build --top-def $(1) --bank-def $(BANK_FINAL).def \
+	  --top-power $(2) --bank-power $(FLAT_IR_BANK_POWER) --config $(FLAT_IR_CONFIG) \
+	  --lef-dir $(PLATFORM_DIR)/lef --expand $(FLAT_IR_BANKS) --out $(3) > $(3)/build.log 2>&1; \
+	built=$$?; $(CHECK_LINES) $(3)/build.log; \
+	[ -f $(3)/flat.def ] || exit 1; \
+	FLAT_IR_OUT=$(3) FLAT_IR_BANK_LEF=$(FLAT_IR_BANK_LEF) \
+	  timeout $(FLAT_IR_TIMEOUT) env $(PNR_RUN) scripts/flat_ir.tcl > $(3)/analysis.log 2>&1; \
+	solved=$$?; $(CHECK_LINES) $(3)/analysis.log; \
+	if [ $$solved -eq 124 ]; then echo "  FAIL  analysis timed out after $(FLAT_IR_TIMEOUT) s"; \
+	elif [ $$solved -ne 0 ] && ! grep -q '^check:' $(3)/analysis.log; then \
+	  echo "  FAIL  analysis stopped with exit code $$solved (see $(3)/analysis.log)"; fi; \
+	$(PYTHON_EXE) scripts/flat_ir.py report --expand $(FLAT_IR_BANKS) --out $(3) > $(3)/report.log 2>&1; \
+	reported=$$?; grep -E '^(check:|  (pass|FAIL)|flat ir: V)' $(3)/report.log; \
+	[ -f $(3)/flat_ir.csv ] && column -s, -t $(3)/flat_ir.csv; \
+	[ $$built -eq 0 ] && [ $$solved -eq 0 ] && [ $$reported -eq 0 ]
+endef
+
+own-flat-ir:
+	@echo "own-flat-ir: $(FLAT_IR_BANKS) expanded in $(TOP_FINAL).def"
+	@$(call flat_ir_run,$(TOP_FINAL).def,$(FLAT_IR_TOP_POWER),$(FLAT_IR_DIR))
+
 # Self-test: each check on a bad input must fail, with every line that its .expected file lists
 CASES = tests/cases/checks
 SELFTEST_DIR = $(CHECK_DIR)/selftest
@@ -140,6 +175,14 @@ define expect_failure
 	done < $(CASES)/$(1).expected
 endef
 
+# Show a failed flat IR run's results and require every line of its .expected file
+define expect_lines
+	grep -E '^  (pass|FAIL)' $(SELFTEST_DIR)/$(1).log | sed 's/^/    /'; \
+	while read -r expected; do \
+	  grep -qF "$$expected" $(SELFTEST_DIR)/$(1).log || { echo "own-checks-selftest: $(1) did not report: $$expected"; exit 1; }; \
+	done < $(2)
+endef
+
 own-checks-selftest:
 	@mkdir -p $(SELFTEST_DIR)
 	$(call expect_failure,flat_timing_slack,$(SELFTEST_FLAT) FLAT_BANK_SPEF=$(CASES)/flat_bank.spef $(PNR_RUN) scripts/flat_timing.tcl)
@@ -150,4 +193,17 @@ own-checks-selftest:
 	$(call expect_failure,cell_mix_empty,MIX_LEVEL=cpa_bank MIX_STAGE=final MIX_DB=$(CASES)/mix_empty.def MIX_OUT=$(SELFTEST_DIR) $(PNR_RUN) scripts/cell_mix.tcl)
 	$(call expect_failure,scan_shift,SIM_RUN="$(SIM_RUN)" scripts/scan_shift_sim --top scan_pair_broken --chains 2 --max-length 16 --work $(SELFTEST_DIR)/scan tests/cases/scan/scan_pair_broken.v)
 	$(call expect_failure,reset_xcheck,SIM_RUN="$(SIM_RUN)" scripts/xcheck_reset --design bank --patch tests/cases/xcheck/bank_request_queue_reset.patch --work $(SELFTEST_DIR)/xcheck)
+	@echo "own-checks-selftest: flat_ir_missing"
+	@( $(call flat_ir_run,$(TOP_FINAL).def,tests/cases/flat_ir/missing.tsv,$(SELFTEST_DIR)/flat_ir_missing) ) \
+	  > $(SELFTEST_DIR)/flat_ir_missing.log 2>&1 && { echo "own-checks-selftest: flat_ir_missing passed a bad input"; exit 1; }; \
+	$(call expect_lines,flat_ir_missing,tests/cases/flat_ir/missing.expected)
+	@echo "own-checks-selftest: flat_ir_cut"
+	@awk -v bank=u_bank4 -v size="$$(awk '/^DIEAREA/ { print $$7, $$8; exit }' $(BANK_FINAL).def)" \
+	  'BEGIN { split(size, extent, " ") } \
+	   $$1 == "-" && $$2 == bank { x0 = $$7; y0 = $$8 } \
+	   $$1 == "NEW" && $$2 == "M6" && $$11 ~ /^via6_7_/ && $$8 >= x0 && $$8 <= x0 + extent[1] && $$9 >= y0 && $$9 <= y0 + extent[2] { next } \
+	   { print }' $(TOP_FINAL).def > $(SELFTEST_DIR)/flat_ir_cut_top.def
+	@( $(call flat_ir_run,$(SELFTEST_DIR)/flat_ir_cut_top.def,$(FLAT_IR_TOP_POWER),$(SELFTEST_DIR)/flat_ir_cut) ) \
+	  > $(SELFTEST_DIR)/flat_ir_cut.log 2>&1 && { echo "own-checks-selftest: flat_ir_cut passed a bad input"; exit 1; }; \
+	$(call expect_lines,flat_ir_cut,tests/cases/flat_ir/cut.expected)
 	@echo "own-checks-selftest: every bad input failed as expected"

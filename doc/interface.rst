@@ -561,6 +561,8 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
      - a line's two beats are never split; the order among banks is free
    * - a request while only ``SNOOP_RESERVE`` entries are free
      - it waits in its bank's request queue, and later requests to that bank wait behind it
+   * - a read while its bank's reads hold ``BANK_HOM_READ_SLOTS`` link HOM places
+     - it waits at the head of its queue, and later requests to that bank wait behind it; writebacks and snoop responses still find a place
    * - a write of 1 to an ``ERROR`` bit in the cycle that sets that bit
      - the bit stays set
    * - a counter read in the cycle it counts
@@ -597,7 +599,7 @@ in which they see ``rst_n`` low.
      - ``LINK_NDR_CREDITS`` (4)
      - at once
    * - link DRS
-     - ``LINK_DRS_CREDITS`` (4, each with its two data flits)
+     - ``LINK_DRS_CREDITS`` (6, each with its two data flits)
      - at once
    * - link HOM
      - none
@@ -781,7 +783,7 @@ one a cycle after reset, inside the block as at its ports.
      - a header for a top queue; the opcode is that of the destination channel
    * - ``msg_credit[3:0]``
      - in
-     - one place freed in the bank's top queue of that destination (``BANK_MSG_SLOTS``, 2 each)
+     - one place freed in the bank's top queue of that destination (``BANK_HOM_SLOTS``, 4, for link HOM and ``BANK_MSG_SLOTS``, 2, for each other)
    * - ``rdat_request[1:0]``
      - out
      - a line is ready in the bank's output buffer for the mesh ``[0]`` or link ``[1]`` stream
@@ -845,3 +847,14 @@ later event, so an event never reads rows that are still being written. A
 header with data to the link is queued in the bank's HOM queue before its
 line is offered on the link stream, and the lines of one bank reach a stream
 in the order of their headers.
+
+A read to the home (``HOM_RD_SHARED`` or ``HOM_RD_OWN``, new or replayed)
+takes a link HOM place only while fewer than ``BANK_HOM_READ_SLOTS`` (1) of the
+bank's places hold reads. The other places are kept for writebacks and snoop
+responses, so that these never wait for a place behind the bank's reads. A
+read that finds no place waits at the head of the request queue or the replay
+queue, and the requests behind it wait too. The bank tells the kind of each
+freed place from the order of its credits, so the top must free the link HOM
+places of a bank in the order in which their headers arrived. The
+``BANK_HOM_SLOTS`` credits that the top returns after reset are counted as
+empty places, not as freed ones.

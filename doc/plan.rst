@@ -94,6 +94,11 @@ others:
   issues nothing.
 - A new local request waits in S0 while only ``SNOOP_RESERVE`` entries are
   free.
+- A read to the home, new or replayed, waits in S0 while the bank's reads
+  hold ``BANK_HOM_READ_SLOTS`` (1) of its ``BANK_HOM_SLOTS`` (4) link HOM
+  places, counting the reads in S1 and S2. Writebacks and snoop responses
+  then always find a place, which keeps the writeback and read streams
+  flowing together at the line rate (``runs/throughput-2.rst``).
 - The S2 write is forwarded to the next event's S2 when both name the same
   entry, merged under the write mask.
 - An entry that retires in S2 is masked out of the S1 match in the same

@@ -62,7 +62,9 @@ module cpa_bank_pipeline
 
   localparam int SLOTS = 1 << ENTRY_BITS;
   localparam int REPLAY_COUNT_BITS = $clog2(REPLAY_DEPTH + 1);
-  localparam int CREDIT_BITS = $clog2(BANK_MSG_SLOTS + 1);
+  localparam int CREDIT_BITS = $clog2((BANK_HOM_SLOTS > BANK_MSG_SLOTS ? BANK_HOM_SLOTS : BANK_MSG_SLOTS) + 1);
+  localparam int HOM_COUNT_BITS = $clog2(BANK_HOM_SLOTS + 1);
+  localparam int HOM_INDEX_BITS = $clog2(BANK_HOM_SLOTS);
   localparam logic [SLOTS-1:0] PRESENT = SLOTS'((64'd1 << ENTRIES) - 64'd1);
 
   typedef enum logic [1:0] {
@@ -98,6 +100,7 @@ module cpa_bank_pipeline
   typedef struct packed {
     logic       message;
     logic [1:0] dest;
+    logic       read;
     logic       replay;
     logic       line;
     logic       allocate;
@@ -153,6 +156,7 @@ module cpa_bank_pipeline
   need_t                 update_need;
   need_t                 replay_need;
   logic [3:0]            message_room;
+  logic                  read_room;
   logic                  replay_room;
   logic                  line_room;
   logic                  snoop_entry_room;
@@ -175,6 +179,14 @@ module cpa_bank_pipeline
   logic [REPLAY_COUNT_BITS-1:0] replay_count;
   logic [CREDIT_BITS-1:0] message_credits [4];
   logic [3:0]            credit_pulse;
+  logic [HOM_COUNT_BITS-1:0] hom_initial;
+  logic [HOM_COUNT_BITS-1:0] hom_queued;
+  logic [HOM_COUNT_BITS-1:0] hom_reads;
+  logic [BANK_HOM_SLOTS-1:0] hom_is_read;
+  logic [BANK_HOM_SLOTS-1:0] hom_is_read_next;
+  logic [HOM_COUNT_BITS-1:0] hom_queued_next;
+  logic                  hom_returned;
+  logic                  hom_read_sent;
   logic [5:0]            busy_count;
   logic [5:0]            busy_next;
 
@@ -403,12 +415,14 @@ module cpa_bank_pipeline
   assign replay_waiting = replay_count != '0;
 
   // Decode what each queue head needs
-  assign snoop_need = '{message: 1'b1, dest: DEST_MESH_SNP, replay: 1'b0, line: 1'b0, allocate: 1'b1};
+  assign snoop_need = '{message: 1'b1, dest: DEST_MESH_SNP, read: 1'b0, replay: 1'b0, line: 1'b0, allocate: 1'b1};
 
   always_comb begin
-    request_need = '{message: 1'b1, dest: DEST_LINK_HOM, replay: 1'b0, line: 1'b0, allocate: 1'b1};
+    request_need = '{message: 1'b1, dest: DEST_LINK_HOM, read: 1'b0, replay: 1'b0, line: 1'b0, allocate: 1'b1};
     if (request_opcode == REQ_WB) begin
       request_need.dest = DEST_MESH_RSP;
+    end else begin
+      request_need.read = 1'b1;
     end
   end
 
@@ -417,21 +431,21 @@ module cpa_bank_pipeline
     case (update_source)
       SOURCE_MESH_RSP: begin
         if (update_opcode == RSP_ACK) begin
-          update_need = '{message: 1'b1, dest: DEST_LINK_ACK, replay: 1'b1, line: 1'b0, allocate: 1'b0};
+          update_need = '{message: 1'b1, dest: DEST_LINK_ACK, read: 1'b0, replay: 1'b1, line: 1'b0, allocate: 1'b0};
         end else if (update_opcode >= RSP_I && update_opcode <= RSP_S_WB) begin
-          update_need = '{message: 1'b1, dest: DEST_LINK_HOM, replay: 1'b1, line: 1'b1, allocate: 1'b0};
+          update_need = '{message: 1'b1, dest: DEST_LINK_HOM, read: 1'b0, replay: 1'b1, line: 1'b1, allocate: 1'b0};
         end else if (update_opcode == RSP_WB_CANCEL) begin
           update_need.replay = 1'b1;
         end
       end
       SOURCE_MESH_DAT: begin
-        update_need = '{message: 1'b1, dest: DEST_LINK_HOM, replay: 1'b1, line: 1'b1, allocate: 1'b0};
+        update_need = '{message: 1'b1, dest: DEST_LINK_HOM, read: 1'b0, replay: 1'b1, line: 1'b1, allocate: 1'b0};
       end
       SOURCE_LINK_NDR: begin
-        update_need = '{message: 1'b1, dest: DEST_MESH_RSP, replay: 1'b0, line: 1'b0, allocate: 1'b0};
+        update_need = '{message: 1'b1, dest: DEST_MESH_RSP, read: 1'b0, replay: 1'b0, line: 1'b0, allocate: 1'b0};
       end
       default: begin
-        update_need = '{message: 1'b1, dest: DEST_MESH_RSP, replay: 1'b0, line: 1'b1, allocate: 1'b0};
+        update_need = '{message: 1'b1, dest: DEST_MESH_RSP, read: 1'b0, replay: 1'b0, line: 1'b1, allocate: 1'b0};
       end
     endcase
   end
@@ -439,13 +453,13 @@ module cpa_bank_pipeline
   always_comb begin
     case (replay_kind)
       REPLAY_READ: begin
-        replay_need = '{message: 1'b1, dest: DEST_LINK_HOM, replay: 1'b0, line: 1'b0, allocate: 1'b0};
+        replay_need = '{message: 1'b1, dest: DEST_LINK_HOM, read: 1'b1, replay: 1'b0, line: 1'b0, allocate: 1'b0};
       end
       REPLAY_SNOOP: begin
-        replay_need = '{message: 1'b1, dest: DEST_MESH_SNP, replay: 1'b0, line: 1'b0, allocate: 1'b0};
+        replay_need = '{message: 1'b1, dest: DEST_MESH_SNP, read: 1'b0, replay: 1'b0, line: 1'b0, allocate: 1'b0};
       end
       default: begin
-        replay_need = '{message: 1'b1, dest: DEST_LINK_HOM, replay: 1'b1, line: 1'b1, allocate: 1'b0};
+        replay_need = '{message: 1'b1, dest: DEST_LINK_HOM, read: 1'b0, replay: 1'b1, line: 1'b1, allocate: 1'b0};
       end
     endcase
   end
@@ -459,6 +473,11 @@ module cpa_bank_pipeline
     end
   end
 
+  // Reads hold at most BANK_HOM_READ_SLOTS of the bank's HOM places, so that writebacks and
+  // snoop responses never wait behind reads for a place
+  assign read_room = 32'(hom_reads) + 32'(s1_valid && s1_need.read) + 32'(s2_valid && s2_need.read)
+                   < BANK_HOM_READ_SLOTS;
+
   assign replay_room = 32'(replay_count) + 32'(s1_valid & s1_need.replay) + 32'(s2_valid & s2_need.replay)
                      < REPLAY_DEPTH;
   assign line_room = 32'(line_count) + 32'(s1_valid & s1_need.line) + 32'(s2_valid & s2_need.line)
@@ -468,12 +487,14 @@ module cpa_bank_pipeline
 
   // Pick one event: new snoop, replay, update, new request
   assign snoop_go = snoop_waiting && snoop_entry_room && message_room[snoop_need.dest];
-  assign replay_go = replay_waiting && message_room[replay_need.dest] && (!replay_need.line || line_room);
+  assign replay_go = replay_waiting && message_room[replay_need.dest] && (!replay_need.line || line_room)
+                  && (!replay_need.read || read_room);
   assign update_go = update_waiting
                   && (!update_need.message || message_room[update_need.dest])
                   && (!update_need.replay || replay_room)
                   && (!update_need.line || line_room);
-  assign request_go = request_waiting && request_entry_room && message_room[request_need.dest];
+  assign request_go = request_waiting && request_entry_room && message_room[request_need.dest]
+                   && (!request_need.read || read_room);
 
   assign issue_snoop = !stall && snoop_go;
   assign issue_replay = !stall && !snoop_go && replay_go;
@@ -946,6 +967,40 @@ module cpa_bank_pipeline
         message_credits[dest] <= message_credits[dest] + CREDIT_BITS'(credit_pulse[dest])
                                - CREDIT_BITS'(message_send && message_dest == 2'(dest));
       end
+    end
+  end
+
+  // Mirror the kinds of the bank's messages in the top HOM queue, which frees its places in
+  // order. The first BANK_HOM_SLOTS credits after reset are the initial ones and free nothing.
+  assign hom_returned = credit_pulse[DEST_LINK_HOM] && hom_initial == '0;
+  assign hom_read_sent = message_send && message_dest == DEST_LINK_HOM
+                      && (s2_action == ACTION_NEW_READ || s2_action == ACTION_REPLAY_READ);
+
+  // Drop the oldest kind on a return, then add the message sent
+  always_comb begin
+    hom_is_read_next = hom_is_read;
+    hom_queued_next = hom_queued;
+    if (hom_returned) begin
+      hom_is_read_next = hom_is_read >> 1;
+      hom_queued_next = hom_queued - 1'b1;
+    end
+    if (message_send && message_dest == DEST_LINK_HOM) begin
+      hom_is_read_next[HOM_INDEX_BITS'(hom_queued_next)] = hom_read_sent;
+      hom_queued_next = hom_queued_next + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hom_initial <= HOM_COUNT_BITS'(BANK_HOM_SLOTS);
+      hom_queued <= '0;
+      hom_reads <= '0;
+      hom_is_read <= '0;
+    end else begin
+      hom_initial <= hom_initial - HOM_COUNT_BITS'(credit_pulse[DEST_LINK_HOM] && hom_initial != '0);
+      hom_queued <= hom_queued_next;
+      hom_is_read <= hom_is_read_next;
+      hom_reads <= hom_reads + HOM_COUNT_BITS'(hom_read_sent) - HOM_COUNT_BITS'(hom_returned && hom_is_read[0]);
     end
   end
 

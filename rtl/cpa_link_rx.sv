@@ -54,6 +54,11 @@ module cpa_link_rx
   localparam int UPDATE_CREDIT_BITS = $clog2(UPDATE_QUEUE_DEPTH + 1);
   localparam int SLOTS = 1 << ENTRY_BITS;
 
+  // Step a DRS slot pointer, which wraps at DRS_SLOTS rather than at a power of two
+  function automatic logic [DRS_SLOT_BITS-1:0] slot_after(input logic [DRS_SLOT_BITS-1:0] slot);
+    return slot == DRS_SLOT_BITS'(DRS_SLOTS - 1) ? '0 : slot + DRS_SLOT_BITS'(1);
+  endfunction
+
   // Load the port register
   logic port_valid;
   logic [FLIT_BITS-1:0] port_flit;
@@ -345,13 +350,13 @@ module cpa_link_rx
       drs_dataless <= '0;
     end else begin
       if (drs_arrives) begin
-        drs_write_slot <= drs_write_slot + 1'b1;
+        drs_write_slot <= slot_after(drs_write_slot);
         drs_used[drs_write_slot] <= 1'b1;
         drs_dataless[drs_write_slot] <= !drs_keep;
       end
       if (drs_skip) begin
         drs_streamed[drs_stream_slot] <= 1'b1;
-        drs_stream_slot <= drs_stream_slot + 1'b1;
+        drs_stream_slot <= slot_after(drs_stream_slot);
       end
       if (data_flit && keep_data) begin
         drs_written[data_slot][data_half] <= 1'b1;
@@ -360,7 +365,7 @@ module cpa_link_rx
         drs_stream_half <= !drs_stream_half;
         if (drs_stream_half) begin
           drs_streamed[drs_stream_slot] <= 1'b1;
-          drs_stream_slot <= drs_stream_slot + 1'b1;
+          drs_stream_slot <= slot_after(drs_stream_slot);
         end
       end
       if (drs_free) begin
@@ -368,7 +373,7 @@ module cpa_link_rx
         drs_written[drs_update_slot] <= 2'b00;
         drs_used[drs_update_slot] <= 1'b0;
         drs_dataless[drs_update_slot] <= 1'b0;
-        drs_update_slot <= drs_update_slot + 1'b1;
+        drs_update_slot <= slot_after(drs_update_slot);
       end
     end
   end

@@ -41,6 +41,7 @@ module cpa_link_tx
   localparam int ACK_COUNT_BITS = $clog2(ACK_DEPTH + 1);
   localparam int HOM_WIDTH = OPCODE_BITS + ENTRY_BITS + NODE_BITS + TXN_BITS + LINE_BITS;
   localparam int SLOT_COUNT_BITS = $clog2(BANK_MSG_SLOTS + 1);
+  localparam int HOM_COUNT_BITS = $clog2(BANK_HOM_SLOTS + 1);
   localparam int LINE_SLOTS = 2;
 
   // Split the bank headers by destination
@@ -120,52 +121,93 @@ module cpa_link_tx
 
   assign ack_count_next = ack_count + ACK_COUNT_BITS'(ack_arrivals) - ACK_COUNT_BITS'(ack_send_count);
 
-  // Queue HOM messages per bank
-  logic [BANKS-1:0] hom_pop;
+  // Queue HOM messages per bank, oldest at place 0, so that the two oldest can leave together
+  logic [BANKS-1:0][1:0] hom_pops;
   logic [BANKS-1:0] hom_valid;
+  logic [BANKS-1:0] hom_next_valid;
   logic [BANKS-1:0][HOM_WIDTH-1:0] hom_head;
-  logic [BANKS-1:0][SLOT_COUNT_BITS-1:0] hom_count;
+  logic [BANKS-1:0][HOM_WIDTH-1:0] hom_next;
+  logic [BANKS-1:0][HOM_COUNT_BITS-1:0] hom_count;
+  logic [BANKS-1:0][HOM_COUNT_BITS-1:0] hom_position;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_hom
-    cpa_fifo #(
-      .WIDTH(HOM_WIDTH),
-      .DEPTH(BANK_MSG_SLOTS)
-    ) u_queue (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .push(hom_push[bank]),
-      .push_data({msg_opcode[bank], msg_entry[bank], msg_node[bank], msg_txn[bank], msg_line[bank]}),
-      .pop(hom_pop[bank]),
-      .head_valid(hom_valid[bank]),
-      .head_data(hom_head[bank]),
-      .count(hom_count[bank])
-    );
+    logic [BANK_HOM_SLOTS-1:0][HOM_WIDTH-1:0] message;
+    logic [HOM_WIDTH-1:0] arriving;
+
+    assign arriving = {msg_opcode[bank], msg_entry[bank], msg_node[bank], msg_txn[bank], msg_line[bank]};
+    assign hom_position[bank] = hom_count[bank] - HOM_COUNT_BITS'(hom_pops[bank]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hom_count[bank] <= '0;
+      end else begin
+        hom_count[bank] <= hom_position[bank] + HOM_COUNT_BITS'(hom_push[bank]);
+      end
+    end
+
+    for (genvar place = 0; place < BANK_HOM_SLOTS; place++) begin : g_place
+      logic written;
+      logic moved;
+      logic place_clock;
+      logic [HOM_WIDTH-1:0] next_message;
+
+      assign written = hom_push[bank] && hom_position[bank] == HOM_COUNT_BITS'(place);
+      assign moved = hom_pops[bank] != 2'd0;
+
+      always_comb begin
+        next_message = arriving;
+        if (!written) begin
+          if (place + 1 < BANK_HOM_SLOTS && hom_pops[bank] == 2'd1) begin
+            next_message = message[(place + 1) % BANK_HOM_SLOTS];
+          end
+          if (place + 2 < BANK_HOM_SLOTS && hom_pops[bank] == 2'd2) begin
+            next_message = message[(place + 2) % BANK_HOM_SLOTS];
+          end
+        end
+      end
+
+      cpa_clock_gate u_gate (
+        .clk(clk),
+        .enable(written || moved || !rst_n),
+        .test_enable(scan_en),
+        .clock_out(place_clock)
+      );
+
+      always_ff @(posedge place_clock) begin
+        message[place] <= next_message;
+      end
+    end
+
+    assign hom_valid[bank] = hom_count[bank] != '0;
+    assign hom_next_valid[bank] = hom_count[bank] > HOM_COUNT_BITS'(1);
+    assign hom_head[bank] = message[0];
+    assign hom_next[bank] = message[1];
   end
 
   // Count, beside each queued HOM message, the acknowledgements still queued ahead of it
-  logic [BANKS-1:0][BANK_MSG_SLOTS-1:0][ACK_COUNT_BITS-1:0] acks_ahead;
-  logic [BANKS-1:0][BANK_MSG_SLOTS-1:0][ACK_COUNT_BITS-1:0] acks_ahead_next;
+  logic [BANKS-1:0][BANK_HOM_SLOTS-1:0][ACK_COUNT_BITS-1:0] acks_ahead;
+  logic [BANKS-1:0][BANK_HOM_SLOTS-1:0][ACK_COUNT_BITS-1:0] acks_ahead_next;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [SLOT_COUNT_BITS-1:0] position;
+      logic [BANK_HOM_SLOTS-1:0][ACK_COUNT_BITS-1:0] counted;
 
-      for (int place = 0; place < BANK_MSG_SLOTS; place++) begin
+      for (int place = 0; place < BANK_HOM_SLOTS; place++) begin
         if (acks_ahead[bank][place] > ACK_COUNT_BITS'(ack_send_count)) begin
-          acks_ahead_next[bank][place] = acks_ahead[bank][place] - ACK_COUNT_BITS'(ack_send_count);
+          counted[place] = acks_ahead[bank][place] - ACK_COUNT_BITS'(ack_send_count);
         end else begin
-          acks_ahead_next[bank][place] = '0;
+          counted[place] = '0;
         end
       end
-      if (hom_pop[bank]) begin
-        for (int place = 0; place < BANK_MSG_SLOTS - 1; place++) begin
-          acks_ahead_next[bank][place] = acks_ahead_next[bank][place + 1];
+      for (int place = 0; place < BANK_HOM_SLOTS; place++) begin
+        acks_ahead_next[bank][place] = counted[place];
+        if (place + 1 < BANK_HOM_SLOTS && hom_pops[bank] == 2'd1) begin
+          acks_ahead_next[bank][place] = counted[(place + 1) % BANK_HOM_SLOTS];
         end
-      end
-      position = hom_count[bank] - SLOT_COUNT_BITS'(hom_pop[bank]);
-      for (int place = 0; place < BANK_MSG_SLOTS; place++) begin
-        if (hom_push[bank] && position == SLOT_COUNT_BITS'(place)) begin
+        if (place + 2 < BANK_HOM_SLOTS && hom_pops[bank] == 2'd2) begin
+          acks_ahead_next[bank][place] = counted[(place + 2) % BANK_HOM_SLOTS];
+        end
+        if (hom_push[bank] && hom_position[bank] == HOM_COUNT_BITS'(place)) begin
           acks_ahead_next[bank][place] = ack_count_next;
         end
       end
@@ -283,27 +325,45 @@ module cpa_link_tx
   assign header_open = header_turn & !line_coming;
   assign ack_offer = ack_count >= ACK_COUNT_BITS'(2) ? 2'd2 : 2'(ack_count);
 
+  logic [BANKS-1:0] next_data;
+  logic [BANKS-1:0] follows;
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [OPCODE_BITS-1:0] opcode;
       logic [ENTRY_BITS-1:0] entry;
-      logic acks_clear;
+      logic [OPCODE_BITS-1:0] next_opcode;
+      logic [ENTRY_BITS-1:0] next_entry;
+      logic line_here;
       logic line_there;
+      logic next_line_there;
 
       opcode = hom_head[bank][HOM_WIDTH-1 -: OPCODE_BITS];
       entry = hom_head[bank][HOM_WIDTH-OPCODE_BITS-1 -: ENTRY_BITS];
-      acks_clear = acks_ahead[bank][0] <= ACK_COUNT_BITS'(ack_offer);
+      next_opcode = hom_next[bank][HOM_WIDTH-1 -: OPCODE_BITS];
+      next_entry = hom_next[bank][HOM_WIDTH-OPCODE_BITS-1 -: ENTRY_BITS];
       carries_data[bank] = opcode == HOM_WB || opcode == HOM_RSP_I_WB || opcode == HOM_RSP_S_WB;
-      line_there = line_ready[line_head] && line_bank[line_head] == BANK_BITS'(bank) && line_entry[line_head] == entry;
-      eligible[bank] = header_open & hom_valid[bank] & acks_clear & (!carries_data[bank] | line_there);
+      next_data[bank] = next_opcode == HOM_WB || next_opcode == HOM_RSP_I_WB || next_opcode == HOM_RSP_S_WB;
+      line_here = line_ready[line_head] && line_bank[line_head] == BANK_BITS'(bank);
+      line_there = line_here && line_entry[line_head] == entry;
+      next_line_there = line_here && line_entry[line_head] == next_entry;
+      eligible[bank] = header_open & hom_valid[bank] & acks_ahead[bank][0] <= ACK_COUNT_BITS'(ack_offer)
+                     & (!carries_data[bank] | line_there);
+      follows[bank] = eligible[bank] & hom_next_valid[bank] & acks_ahead[bank][1] <= ACK_COUNT_BITS'(ack_offer)
+                    & (!next_data[bank] | (!carries_data[bank] & next_line_there));
     end
   end
 
-  // Pick up to two banks in turn, one a slot
+  // Pick up to two messages, one a slot, the buffered line's header first. The second slot may
+  // take the next message of the same bank, so that a read queued just ahead of a writeback
+  // rides in the writeback's header flit instead of taking a flit of its own.
   logic [BANKS-1:0] turn_mask;
+  logic [BANKS-1:0] line_first;
+  logic [BANKS-1:0] line_second;
   logic [BANKS-1:0] first_pick;
   logic [BANKS-1:0] second_pick;
   logic [BANKS-1:0] second_request;
+  logic same_bank;
 
   function automatic logic [BANKS-1:0] lowest(input logic [BANKS-1:0] request);
     return request & (~request + BANKS'(1));
@@ -313,11 +373,33 @@ module cpa_link_tx
     return (request & mask) != '0 ? lowest(request & mask) : lowest(request);
   endfunction
 
-  assign first_pick = hom_credits != '0 ? next_in_turn(eligible, turn_mask) : '0;
-  assign second_request = eligible & ~first_pick;
+  assign line_first = eligible & carries_data;
+  assign line_second = follows & next_data;
+
+  always_comb begin
+    first_pick = '0;
+    if (hom_credits != '0) begin
+      if (line_second != '0) begin
+        first_pick = line_second;
+      end else if (line_first != '0) begin
+        first_pick = line_first;
+      end else begin
+        first_pick = next_in_turn(eligible, turn_mask);
+      end
+    end
+  end
+
+  assign second_request = line_second != '0 ? '0 : eligible & ~first_pick;
   assign second_pick = first_pick != '0 && hom_credits >= 8'd2 ? next_in_turn(second_request, turn_mask) : '0;
-  assign hom_pop = first_pick | second_pick;
-  assign hom_sent = 2'(first_pick != '0) + 2'(second_pick != '0);
+  assign same_bank = (first_pick & follows) != '0 && second_request == '0 && hom_credits >= 8'd2;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      hom_pops[bank] = 2'(first_pick[bank]) + 2'(second_pick[bank]) + 2'(first_pick[bank] & same_bank);
+    end
+  end
+
+  assign hom_sent = 2'(first_pick != '0) + 2'(second_pick != '0 || same_bank);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -346,16 +428,17 @@ module cpa_link_tx
     slot_data = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       slot_message[0] = slot_message[0] | (hom_head[bank] & {HOM_WIDTH{first_pick[bank]}});
-      slot_message[1] = slot_message[1] | (hom_head[bank] & {HOM_WIDTH{second_pick[bank]}});
+      slot_message[1] = slot_message[1] | (hom_head[bank] & {HOM_WIDTH{second_pick[bank]}})
+                      | (hom_next[bank] & {HOM_WIDTH{first_pick[bank] & same_bank}});
       slot_bank[0] = slot_bank[0] | (BANK_BITS'(bank) & {BANK_BITS{first_pick[bank]}});
-      slot_bank[1] = slot_bank[1] | (BANK_BITS'(bank) & {BANK_BITS{second_pick[bank]}});
+      slot_bank[1] = slot_bank[1] | (BANK_BITS'(bank) & {BANK_BITS{second_pick[bank] | (first_pick[bank] & same_bank)}});
       slot_data[0] = slot_data[0] | (carries_data[bank] & first_pick[bank]);
-      slot_data[1] = slot_data[1] | (carries_data[bank] & second_pick[bank]);
+      slot_data[1] = slot_data[1] | (carries_data[bank] & second_pick[bank]) | (next_data[bank] & first_pick[bank] & same_bank);
     end
   end
 
   assign slot_valid[0] = first_pick != '0;
-  assign slot_valid[1] = second_pick != '0;
+  assign slot_valid[1] = second_pick != '0 || same_bank;
   assign slot_ack_valid[0] = header_open & ack_offer != 2'd0;
   assign slot_ack_valid[1] = header_open & ack_offer == 2'd2;
 
@@ -442,7 +525,7 @@ module cpa_link_tx
   end
 
   // Give the banks their places back one a cycle, a place in the cycle it frees
-  logic [BANKS-1:0][SLOT_COUNT_BITS-1:0] hom_owed;
+  logic [BANKS-1:0][HOM_COUNT_BITS-1:0] hom_owed;
   logic [BANKS-1:0][SLOT_COUNT_BITS-1:0] ack_owed;
   logic [BANKS-1:0][1:0] acks_freed;
 
@@ -455,16 +538,16 @@ module cpa_link_tx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hom_owed <= {BANKS{SLOT_COUNT_BITS'(BANK_MSG_SLOTS)}};
+      hom_owed <= {BANKS{HOM_COUNT_BITS'(BANK_HOM_SLOTS)}};
       ack_owed <= {BANKS{SLOT_COUNT_BITS'(BANK_MSG_SLOTS)}};
       hom_msg_credit <= '0;
       ack_msg_credit <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        hom_msg_credit[bank] <= hom_owed[bank] != '0 || hom_pop[bank];
+        hom_msg_credit[bank] <= hom_owed[bank] != '0 || hom_pops[bank] != 2'd0;
         ack_msg_credit[bank] <= ack_owed[bank] != '0 || acks_freed[bank] != '0;
-        hom_owed[bank] <= hom_owed[bank] + SLOT_COUNT_BITS'(hom_pop[bank])
-                          - SLOT_COUNT_BITS'(hom_owed[bank] != '0 || hom_pop[bank]);
+        hom_owed[bank] <= hom_owed[bank] + HOM_COUNT_BITS'(hom_pops[bank])
+                          - HOM_COUNT_BITS'(hom_owed[bank] != '0 || hom_pops[bank] != 2'd0);
         ack_owed[bank] <= ack_owed[bank] + SLOT_COUNT_BITS'(acks_freed[bank])
                           - SLOT_COUNT_BITS'(ack_owed[bank] != '0 || acks_freed[bank] != '0);
       end

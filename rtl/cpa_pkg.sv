@@ -43,12 +43,14 @@ package cpa_pkg;
   parameter int MESH_DAT_CREDITS = 8;
   parameter int LINK_SNP_CREDITS = 8;
   parameter int LINK_NDR_CREDITS = 4;
-  parameter int LINK_DRS_CREDITS = 4;
+  parameter int LINK_DRS_CREDITS = 6;
 
   // Bank queues and top slots per bank
   parameter int BANK_QUEUE_DEPTH = 4;
   parameter int BANK_WDAT_DEPTH = 2;
   parameter int BANK_MSG_SLOTS = 2;
+  parameter int BANK_HOM_SLOTS = 4;
+  parameter int BANK_HOM_READ_SLOTS = 1;
 
   // Link message classes
   typedef enum logic [1:0] {

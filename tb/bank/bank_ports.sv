@@ -78,10 +78,12 @@ package bank_ports_pkg;
     bank_item driven_items [$];
     int last_drive = -1;
 
-    // Header queues of the top, BANK_MSG_SLOTS places each
+    // Header queues of the top, BANK_HOM_SLOTS places for link HOM and BANK_MSG_SLOTS for the others
     int slots_used [4];
+    int hom_reads;
     int release_dest [$];
     int release_step [$];
+    bit release_read [$];
     int initial_credits [4];
     bit credit_enable [4];
     int release_min;
@@ -136,10 +138,12 @@ package bank_ports_pkg;
       upd_queue.delete();
       wdat_queue.delete();
       foreach (credits[port]) credits[port] = 0;
-      foreach (slots_used[dest]) slots_used[dest] = BANK_MSG_SLOTS;
+      foreach (slots_used[dest]) slots_used[dest] = places(dest);
       foreach (initial_credits[dest]) initial_credits[dest] = 0;
+      hom_reads = 0;
       release_dest.delete();
       release_step.delete();
+      release_read.delete();
       stream_busy = -1;
       beats = 0;
       granted_step = -100;
@@ -149,9 +153,13 @@ package bank_ports_pkg;
       line_seen = 0;
     endfunction
 
+    function int places(int dest);
+      return dest == DEST_LINK_HOM ? BANK_HOM_SLOTS : BANK_MSG_SLOTS;
+    endfunction
+
     // Return every header credit one a cycle once reset ends
     function void start();
-      foreach (initial_credits[dest]) initial_credits[dest] = BANK_MSG_SLOTS;
+      foreach (initial_credits[dest]) initial_credits[dest] = places(dest);
     endfunction
 
     function int queued();
@@ -172,12 +180,18 @@ package bank_ports_pkg;
       // Take a header into its top queue
       if (out.msg_valid === 1'b1) begin
         int dest = int'(out.msg_dest);
-        if (slots_used[dest] >= BANK_MSG_SLOTS) begin
+        bit read = dest == DEST_LINK_HOM && (out.msg_opcode == HOM_RD_SHARED || out.msg_opcode == HOM_RD_OWN);
+        if (slots_used[dest] >= places(dest)) begin
           bank_report::fail($sformatf("msg_valid to destination %0d with no free place in its queue", dest));
         end
+        if (read && hom_reads >= BANK_HOM_READ_SLOTS) begin
+          bank_report::fail($sformatf("a read takes a link HOM place while %0d reads hold places", hom_reads));
+        end
         slots_used[dest]++;
+        hom_reads += read;
         release_dest.push_back(dest);
         release_step.push_back(now + rng.range(release_min, release_max));
+        release_read.push_back(read);
         msg_seen = 1;
         msg_dest = out.msg_dest;
         msg_opcode = out.msg_opcode;
@@ -304,7 +318,8 @@ package bank_ports_pkg;
         mark(item);
       end
 
-      // Return header credits, one a cycle for each queue
+      // Return header credits, one a cycle for each queue. The link HOM queue frees its places in
+      // order, and the others in any order.
       for (int dest = 0; dest < 4; dest++) begin
         if (initial_credits[dest] > 0) begin
           initial_credits[dest]--;
@@ -313,10 +328,15 @@ package bank_ports_pkg;
         end else if (credit_enable[dest]) begin
           foreach (release_dest[index]) begin
             if (release_dest[index] == dest && release_step[index] <= now) begin
+              hom_reads -= release_read[index];
               release_dest.delete(index);
               release_step.delete(index);
+              release_read.delete(index);
               slots_used[dest]--;
               in.msg_credit[dest] = 1;
+              break;
+            end
+            if (release_dest[index] == dest && dest == DEST_LINK_HOM) begin
               break;
             end
           end

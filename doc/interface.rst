@@ -853,7 +853,9 @@ takes a link HOM place only while fewer than ``BANK_HOM_READ_SLOTS`` (1) of the
 bank's places hold reads. The other places are kept for writebacks and snoop
 responses, so that these never wait for a place behind the bank's reads. A
 read that finds no place waits at the head of the request queue or the replay
-queue, and the requests behind it wait too. The bank tells the kind of each
+queue, and the requests behind it wait too. A held snoop response released
+into the replay queue behind such a read therefore waits with it, until a
+read's place is freed. The bank tells the kind of each
 freed place from the order of its credits, so the top must free the link HOM
 places of a bank in the order in which their headers arrived. The
 ``BANK_HOM_SLOTS`` credits that the top returns after reset are counted as

@@ -39,7 +39,8 @@ Results
 -------
 
 The figures are from ``make model`` on the project machine with rumur
-2025.02.02 from the Debian package.
+2025.02.02 from the Debian package. The machine was shared with other
+jobs, so check times can vary by about a fifth from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -53,17 +54,23 @@ The figures are from ``make model`` on the project machine with rumur
      - one line, 3 entries, 1 reserved, 2 on-die caching agents, 2 remote
        requesters, one home
      - 259,436
-     - 22 s
+     - 20 s
      - no error, 8 covers reached
    * - pipeline
      - one bank, 3 entries, 1 reserved, 2 lines, output queues of one slot
      - 1,161,107
-     - about 140 s
-     - no error, 6 covers reached
+     - 171 s
+     - no error, 8 covers reached, the 2 of the read limit trivially
+   * - pipeline-read-limit
+     - as pipeline, with 2 link HOM slots, 1 read slot and one open snoop
+       per line
+     - 1,225,259
+     - 142 s
+     - no error, 8 covers reached
 
 Most of the check time is rumur's progress check, which runs after the
-state search. The whole target, with generation, compilation and the 15
-negative runs, takes about 7 minutes.
+state search. The whole target, with generation, compilation and the 16
+negative runs, takes about 11 minutes.
 
 Message model
 -------------
@@ -120,17 +127,20 @@ rows, two halves per entry. Each rule firing is one clock cycle. Events
 arrive from a small environment: new snoops, new local reads and
 writebacks, updates by tracker ID for entries in the right phase, and line
 data for the write port. The environment takes the headers from three
-output queues (mesh SNP, mesh RSP, link HOM with acknowledgements) of one
-slot each. Its home keeps the window of R5 and sends no data for a read of a
-line while a snoop it sent for that line is unanswered.
+output queues (mesh SNP, mesh RSP, link HOM with acknowledgements). The mesh
+queues have one slot each and the link HOM queue has ``HOME_SLOTS``, which
+are freed in order. The home of the environment keeps the window of R5 and sends no data for a
+read of a line while a snoop it sent for that line is unanswered.
 
-The model has the three stalls and the bypasses of the plan:
+The model has the four stalls and the bypasses of the plan:
 
 * S0 issues an event only when the entry and output slots it needs remain
   after counting the events in S1 and S2.
 * A join holds S2 for two cycles, and in the second cycle S1 holds and S0
   issues nothing.
 * A new local request waits while only ``SNOOP_RESERVE`` entries are free.
+* A read, new or replayed, waits while the reads in the link HOM queue and
+  the reads in S1 and S2 together reach ``HOME_READ_SLOTS``.
 * The S2 row write is forwarded to the next event's S2, merged under the
   write mask.
 * S1 matches the flops as S2 leaves them in the same cycle. This extends
@@ -156,6 +166,9 @@ The model has the three stalls and the bypasses of the plan:
    * - Reserve
      - A local request never takes one of the last ``SNOOP_RESERVE`` free
        entries.
+   * - Read limit
+     - A read header is never sent while ``HOME_READ_SLOTS`` reads hold
+       link HOM slots.
    * - Line data (R9)
      - A line-data write must not reach rows with a read outstanding, a
        read must find rows that still belong to its entry, and a free entry
@@ -163,6 +176,32 @@ The model has the three stalls and the bypasses of the plan:
    * - Deadlock
      - From every state, a state can be reached with every entry free and
        the pipeline and input queues empty.
+
+Read limit
+~~~~~~~~~~
+
+The bank RTL has ``BANK_HOM_SLOTS`` (4) link HOM places and lets reads hold
+at most ``BANK_HOM_READ_SLOTS`` (1) of them. The model has ``HOME_SLOTS`` and
+``HOME_READ_SLOTS`` for these. A read claims a home slot and a read slot in
+S0, as the RTL's ``read_room`` does, and a home slot that holds a read is
+counted as a read until the environment frees it. A writeback header, an
+acknowledgement or a snoop response claims only a home slot.
+
+With one home slot the read limit of 1 can never bind, because every read
+already needs the only slot. The limit is therefore checked in a second
+pass run, ``pipeline-read-limit``, with two home slots and one read slot.
+This is the smallest size at which a read waits while a slot is free and a
+writeback or snoop response takes that slot. More home slots only add
+slots for headers that are not reads. Two covers show that the limit binds:
+a read that waits while a home slot is free, and a writeback or snoop
+response queued behind a read. Both hold trivially in a run with one home
+slot.
+
+To stay within the time limit, the read-limit run allows one open snoop per
+line, so it has no snoop chains. The default run keeps two snoops per line
+and checks the chains. With two home slots and two snoops per line the
+model has 2,482,468 states and finds no error, but the check takes 336 s,
+which is past the limit.
 
 Decisions the rules did not settle
 ----------------------------------
@@ -218,6 +257,12 @@ decision before the bank RTL or the interface specification is written.
    keeps the state space small. A line and its two beats or flits travel
    as one message in the message model.
 #. A read for shared data always gets DATA_S.
+#. The environment frees link HOM slots in order whatever they hold, as a
+   home that sinks every HOM message does, so a read that waits for the
+   read limit always gets a slot in the end. A released snoop response
+   queued for replay behind a waiting read waits with it, because the
+   replay queue is in order. The model finds no deadlock from this, but
+   such a response does wait behind a read.
 
 Counterexamples
 ---------------
@@ -313,6 +358,10 @@ needed. Every run and its test case:
      - R6, DR-6
      - deadlock
      - snoop_reserve_behind_reads.txt
+   * - pipeline-no-read-count
+     - reads of S1 and S2 ignored by the read limit, at two home slots
+     - read took a home slot kept for writebacks and responses
+     - read_limit_counted_in_flight.txt
 
 The message model cannot show DR-6 at three entries. With two caching
 agents at most two reads are open, and a writeback always completes, so a
@@ -336,4 +385,7 @@ snoops are open at once, and the input queues and output queues hold one
 item each. With credits returned per queue and two snoops open per line
 (``make model-wide``) the model has 5,811,572 states and finds no error,
 progress check included, but the run takes 49 minutes on four threads, so
-it is not part of ``make model``.
+it is not part of ``make model``. The default run and the wide run have one
+link HOM slot, where the read limit never binds. The run
+``pipeline-read-limit`` has two link HOM slots but no snoop chains, so no
+run checks the read limit together with chained snoops.

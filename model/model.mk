@@ -13,10 +13,14 @@ MODEL_ENV = RUMUR=$(RUMUR) MODEL_CC=$(MODEL_CC) MODEL_THREADS=$(MODEL_THREADS) \
 
 model: model-pass model-fail
 
-# Check both models in full, one after the other on MODEL_THREADS threads
+# Check both models, one run after the other on MODEL_THREADS threads
 model-pass:
 	$(MODEL_ENV) MODEL_BUILD=$(MODEL_BUILD) model/run_model.sh pass message model/message.m
 	$(MODEL_ENV) MODEL_BUILD=$(MODEL_BUILD) model/run_model.sh pass pipeline model/pipeline.m
+
+# Let the read limit bind, without snoop chains to stay within the time limit
+	$(MODEL_ENV) MODEL_BUILD=$(MODEL_BUILD) \
+	  model/run_model.sh pass pipeline-read-limit model/pipeline.m HOME_SLOTS=2,SNOOPS_PER_LINE=1
 
 # Break each rule in turn and require the models to catch it, four single-thread runs at a time
 model-fail:

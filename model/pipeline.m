@@ -13,6 +13,7 @@ const
   FAULT_NO_RETIRE_MASK: 5;
   FAULT_RETIRE_MASK_ONLY: 6;
   FAULT_NO_ENTRY_COUNT: 7;
+  FAULT_NO_READ_COUNT: 8;
 
   QUEUE_DEPTH: 3;
   SNOOP_QUEUE_DEPTH: 1;
@@ -22,6 +23,7 @@ const
   SNOOP_SLOTS: 1;
   RESPONSE_SLOTS: 1;
   HOME_SLOTS: 1;
+  HOME_READ_SLOTS: 1;
   SNOOPS_PER_LINE: 2;
   SNOOPS_OPEN: 2;
 
@@ -67,7 +69,7 @@ type
 
   Source: enum { NEW_SNOOP, REPLAY, UPDATE, NEW_REQUEST };
 
-  Resource: enum { ENTRY, SNOOP_SLOT, RESPONSE_SLOT, HOME_SLOT };
+  Resource: enum { ENTRY, SNOOP_SLOT, RESPONSE_SLOT, HOME_SLOT, READ_SLOT };
 
   UpdateKind: enum {
     HOME_DATA_IN, ACK, WB_DATA_IN, WB_CANCEL, WB_CMP,
@@ -85,6 +87,7 @@ type
     claimSnoop: boolean;
     claimResponse: boolean;
     claimHome: boolean;
+    claimRead: boolean;
   end;
 
   Stage: record
@@ -142,6 +145,7 @@ type
     snoop: 0..QUEUE_DEPTH;
     response: 0..QUEUE_DEPTH;
     home: 0..QUEUE_DEPTH;
+    reads: 0..QUEUE_DEPTH;
   end;
 
   Owed: enum {
@@ -238,14 +242,16 @@ begin
     return 0;
   end;
   if (FAULT = FAULT_NO_ENTRY_COUNT & resource = ENTRY)
-     | (FAULT = FAULT_NO_SLOT_COUNT & resource != ENTRY) then
+     | (FAULT = FAULT_NO_SLOT_COUNT & resource != ENTRY & resource != READ_SLOT)
+     | (FAULT = FAULT_NO_READ_COUNT & resource = READ_SLOT) then
     return 0;
   end;
   switch resource
   case ENTRY: return (stage.event.claimEntry ? 1 : 0);
   case SNOOP_SLOT: return (stage.event.claimSnoop ? 1 : 0);
   case RESPONSE_SLOT: return (stage.event.claimResponse ? 1 : 0);
-  else return (stage.event.claimHome ? 1 : 0);
+  case HOME_SLOT: return (stage.event.claimHome ? 1 : 0);
+  else return (stage.event.claimRead ? 1 : 0);
   end;
 end;
 
@@ -262,6 +268,16 @@ end;
 function FreeCount(): EntryCount;
 begin
   return CountSet(free);
+end;
+
+function ReadsOut(): 0..QUEUE_DEPTH;
+var count: 0..QUEUE_DEPTH;
+begin
+  count := 0;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < homeOut.count & homeOut.item[i].op = HOME_READ then count := count + 1; end;
+  end;
+  return count;
 end;
 
 -- Return true when the event's entry and slots remain after S1 and S2
@@ -286,6 +302,11 @@ begin
      & counts.home + Claims(stage1, HOME_SLOT) + Claims(stage2, HOME_SLOT) >= HOME_SLOTS then
     return false;
   end;
+  -- Reads leave the other home slots to writebacks and snoop responses
+  if event.claimRead
+     & counts.reads + Claims(stage1, READ_SLOT) + Claims(stage2, READ_SLOT) >= HOME_READ_SLOTS then
+    return false;
+  end;
   return true;
 end;
 
@@ -305,6 +326,13 @@ begin
              x != e & match[x].valid & match[x].kind = SNOOP
              & match[x].line = match[e].line & older[x][e] end)
          "snoop forwarded while an older snoop of its line has not answered";
+end;
+
+procedure SendRead(e: EntryIndex);
+begin
+  CheckReadOrder(e);
+  assert ReadsOut() < HOME_READ_SLOTS "read took a home slot kept for writebacks and responses";
+  PushOut(homeOut, HOME_SLOTS, HOME_READ, e);
 end;
 
 -- S2 helpers
@@ -475,8 +503,7 @@ begin
     elsif stage2.event.kind = READ then
       body.phase := READ_SENT;
       WriteRow(e, MASK_ALL, body);
-      CheckReadOrder(e);
-      PushOut(homeOut, HOME_SLOTS, HOME_READ, e);
+      SendRead(e);
     else
       body.phase := SNOOP_FORWARDED;
       WriteRow(e, MASK_ALL, body);
@@ -492,8 +519,7 @@ begin
     elsif value.phase = READ_CHAINED then
       value.phase := READ_SENT;
       WriteRow(e, MASK_BODY, value);
-      CheckReadOrder(e);
-      PushOut(homeOut, HOME_SLOTS, HOME_READ, e);
+      SendRead(e);
     else
       assert value.phase = SNOOP_CHAINED "replay of an entry that is not chained";
       value.phase := SNOOP_FORWARDED;
@@ -681,6 +707,7 @@ begin
   event.claimSnoop := false;
   event.claimResponse := false;
   event.claimHome := false;
+  event.claimRead := false;
   switch event.source
   case NEW_SNOOP:
     event.claimSnoop := true;
@@ -689,10 +716,12 @@ begin
       event.claimResponse := true;
     else
       event.claimHome := true;
+      event.claimRead := true;
     end;
   case REPLAY:
     if event.release | match[event.entry].kind = READ then
       event.claimHome := true;
+      event.claimRead := !event.release;
     else
       event.claimSnoop := true;
     end;
@@ -916,6 +945,7 @@ begin
   counts.snoop := snoopOut.count;
   counts.response := responseOut.count;
   counts.home := homeOut.count;
+  counts.reads := ReadsOut();
   for e: EntryIndex do retiring[e] := false; end;
 
   -- S2, or the second cycle of a join
@@ -1199,3 +1229,15 @@ cover "snoop takes the reserve behind two reads of its line"
     & forall x: EntryIndex do x = s | (match[x].valid & match[x].kind = READ
                                         & match[x].line = match[s].line) end
   end;
+
+-- The read limit binds only with more home slots than read slots, so a run
+-- with HOME_SLOTS at HOME_READ_SLOTS counts these two as reached
+cover "read waits at the read limit with a home slot free"
+  HOME_SLOTS <= HOME_READ_SLOTS
+  | (homeOut.count < HOME_SLOTS & ReadsOut() = HOME_READ_SLOTS
+     & requestQueue.count > 0 & requestQueue.item[0].kind = READ);
+
+cover "writeback or snoop response sent behind a read"
+  HOME_SLOTS <= HOME_READ_SLOTS
+  | (homeOut.count > 1 & homeOut.item[0].op = HOME_READ
+     & (homeOut.item[1].op = HOME_WB | homeOut.item[1].op = HOME_RESPONSE));

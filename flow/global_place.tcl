@@ -18,6 +18,31 @@ stitch_scan_chains $scan_chain_heads $scan_column_width
 # Each port that switches gets its own buffer, and a bank's outputs drive the band's wires.
 buffer_ports -inputs -buffer_cell $input_port_cell
 buffer_ports -outputs -buffer_cell $output_port_cell
+
+# Buffer the inputs that buffer_ports passed over
+# Timing-driven placement leaves repair buffers on some input nets, and buffer_ports takes
+# such a port as buffered. Those buffers are gone after placement, so the port would meet
+# logic directly (mesh_in_dat_valid at the top did).
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set late_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} { continue }
+    set net [get_nets -quiet $name]
+    if {$net eq ""} { continue }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} { continue }
+    if {[llength $loads] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]} {
+        continue
+    }
+    insert_buffer -buffer_cell $input_port_cell -net $net
+    puts "flow: input $name buffered after buffer_ports"
+    incr late_buffers
+}
+puts "flow: $late_buffers input ports buffered after buffer_ports"
 global_connect
 
 # Place again from where the cells stand, so that the latches find their places

@@ -752,6 +752,8 @@ module cpa_tb;
     int bank;
     line_t line;
     line_t writeback_line;
+    line_t written_lines[$];
+    line_t snooped_lines[$];
     cycle_limit = 40000;
     start_run(40);
     entries = env.reference.entries;
@@ -848,6 +850,58 @@ module cpa_tb;
       env.home.release_reads();
       wait_idle("dirty snoop bursts");
     end
+
+    // Entries are taken lowest first, so 20 held reads put two snoops of bank 5 in entries 20
+    // and 21. Ten dirty snoops of bank 6 use up the link's HOM credits and fill its line buffer
+    // first, so the first snoop's line stays in the bank's output buffer and the second one's
+    // waits in the read queue. An entry freed before its read would hand its rows to the second
+    // writeback, whose data the waiting read would then send.
+    $display("reserve: writebacks arrive while a snoop's line waits to be read");
+    bank = 5;
+    quiet_models();
+    env.home.hold_reads = 1;
+    for (int index = 0; index < 20; index++) begin
+      env.mesh.issue_read(index, env.fresh_line_in_bank(bank), REQ_RD_SHARED);
+    end
+    wait_home_reads(20, 3000);
+    env.link.hom.withhold = 1;
+    for (int index = 0; index < 10; index++) begin
+      line = env.fresh_line_in_bank(6);
+      env.mesh.preload(20 + index, line, env.store.fresh_value());
+      env.home.mark_held(line);
+      env.home.remote_request(line, HOM_RD_OWN);
+      snooped_lines.push_back(line);
+    end
+    wait_cycles(100);
+    for (int index = 0; index < 2; index++) begin
+      line = env.fresh_line_in_bank(bank);
+      env.mesh.preload(30 + index, line, env.store.fresh_value());
+      env.home.mark_held(line);
+      env.home.remote_request(line, HOM_RD_OWN);
+      snooped_lines.push_back(line);
+      wait_cycles(3);
+    end
+    wait_cycles(40);
+    for (int index = 0; index < 3; index++) begin
+      line = env.fresh_line_in_bank(bank);
+      env.mesh.preload(32 + index, line, env.store.fresh_value());
+      env.home.mark_held(line);
+      env.mesh.issue_writeback(32 + index, line);
+      written_lines.push_back(line);
+    end
+    wait_cycles(100);
+    env.link.hom.withhold = 0;
+    env.home.release_reads();
+    wait_idle("writebacks behind snoop data");
+
+    // Read every line back from its home
+    foreach (written_lines[index]) begin
+      env.mesh.issue_read(index, written_lines[index], REQ_RD_SHARED);
+    end
+    foreach (snooped_lines[index]) begin
+      env.mesh.issue_read(3 + index, snooped_lines[index], REQ_RD_SHARED);
+    end
+    wait_idle("reads of the written lines");
     finish_run();
   endtask
 

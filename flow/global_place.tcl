@@ -9,20 +9,23 @@ global_connect
 # Clock wires are priced as M5 (about 19 ohm/um), where the tree will run, in place of the
 # kit's 51 ohm/um, which overstates the clock latency.
 set_wire_rc -clock -layer M5
+
+# Buffer the inputs before placing for timing
+# Timing-driven placement puts repair buffers on port nets, which buffer_ports would then take
+# as the port's buffer, and a later repair may take them out again. Buffered first, each input
+# keeps a buffer of its own (mesh_in_dat_valid at the top had none).
+buffer_ports -inputs -buffer_cell $input_port_cell
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Stitch the chains by place and connect the lockup latches
 stitch_scan_chains $scan_chain_heads $scan_column_width
 
-# Buffer every port, the scan outputs behind their lockup latches too
+# Buffer the outputs, the scan outputs behind their lockup latches too
 # Each port that switches gets its own buffer, and a bank's outputs drive the band's wires.
-buffer_ports -inputs -buffer_cell $input_port_cell
 buffer_ports -outputs -buffer_cell $output_port_cell
 
 # Buffer the inputs that buffer_ports passed over
-# Timing-driven placement leaves repair buffers on some input nets, and buffer_ports takes
-# such a port as buffered. Those buffers are gone after placement, so the port would meet
-# logic directly (mesh_in_dat_valid at the top did).
+# The scan inputs have no load until the chains are stitched.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }

@@ -69,7 +69,7 @@ set clock_balance_step 20
 # too, whose early arrival came 8 to 10 ps before the top's own reference at FF, so the top's
 # input ports need that much more hold than the top alone shows. The margin covers it.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_margin 15
+set hold_margin 25
 
 # Placement
 set input_port_cell BUFx2_ASAP7_75t_L

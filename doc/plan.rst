@@ -411,7 +411,13 @@ prints the figures that the top's sign-off reads as goals.
 The project's own scripts measure what sign-off does not: flat setup and
 hold across both levels with extracted parasitics, insertion delay and skew
 per bank instance, hold-buffer area (under 10% of cell area), SLVT share (at
-most 32% of cells), utilization, and the scan shift through every chain.
+most 32% of cells), utilization, the scan shift through every chain, and the
+static drop from the bumps into one north and one south bank.
+
+Every mutant that the sign-off draw leaves alive either gets a stronger
+testbench check or, where no legal use of the ports can tell it from the
+design, a written argument backed by a port-by-port comparison of scratch
+runs (``runs/mutants-1.rst``).
 
 RTL freeze
 ----------
@@ -423,3 +429,10 @@ core at the floorplan and 21.2% when routed (``runs/own-checks-1.rst``).
 From here on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message. The open line-rate figures
 (``runs/throughput-1.rst``) are such a reason.
+
+One change has been made since, at commit 731f73a, for that reason: the
+share of a bank's link HOM places that reads may hold, with four places a
+bank, two HOM messages of one bank in one header flit, and six DRS credits
+(``runs/throughput-2.rst``). The die is unchanged. The bank's utilization is
+now 54.4% at the floorplan and 69.4% when routed, and the top's 17.9% and
+27.0% (``runs/own-checks-2.rst``).

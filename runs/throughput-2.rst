@@ -319,3 +319,12 @@ unchecked. The pipeline model of the bank has one place in each output queue,
 so it does not cover the read share. The sign-off bench, its mutants and
 coverage were not run. Mesh in and link receive remain at 303 to 306 cycles
 per 100 lines on every seed, and link transmit and mesh out at 299 to 302.
+
+Layout
+~~~~~~
+
+The second round was built to GDS at both levels and run through the whole
+sign-off (``runs/signoff-2.rst``). Synthesis gave the bank 11,079 cells with
+3,698 flip-flops and the top 45,259 cells, against 10,901 and 37,990 before
+the change. The bank's utilization at the floorplan rose from 53.9% to 54.4%,
+within the 2 points that the floorplan check allows.

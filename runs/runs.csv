@@ -10,3 +10,8 @@ top-route-1,2026-12-20,cpa_top,final,0.0412,0.000,0.0068,352,0,8715,49781,14.2,u
 bank-route-2,2026-12-20,cpa_bank,final,0.0661,0.000,0.0064,9,0,2375,13556,53.9,uncommitted,ports buffered after stitching; sign-off placement macros grid routing drc lvs timing electrical pass (figures from sign-off)
 top-route-2,2026-12-20,cpa_top,final,0.0418,0.000,0.0105,87,0,9246,54156,15.4,uncommitted,banks aligned with their column's flops; top hold margin 15 ps; H-tree nets renamed; sign-off layout decks timing pass (figures from sign-off); flat func setup +45.5/+182.8 hold +24.0/+8.9 ps SS/FF; skew 35.6 ps; insertion 366.4 ps
 bank-pdn-1,2026-12-20,cpa_bank,final,0.0645,0.000,0.0072,14,0,2372,13523,53.9,uncommitted,state SRAM macro grid (0.312 um M5 straps at 0.864 um) and core M5 straps at 2.7 um; static drop VDD 0.34% VSS 0.25% from 2.04% and 2.49%; sign-off grid routing drc lvs slack ir pass (figures from sign-off)
+bank-route-3,2026-12-20,cpa_bank,final,0.0674,0.000,0.0061,,0,2373,13525,53.9,953d85d,state SRAM straps 0.12 um every 0.432 um so that the via pads pass M4.W.3; drop VDD 0.34% VSS 0.31%; SIGNOFF PASS (figures from sign-off)
+top-pdn-1,2026-12-20,cpa_top,final,0.0502,0.000,0.0057,,0,9300,54709,15.4,73374a7,bump feed points on M9; M8 and M9 straps 2 um every 6.25 um; top drop 1.28% VDD 1.32% VSS from 2.85% and 3.35%; flat drop 0.99% and 1.67%; sign-off open on the line-rate goals only (figures from sign-off)
+bank-route-4,2026-12-20,cpa_bank,final,0.0779,0.000,0.0058,19,0,2374,13431,54.4,731f73a,read share of the link HOM places; 3698 flops; SIGNOFF PASS (figures from sign-off)
+bank-route-5,2026-12-21,cpa_bank,final,0.0443,0.000,0.0079,9,0,2371,13472,54.4,3460a0f,inputs buffered before timing-driven placement; scan inputs buffered after stitching; SIGNOFF PASS (figures from sign-off)
+top-route-5,2026-12-21,cpa_top,final,0.0363,0.000,0.0116,1253,0,11644,77207,17.9,3460a0f,hold margin 25 ps for flat hold at FF (+10.3 ps); 17337 hold cells (9.3% of cell area); every input on its own buffer; global-route overflow cleared by the detailed router (figures from sign-off)

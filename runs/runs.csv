@@ -25,3 +25,6 @@ ir-2,2026-12-21,cpa_bank,final,0.0443,0.000,0.0079,9,0,2371,13472,54.4,ca4d2cb,l
 ir-2,2026-12-21,cpa_top,final,0.0145,0.000,0.0140,1166,0,11679,77749,17.9,ca4d2cb,M7 straps over each bank from its origin and six over its state SRAM; top drop VDD 1.06% VSS 1.25%; flat 0.67% and 0.84% with each bank at most 0.38% below its pins; 18064 hold cells (9.75% of cell area); first global route 11463 (see record); timing from the flow's final report
 release-1.0,2026-12-21,cpa_bank,final,0.0293,0.000,0.0082,17,0,2428,14125,55.0,e777763,clean checkout built by make signoff; whole sign-off with --record: SIGNOFF PASS; hold cells 5.11%; IR 0.37/0.35% fed at the top's vias (figures from sign-off and own checks)
 release-1.0,2026-12-21,cpa_top,final,0.0614,0.000,0.0083,90,0,10644,60636,18.0,e777763,clean checkout built by make signoff; whole sign-off with --record: SIGNOFF OPEN on three line-rate goals (313/313/300/325); hold cells 2.27%; flat setup +48.5 hold +8.6 ps; IR 1.06/1.26% (figures from sign-off and own checks)
+release-1.0,2026-12-21,cpa_top,final,0.0614,0.000,0.0083,90,0,10644,60636,18.0,e777763,signoff run --release on the release build with the record in place: SIGNOFF FAIL on the three open line-rate goals alone; record 21 of 21 within 2%; 83 min 37 s
+route-overflow-1,2026-12-21,cpa_top,global_route,,,,90,,,,,e777763,global route run again on the release build's saved route: 90 tracks with a quarter of each layer kept; 85 with a fifth kept on M4 and above; 90 with up to 100 repair rounds
+route-overflow-1,2026-12-21,cpa_bank,global_route,,,,16,,,,,e777763,same runs in the bank: 16; 12; 16 (the flow's own route gave 17)

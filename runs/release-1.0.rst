@@ -11,8 +11,9 @@ record; write it in a run of your own``, since a release run may not write the
 record. On the same build, the whole sign-off of each level then ran with
 ``--record`` (bank first, then the top), and ``make own-checks`` after it.
 The bank's whole run took about 6 minutes and the top's 78 minutes, of which
-the exceptions audit took 31. ``signoff run --release`` then ran on the bank
-alone, on the same build with the new record in place (below).
+the exceptions audit took 31. ``signoff run --release`` then ran on each level
+(the top's in a later session), on the same build with the new record in
+place (below).
 
 The record these runs wrote is ``runs/signoff.csv`` in commit 65e08eb,
 the commit after the release that adds this record.
@@ -123,14 +124,28 @@ bank grew from 13,472 to 14,125 cells with the held-read logic. The
 line-rate figures of the sign-off bench went from 300, 303, 304 and 299 to
 313, 313, 300 and 325.
 
+The top's release run
+---------------------
+
+``signoff run signoff/cpa_top.toml --release`` ran later on the same build,
+with the new record in place, and took 83 min 37 s::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  goals        4 of 7 items passed
+           fail bench_link_tx_cycles_per_100_lines: 313 (at most 300)
+           fail bench_link_rx_cycles_per_100_lines: 313 (at most 300)
+           fail bench_mesh_out_cycles_per_100_lines: 325 (at most 300)
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL cpa_top (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Every check passes except the three line-rate goals. A release allows nothing
+open, so the goals on the pending list fail it. All 21 recorded figures lie
+within 2% of the record, and its figures equal those of the recorded run
+above, so the README's figures stand.
+
 Not run
 -------
 
-``signoff run --release`` of the top. A release run compares the figures
-with the record and may not write it, so the record of this build had to be
-written first in whole runs of their own, and the top's release run would
-have needed another 78 minutes. With three goals open it would fail: a
-release allows nothing open. The hand-off GDS had no DRC or LVS beyond the
-sign-off's sampled windows and traced pins, and the SRAM cells in it are
-empty.
-
+No DRC or LVS of the hand-off GDS beyond the sign-off's sampled windows and
+traced pins. The SRAM cells in it are empty.

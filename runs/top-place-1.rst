@@ -53,9 +53,9 @@ From the detailed placement report::
     u_regs.requests[31]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1047.58  983.26   64.32 (MET)
     mesh_out_dat_data[246] (output)       356.00  278.81   77.19 (MET)
 
-From global placement::
-
-    [INFO GPL-0047] Routing estimate: top 1% at 1.160 of the target, top 5% 1.116 horizontal, 0.715 vertical
+Global placement estimated the worst 1% of the routing at 1.160 of its
+target, and the worst 5% at 1.116 horizontally and 0.715 vertically (the
+placer's line is kept in ``tools/logs/top-place.txt``).
 
 Unchecked
 ---------

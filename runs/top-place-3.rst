@@ -79,17 +79,12 @@ Both runs start from the same synthesis netlist (commit 906d5a0 unguided,
 d8c9018 guided) with 4 threads. The unguided rebuild gave the same figures as
 the 8-thread build before it.
 
-Global route, unguided::
-
-    [INFO GRT-9038] Overflow: 1253 tracks on 1248 gcell edges, 1 edges short of tracks.
-    [INFO GRT-9011] Tightest area (130.0, 131.1) (132.2, 133.4) um: 106% of what detailed routing can fill; 0.4% of the die is above 100%.
-    [INFO GRT-0018] Total wirelength: 1794070 um
-
-Global route, guided::
-
-    [INFO GRT-9038] Overflow: 2256 tracks on 2094 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (94.6, 172.1) (96.9, 174.4) um: 108% of what detailed routing can fill; 0.4% of the die is above 100%.
-    [INFO GRT-0018] Total wirelength: 1604626 um
+The unguided global route ended with 1,253 tracks over the reserve on 1,248
+gcell edges, one edge short of real tracks, its tightest area at 106% of what
+detailed routing can fill, and 1,794,070 um of wire. The guided one ended
+with 2,256 tracks on 2,094 edges, none short of real tracks, its tightest
+area at 108%, and 1,604,626 um of wire. The router's lines are kept in
+``tools/logs/top-place.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -1,15 +1,16 @@
-throughput-5: why the link runs below the line rate, and eight more attempts
-============================================================================
+throughput-5: why the link runs below the line rate, and twelve more attempts
+=============================================================================
 
 This run traces the link transmitter cycle by cycle in the line-rate part of
 the workload run (``test=workload``, seed 1, the default) on the RTL of release
-1.0, finds the cause of the 13 lost cycles per 100 lines, and tries eight
+1.0, finds the cause of the 13 lost cycles per 100 lines, and tries twelve
 changes aimed at it. The goal is at most 300 cycles per 100 lines on each of
 link transmit, link receive, mesh in and mesh out.
 
 The traces and variants were built in a scratch copy of ``rtl/`` and ``tb/``
-with ``$display`` lines added behind plusargs. None of the variant sources is
-kept, and the design was not changed.
+with ``$display`` lines added behind plusargs. The design was not changed.
+Of the variant sources only the RTL of L, the last, is kept, as
+``runs/throughput-5/prototype-l.patch`` against the RTL of release 1.0.
 
 Where the cycles go
 -------------------
@@ -149,26 +150,78 @@ that, in the same scratch copy:
 
 Every run of G passed the bench, and link transmit holds 300 on all eight
 seeds for the first time, with writebacks now entering at 265 to 290. The
-loss moves to the bank's line port. Each bank reads its lines through one
-queue in header order (``LINE_QUEUE_DEPTH`` places), and a writeback line
-that waits there for the link transmitter's line buffer blocks the read data
-behind it that is bound for the mesh. Updates that need a line place then
-wait: in G (seed 3) the bank's update event was held for want of a line
+loss moves to the receive side. Writebacks are now taken faster than the link
+sends them, and the backlog gathers inside the banks: a writeback whose data
+has arrived waits at the head of its bank's update queue for a HOM place or
+a line place, and the DRS and ``NDR_WB_DONE`` updates from the link wait
+behind it. In G (seed 3) the bank's update event was held for want of a line
 place in 2,241 bank cycles of the line-rate part, against 250 in release 1.0
-(seed 1). A
-DRS that cannot be delivered keeps its receive slot and credit, so link
-receive and mesh out fall behind, and more read places change nothing.
+(seed 1). The link receiver cannot pass its updates on, keeps its slots, and
+returns no credits.
+
+- J: G with a line queue for each stream in the bank, the mesh's first. Link
+  transmit 301 to 305, link receive 333 to 381, mesh in 279 to 292, mesh out
+  348 to 389, all runs passing. The line places no longer hold the updates
+  back, but the HOM places do.
+
+The link peer of the testbench was traced in G and J (seed 3): at the header
+flits of the line-rate part it had a DRS queued but no DRS credit, and an
+``NDR_WB_DONE`` queued but no NDR credit, in 66 cycles of 478 in G and 135
+of 554 in J.
+
+Two more variants test the third part that this points to, writeback grants
+held back while the bank's HOM places are taken. A writeback is granted only
+while the bank's other HOM messages, its granted writebacks not yet sent and
+those in flight leave a place free, so that its data never waits for one; a
+writeback that finds none takes its entry and waits, ungranted, in a bank
+queue of its own.
+
+- K: G with that grant rule.
+- L: K with a line queue for each stream, as in J.
+
+Both stop in the mixed traffic with snoops at the start of the workload run
+(``mixed traffic did not complete``, with snoops left open), so the line-rate
+part was run alone behind a plusarg of the scratch testbench that leaves the
+mixed traffic out, and its figures printed as soon as they were measured.
+
+.. list-table:: Link transmit, link receive, mesh in, mesh out (cycles per 100 lines), mixed traffic left out
+   :header-rows: 1
+
+   * - variant
+     - seeds 1 to 8
+     - rest of the run
+   * - K
+     - 300, 300, 286, 303 on every seed
+     - 1,000 new transactions not taken within 5,000 cycles
+   * - L
+     - 300, 300, 296, 300 on every seed
+     - 1,000 new transactions not taken within 5,000 cycles
+
+With the mixed traffic left out, the eight seeds give the same figures, since
+the bank mapping of fresh lines is then drawn alike. L meets all four goals
+in the line-rate part. It also shows what the grant rule still lacks: it
+stops the mixed traffic with snoops, and it holds back the writebacks of the
+acceptance part, which the caching agents cancel at the grant, so that fewer
+than 1,000 transactions are taken in 5,000 cycles where release 1.0 takes
+them in 780. Neither fault was traced.
 
 Conclusion
 ----------
 
-Three changes together are needed, as far as these runs show: reads parked
-in their entries instead of in the request queue, a link transmitter that
-pairs a writeback with any bank's read while keeping each line's order, and
-a bank line port with a queue for each stream, so that writeback lines
-waiting for the link never hold up the mesh's read data. The first two were
-measured here; the third was not built. They change the bank pipeline's
-stalls, its ports and the order rules of the HOM queue, so they need the
-pipeline model, the message model's order check and a review of the plan
-before the RTL, and they were not started in the design. The three goals
-stay in ``signoff/pending`` with the release figures.
+The writeback backlog has to wait somewhere that blocks nothing. In release
+1.0 it waits outside the agent, because reads throttle the request queue,
+and the loop that makes costs the line rate. Parking reads (G) frees the
+request queue and holds link transmit at 300, but the backlog then waits in
+the banks' update queues, ahead of the link's completions. Holding back the
+grants (K) moves it into ungranted entries, and a line queue for each stream
+(L) then meets all four goals in the line-rate part. The changes of L are
+four: reads parked in their entries, a link transmitter that keeps each
+bank's reads and other HOM messages apart and pairs a writeback with any
+bank's read while keeping each line's order, writeback grants held back
+while the bank's HOM places are taken, and a bank line queue for each
+stream. The grant rule still stops the mixed traffic and slows acceptance.
+These changes alter the bank pipeline's stalls, its ports and the order
+rules of the HOM queue, so they need the pipeline model, the message model's
+order check and a review of the plan before the RTL, which is where the two
+faults of L are to be found. None of them is in the design, and the three
+goals stay in ``signoff/pending`` with the release figures.

@@ -47,15 +47,34 @@ flow, the bank's count comes out at 16, one below the flow's own route.
      - 90 (89)
      - 16 (14)
 
+Two more runs of the bank took the flow from the floorplan to the global
+route with the soft blockage in front of the SRAMs' pin edges carried on
+below each SRAM, which leaves the wires into the lowest pins more room.
+
+.. list-table:: Bank, blockage strip carried on below the SRAMs
+   :header-rows: 1
+
+   * - strip below each SRAM
+     - tracks over the reserve (edges)
+     - setup slack at global route
+   * - none (release 1.0)
+     - 17 (14)
+     - +18.8 ps
+   * - 5.4 um
+     - 4 (3), all at the line SRAM's lower west corner
+     - +20.1 ps
+   * - 10.8 um
+     - 12 (10), over the bank's middle
+     - +32.0 ps
+
 The router ends its repair rounds as soon as no edge is short of real tracks,
 after 17 rounds at the top and 6 in the bank in these runs, and a higher
 limit on rounds changes nothing. A
 smaller reserve lowers the count only by what it frees, and the router again
 stops short of zero. So the count falls only with less demand at the two
-spots above, which means moving cells: the mesh egress's east-bank queues
-nearer the band's centre line or further west at the top, and a keep-out or
-partial blockage at the line SRAM's lower west corner in the bank. Either
-change rebuilds its level and needs a new whole sign-off. Neither was made,
-and the counts stay open.
+spots above, as the bank's 5.4 um strip shows, though it does not reach zero
+either. At the top it would mean moving the mesh egress's east-bank queues.
+Each such change rebuilds its level and needs a new whole sign-off, so none
+was made in the design, and the counts stay open.
 
 The router's own lines from these runs are in ``tools/logs/route-overflow-1.txt``.

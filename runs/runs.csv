@@ -28,3 +28,5 @@ release-1.0,2026-12-21,cpa_top,final,0.0614,0.000,0.0083,90,0,10644,60636,18.0,e
 release-1.0,2026-12-21,cpa_top,final,0.0614,0.000,0.0083,90,0,10644,60636,18.0,e777763,signoff run --release on the release build with the record in place: SIGNOFF FAIL on the three open line-rate goals alone; record 21 of 21 within 2%; 83 min 37 s
 route-overflow-1,2026-12-21,cpa_top,global_route,,,,90,,,,,e777763,global route run again on the release build's saved route: 90 tracks with a quarter of each layer kept; 85 with a fifth kept on M4 and above; 90 with up to 100 repair rounds
 route-overflow-1,2026-12-21,cpa_bank,global_route,,,,16,,,,,e777763,same runs in the bank: 16; 12; 16 (the flow's own route gave 17)
+route-overflow-1,2026-12-21,cpa_bank,global_route,0.0201,0.000,0.0081,4,,,14057,,811506b,floorplan to global route with the SRAMs' pin-edge soft blockage carried on 5.4 um below each SRAM; 4 tracks on 3 edges at the line SRAM's lower west corner; not adopted
+route-overflow-1,2026-12-21,cpa_bank,global_route,0.0320,0.000,0.0077,12,,,13794,,811506b,same with 10.8 um; 12 tracks on 10 edges over the bank's middle; not adopted

@@ -1,9 +1,9 @@
-throughput-5: why the link runs below the line rate, and twelve more attempts
-=============================================================================
+throughput-5: why the link runs below the line rate, and thirteen more attempts
+===============================================================================
 
 This run traces the link transmitter cycle by cycle in the line-rate part of
 the workload run (``test=workload``, seed 1, the default) on the RTL of release
-1.0, finds the cause of the 13 lost cycles per 100 lines, and tries twelve
+1.0, finds the cause of the 13 lost cycles per 100 lines, and tries thirteen
 changes aimed at it. The goal is at most 300 cycles per 100 lines on each of
 link transmit, link receive, mesh in and mesh out.
 
@@ -203,7 +203,17 @@ in the line-rate part. It also shows what the grant rule still lacks: it
 stops the mixed traffic with snoops, and it holds back the writebacks of the
 acceptance part, which the caching agents cancel at the grant, so that fewer
 than 1,000 transactions are taken in 5,000 cycles where release 1.0 takes
-them in 780. Neither fault was traced.
+them in 780.
+
+The acceptance stall of L was traced on seed 1: all 32 entries of every bank
+were taken, and in each bank a snoop response that waited for a HOM place sat
+at the head of the update queue, with the cancels that would free the places
+held for granted writebacks behind it. One more variant, M, grants a writeback
+only while two places stay free, so that snoop responses always find one. On
+the whole workload run it gives 300, 300, 300, 300 and passes on seeds 2, 7
+and 8, but takes 1,002 cycles for 1,000 new transactions (goal 1,000,
+release 1.0 780), gives 496 to 500 on seed 1, and stops in the line-rate
+part on seeds 3 to 6. M is L's patch with that bound lowered by one.
 
 Conclusion
 ----------
@@ -219,7 +229,8 @@ four: reads parked in their entries, a link transmitter that keeps each
 bank's reads and other HOM messages apart and pairs a writeback with any
 bank's read while keeping each line's order, writeback grants held back
 while the bank's HOM places are taken, and a bank line queue for each
-stream. The grant rule still stops the mixed traffic and slows acceptance.
+stream. The grant rule still stops the mixed traffic and slows acceptance, and
+bounding it more tightly (M) trades one stall for others.
 These changes alter the bank pipeline's stalls, its ports and the order
 rules of the HOM queue, so they need the pipeline model, the message model's
 order check and a review of the plan before the RTL, which is where the two

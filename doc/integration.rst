@@ -316,8 +316,10 @@ Known limits
   mutant 104 holds only while ``BANK_HOM_SLOTS`` is 4.
 * ``signoff/pending`` lists three line-rate goals of the top that are not
   met: link transmit, link receive and mesh out (`Results`_,
-  ``runs/throughput-4.rst``). The top therefore ends its sign-off OPEN, and
-  the block is not signed off as a whole.
+  ``runs/throughput-5.rst``). The top therefore ends its sign-off OPEN, and
+  the block is not signed off as a whole. Under reads and writebacks at the
+  full line rate in both directions, plan for about 313 cycles per 100 lines
+  on the link and 325 on the mesh response side, not 300.
 * The kit has one set of extraction rules, so the SS and FF parasitics are
   the same file, and the TT timing models were written with them.
 * The drop analysis feeds the grid at ideal sources. Bump, package and board
@@ -361,5 +363,5 @@ Results
      - ``runs/release-1.0.rst``
    * - sign-off verdict
      - PASS
-     - bank PASS, top OPEN on three line-rate goals
+     - bank PASS, top OPEN on three line-rate goals; release runs: bank PASS, top FAIL on the same three goals alone
      - ``runs/release-1.0.rst``

@@ -30,3 +30,7 @@ route-overflow-1,2026-12-21,cpa_top,global_route,,,,90,,,,,e777763,global route 
 route-overflow-1,2026-12-21,cpa_bank,global_route,,,,16,,,,,e777763,same runs in the bank: 16; 12; 16 (the flow's own route gave 17)
 route-overflow-1,2026-12-21,cpa_bank,global_route,0.0201,0.000,0.0081,4,,,14057,,811506b,floorplan to global route with the SRAMs' pin-edge soft blockage carried on 5.4 um below each SRAM; 4 tracks on 3 edges at the line SRAM's lower west corner; not adopted
 route-overflow-1,2026-12-21,cpa_bank,global_route,0.0320,0.000,0.0077,12,,,13794,,811506b,same with 10.8 um; 12 tracks on 10 edges over the bank's middle; not adopted
+route-overflow-2,2026-12-21,cpa_top,global_route,0.0479,0.000,0.0107,90,,,60636,,8417d43,release floorplan with placement seeds 1 2 3: 90 102 1810 tracks over the reserve; 3082 nets across the band at x = 210 um against about 3060 tracks
+route-overflow-2,2026-12-21,cpa_top,global_route,0.0314,0.000,0.0121,120,,,62194,,8417d43,mesh units guided into x = 0 to 75 um and slice 0 into 78 to 128 um; seeds 1 2 3: 120 118 124; not adopted
+route-overflow-2,2026-12-21,cpa_bank,global_route,0.0188,0.000,0.0084,17,,,14125,,8417d43,release floorplan with placement seeds 1 2 3 4: 17 21 18 9 tracks over the reserve
+route-overflow-2,2026-12-21,cpa_bank,global_route,0.0645,0.000,0.0072,6,,,13940,,8417d43,pin-edge blockage carried 5.4 um below the SRAMs and a 50% density cap on the line SRAM's lower west corner in global placement; seeds 1 2 3 4: 6 11 5 6; not adopted

@@ -4,9 +4,10 @@ route-overflow-2: where the tracks over the reserve come from
 ``runs/route-overflow-1.rst`` found that the router stops its repair rounds
 once no gcell edge is short of real tracks, and that more rounds or a
 smaller reserve do not take the count over the 25% reserve to zero. This run
-looks for the demand behind the count at both levels, and tries placement
-and floorplan changes aimed at it. Every variant was taken from its first
-changed stage to the global route on the release RTL (commit 8417d43), with
+looks for the demand behind the count at both levels, and tries placement,
+floorplan and clock changes aimed at it, in two rounds. Every variant was
+taken from its first changed stage to the global route on the release RTL
+(commits 8417d43 and 84e0e98, the same RTL and scripts), with
 the global placement seed (``place_seed``) drawn anew, since one draw moves
 the count by more than most of the changes do. None of the changes is in the
 design.
@@ -157,6 +158,78 @@ of its edge, beside the write-data pins. Capping the corner's density in the
 detailed placement as well stops it (DPL-0033), because the corner's taps and
 end caps are fixed cells under the blockage.
 
+Further variants
+----------------
+
+A second round, from commit 84e0e98, started from the same analysis and
+aimed at the two causes directly. Each variant's reason, diff and figures
+are summarized here.
+
+In the bank, the SRAM's 50 ps input hold time had put 214 hold buffers on
+the write-data pins alone, all in the strip and the corner, while those
+inputs keep at least 250 ps of setup slack. Hanging the SRAMs' clock pins
+25 ps ahead of the flops' mean latency (the SRAM's 218 ps clock-to-output
+keeps read hold) takes most of them away. Fencing the cells on the read and
+write pins into two boxes west of the pin strip, through both global
+placements, then keeps the data wires from turning round the corner.
+
+.. list-table:: Bank, second round, tracks over the reserve
+   :header-rows: 1
+
+   * - variant
+     - seeds 1, 2, 3, 4
+   * - SRAM clocks 25 ps early
+     - 14, 27, 10, 5
+   * - the same, with the strip below the SRAMs and the corner cap
+     - 9, 6, 10, 7
+   * - the same clocks, read-pin loads fenced west of the strip through both placements
+     - 6, 6, 4, 2
+   * - and a second fence for the write-pin drivers (B5)
+     - 1, 1, 1, 1
+   * - B5 without the early SRAM clocks
+     - 1, 5, 1, 2
+   * - B5 with the write select gates or a second logic level in the fences
+     - 64 to 300
+
+B5's one track lies at another place on each seed, and four more changes to
+its fences did no better. Its seed 1 routed to the end without a violation,
+with the ECO at +55.3 ps setup and +9.1 ps hold, and the bank's pins
+unchanged. Its own clock skew at global route grows from 13.5 ps to 40 to
+52 ps, and flat skew and hold were not run with it.
+
+At the top, interleaving each edge's outbound and inbound pins over the
+whole band height balances the two halves (at x = 100 um, 1,424 south and
+1,147 north on seed 1), clears the spot at x = 210 to 230 um and ends the
+collapse of seed 3. It also spreads the outbound units over the whole
+height, so the band's total at x = 210 um rises from 3,043 to 3,117 nets.
+
+.. list-table:: Top, second round, tracks over the reserve
+   :header-rows: 1
+
+   * - variant
+     - seeds 1, 2, 3
+   * - band M6 straps at twice the pitch
+     - 91, 478, 88
+   * - pins interleaved on both edges, with those straps
+     - 108, 50, 32
+   * - link edge interleaved alone, with those straps
+     - 110, 515, 69
+   * - pins interleaved on both edges alone
+     - 102, 55, 75
+   * - interleaved, mesh egress guided into the band's middle 40 um
+     - 134, 81, 74
+   * - interleaved, slice boxes of columns 1 and 2, or of column 1 alone, at full height
+     - 101 to 112, or 77 to 107
+
+The tracks left lie at x = 100 to 110 um in the south half, among the mesh
+egress's per-bank header queues, where the nets across the cut come to 231
+to 280 in each 10 um of height against roughly 250 tracks. Those nets, about
+one header width for each east bank and channel, cross the cut wherever the
+queues sit. The interleaved seed 3 routed to the end without a violation
+(ECO +44.5 ps setup, +0.7 ps hold). The static drop with the wider M6 pitch,
+flat timing and the new pin order's effect on the mesh stop and the link
+layer were not checked.
+
 Conclusion
 ----------
 
@@ -165,9 +238,11 @@ south half at the west end of the crossbar, where the mesh egress's own nets
 meet the chained data from slice 1, and the south half at x = 210 to 230 um,
 where the link transmitter's own nets meet the data from slices 1 and 2. The
 outline goal fixes the band's height, so zero needs fewer nets across those
-cuts, for example a link transmitter and a mesh egress kept compact at their
-edges with the crossbar's data entering them from the band's middle, which is
-a new floorplan of the band's units with its own timing closure. In the bank,
-the two blockages halve the count, and the rest sits at the SRAM's pin edge,
-where 512 data wires turn. Neither level reaches zero in any variant, so
-neither change was adopted, and both counts stay open in the README.
+cuts. Interleaving the pins removes the second cut's count but not the
+first's, since the mesh egress's per-bank header queues bring about one
+header width for each east bank and channel across it wherever they sit.
+That cut needs a change to the RTL or to the band's floorplan, with its own
+timing closure. In the bank, early SRAM clocks and fences for the data-pin
+cells take the count to one track on every seed, at the cost of the bank's
+own skew. Neither level reaches zero in any variant, so no change was
+adopted, and both counts stay open in the README.

@@ -34,3 +34,5 @@ route-overflow-2,2026-12-21,cpa_top,global_route,0.0479,0.000,0.0107,90,,,60636,
 route-overflow-2,2026-12-21,cpa_top,global_route,0.0314,0.000,0.0121,120,,,62194,,8417d43,mesh units guided into x = 0 to 75 um and slice 0 into 78 to 128 um; seeds 1 2 3: 120 118 124; not adopted
 route-overflow-2,2026-12-21,cpa_bank,global_route,0.0188,0.000,0.0084,17,,,14125,,8417d43,release floorplan with placement seeds 1 2 3 4: 17 21 18 9 tracks over the reserve
 route-overflow-2,2026-12-21,cpa_bank,global_route,0.0645,0.000,0.0072,6,,,13940,,8417d43,pin-edge blockage carried 5.4 um below the SRAMs and a 50% density cap on the line SRAM's lower west corner in global placement; seeds 1 2 3 4: 6 11 5 6; not adopted
+route-overflow-2,2026-12-21,cpa_bank,final,0.0553,0.000,0.0091,1,0,,,,84e0e98,SRAM clocks 25 ps ahead of the flops and the data-pin cells fenced west of the pin strip through both placements; seeds 1 2 3 4: 1 1 1 1 at global route; bank skew 40 to 52 ps; seed 1 routed clean (ECO figures); not adopted
+route-overflow-2,2026-12-21,cpa_top,final,0.0445,0.000,0.0007,32,0,,,,84e0e98,outbound and inbound pins interleaved on both edges and band M6 straps at twice the pitch; seeds 1 2 3: 108 50 32; seed 3 routed clean (ECO figures); not adopted

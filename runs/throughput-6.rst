@@ -1,0 +1,182 @@
+throughput-6: the faults of prototype L, and a prototype that passes the bench
+=============================================================================
+
+Prototype L of ``runs/throughput-5.rst`` met the four line rates in the
+line-rate part but stopped in the mixed traffic and took new transactions
+too slowly. This run rebuilt L from its patch on the RTL of commit 8417d43
+(the release RTL), traced its stalls, and changed it step by step into nine
+more variants, N to N8. The traces used ``$display`` lines in testbench
+files of a scratch copy, bound into the RTL, and a plusarg that left out the
+mixed traffic. None of them changes a check. The last kept variant, N6, was
+built from a clean clone with its patch and the unchanged testbench. Its RTL
+is ``runs/throughput-6/prototype-n6.patch`` (``patch -p1`` on a clean
+checkout, ``rtl/`` only). None of it is in the design.
+
+The faults
+----------
+
+Three stalls were found. All three are deadlocks.
+
+- **Acceptance.** In every bank the head of the update queue is a snoop
+  response that waits for a HOM place, with the cancels behind it. No HOM
+  message is queued: the places are claimed by the three granted writebacks
+  that L's grant rule reserves them for, and only those cancels would give
+  them back.
+- **Mixed traffic (seeds 2 to 8).** L let the bank's mesh data events skip
+  the check for the three HOM places that are not a read's, taking every
+  data event for a granted writeback that had its place reserved. The data
+  event that completes a dirty snoop response has none, so it sent a fourth
+  message into the transmitter's three-place queue. The message was lost,
+  its line reached the transmitter without a header, and the transmitter
+  held every header flit from then on.
+- **Ordering (``test=ordering``, also in L).** L's bank line unit always read
+  the mesh line queue first, so a link line could wait as long as mesh lines
+  came, and L's transmitter holds the header flit while a data message waits
+  for its line. The whole link stopped, acknowledgements included.
+
+L's slow acceptance had the same root as the first stall: writebacks held
+without a grant keep their entries, and the caching agents cancel only at
+the grant, so all 32 entries of a bank filled.
+
+The changes
+-----------
+
+N6 keeps L's parked reads, the transmitter's two HOM queues for each bank
+with each line's order, and a line queue for each stream, and changes the
+rest:
+
+- A writeback is granted at once, as in the release, unless the bank has line
+  data waiting for the link and three of its granted writebacks are unsent.
+  That limit reserves no HOM place, and cancelled writebacks bring no data,
+  so acceptance is not held back.
+- A writeback whose data finds no send room (a HOM place, a link line place
+  and two replay places) no longer waits at the head of the update queue. Its
+  entry waits in a new send queue, served after replays and parked reads and
+  ahead of updates.
+- Every HOM message other than a read needs one of the three other places,
+  whatever event sends it.
+- The line unit takes the two line queues in turn, reads the second half of a
+  started line ahead of writes, and asks for the stream in the cycle it reads
+  the first half. A link line that waits for its grant while a mesh line waits
+  behind it is withdrawn, at most once for each link line sent, and read
+  again later.
+- A bank whose link line holds up a mesh line raises a new output
+  (``rdat_urgent``), and the crossbar grants those banks' link lines first.
+
+The bank gains two ports, ``hom_read_credit`` in and ``rdat_urgent`` out, and
+three queues of ``ENTRIES`` depth (parked reads, sends, held grants). Rule 9
+then frees an entry only after every line it started has left, since a
+withdrawn line is read again. The HOM channel keeps each bank's order only
+per line.
+
+Figures
+-------
+
+.. list-table:: Workload run, N6, seeds 1 to 8
+   :header-rows: 1
+
+   * - seeds
+     - 1,000 new transactions
+     - link transmit, link receive, mesh in, mesh out (cycles per 100 lines)
+     - snoop latency
+   * - 1, 2, 4, 5, 6, 7
+     - 780
+     - 300, 300, 266 to 275, 300
+     - 8 to 9
+   * - 3, 8
+     - 780
+     - 305, 305, 296, 305
+     - 9
+
+Every other run of the bench list (``TOP_TB_RUNS``) passes with N6. Seeds 1
+and 3 were run again from another clean clone with the patch, and gave the
+same figures.
+
+.. list-table:: Variants, worst figure over seeds 1 to 8
+   :header-rows: 1
+
+   * - variant
+     - change
+     - 1,000 txn
+     - link tx, link rx, mesh in, mesh out
+     - bench list
+   * - L
+     - prototype of ``runs/throughput-5.rst``
+     - stops
+     - stops on seeds 2 to 8
+     - four runs stop
+   * - N
+     - grants at once, send queue, place check on every HOM message
+     - 780
+     - 308, 308, 267, 307
+     - ``test=ordering`` stops
+   * - N2
+     - line queues in turn, second half read first, stream asked a cycle early
+     - 780
+     - 300, 300, 266, 310
+     - pass
+   * - N3
+     - N2 with ``rdat_urgent``
+     - 780
+     - 300, 300, 267, 304
+     - pass
+   * - N4
+     - N3 with a limit of three unsent granted writebacks, always on
+     - 995
+     - 300, 300, 290, 301
+     - pass
+   * - N5
+     - waiting link lines withdrawn, limit while the send queue holds an entry
+     - 780
+     - 300, 300, 279, 304
+     - pass
+   * - N6
+     - N5 with the limit while the send queue or the link line queue holds one
+     - 780
+     - 305, 305, 296, 305
+     - pass
+   * - N7
+     - N6, withdrawn only while the transmitter's line buffer is full
+     - 780
+     - 300, 322, 290, 321
+     - pass
+   * - N8
+     - N6, granted while fewer than two lines wait for the link
+     - 780
+     - 303, 303, 292, 304
+     - pass
+
+On seeds 3 and 8 of N6 the writebacks enter at 296 and the transmitter runs
+short of lines, so the limit holds back too many writebacks there, while N5's
+looser limit keeps link transmit at 300 and loses mesh out instead. Raising
+the limit was not tried, since it would tune a depth to one workload. The
+withdrawal rule is the likelier place for the fix: a link line could be
+withdrawn only while the transmitter already holds a line of another bank,
+or the line unit could get a second output register pair, so that a waiting
+link line never blocks a mesh line.
+
+Not done
+--------
+
+- The bank testbench fails all 12 of its runs on N6, since it leaves
+  ``hom_read_credit`` low. With that port driven from the bench's own HOM
+  release model (``runs/throughput-6/bank-bench-drive.patch``, checks
+  unchanged), 4 of 12 pass, and 8 stop with reads whose completion was sent
+  but whose data never came, and requests never taken (run again from
+  another clean clone with both patches, with the same result). L stops in the same
+  runs with that bench change, so the stall came with L's changes. It was not
+  traced. It may be a fault of the RTL that only the bank bench's timing
+  shows, or a stall rule that the bench does not expect, and it must be
+  settled before this RTL is used.
+- Four-state runs, mutants, coverage, synthesis and timing were not run. L's
+  link transmitter writes its message places without the release's clock
+  gates.
+- The specification, the pipeline model and the message model were not
+  changed. The pipeline model needs the park, send and grant queues with
+  their order, the place check on every source, the grant limit and the line
+  unit's turns and withdrawal. The message model needs the HOM channel's
+  per-line order, the held grant, and the send queue as a place where a
+  writeback is still unsent. A review of the changed plan comes after both.
+
+The three line-rate goals stay in ``signoff/pending`` with the release
+figures.

@@ -155,26 +155,34 @@ withdrawn only while the transmitter already holds a line of another bank,
 or the line unit could get a second output register pair, so that a waiting
 link line never blocks a mesh line.
 
+The bank bench
+--------------
+
+The bank testbench needs N6's new input ``hom_read_credit`` driven. Its
+drive in ``runs/throughput-6/bank-bench-drive.patch`` sets the mark from
+the bench's own HOM release model, in the loop over the four destinations,
+only for the link HOM destination, and no check changes. With it all 12
+runs of the bank bench pass on N6 (run from a clean clone with both
+patches). A first draft of that drive set the mark on every destination's
+release, so a link acknowledgement place freed in the same cycle as a
+read's HOM place cleared the read's mark. The bank's read count then stayed
+at one with nothing queued, no read found a place, and 8 of the 12 runs
+stopped with the update queue blocked. L, which has the same port, fails 3
+of the 12 runs (``test=random``, seeds 1, 3 and 6) with the correct drive.
+Those were not traced.
+
 Not done
 --------
 
-- The bank testbench fails all 12 of its runs on N6, since it leaves
-  ``hom_read_credit`` low. With that port driven from the bench's own HOM
-  release model (``runs/throughput-6/bank-bench-drive.patch``, checks
-  unchanged), 4 of 12 pass, and 8 stop with reads whose completion was sent
-  but whose data never came, and requests never taken (run again from
-  another clean clone with both patches, with the same result). L stops in the same
-  runs with that bench change, so the stall came with L's changes. It was not
-  traced. It may be a fault of the RTL that only the bank bench's timing
-  shows, or a stall rule that the bench does not expect, and it must be
-  settled before this RTL is used.
 - Four-state runs, mutants, coverage, synthesis and timing were not run. L's
   link transmitter writes its message places without the release's clock
   gates.
 - The specification, the pipeline model and the message model were not
-  changed. The pipeline model needs the park, send and grant queues with
-  their order, the place check on every source, the grant limit and the line
-  unit's turns and withdrawal. The message model needs the HOM channel's
+  changed. ``doc/interface.rst`` lacks the two new ports and still has the
+  top free a bank's HOM places in header order, which N6 does not. The
+  pipeline model needs the park, send and grant queues with their order, the
+  place check on every source, the grant limit and the line unit's turns and
+  withdrawal. The message model needs the HOM channel's
   per-line order, the held grant, and the send queue as a place where a
   writeback is still unsent. A review of the changed plan comes after both.
 

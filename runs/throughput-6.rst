@@ -5,12 +5,14 @@ Prototype L of ``runs/throughput-5.rst`` met the four line rates in the
 line-rate part but stopped in the mixed traffic and took new transactions
 too slowly. This run rebuilt L from its patch on the RTL of commit 8417d43
 (the release RTL), traced its stalls, and changed it step by step into nine
-more variants, N to N8. The traces used ``$display`` lines in testbench
-files of a scratch copy, bound into the RTL, and a plusarg that left out the
-mixed traffic. None of them changes a check. The last kept variant, N6, was
-built from a clean clone with its patch and the unchanged testbench. Its RTL
-is ``runs/throughput-6/prototype-n6.patch`` (``patch -p1`` on a clean
-checkout, ``rtl/`` only). None of it is in the design.
+more variants, N to N8, and then N6 into eight more, P1 to P3 and Q1 to Q4.
+The traces used ``$display`` lines in testbench files of a scratch copy,
+bound into the RTL, and a plusarg that left out the mixed traffic. None of
+them changes a check. The two variants kept, N6 and P2, were built from a
+clean clone with their patch and the unchanged testbench. Their RTL is
+``runs/throughput-6/prototype-n6.patch`` and ``prototype-p2.patch`` (each
+``patch -p1`` on a clean checkout, ``rtl/`` only). None of it is in the
+design.
 
 The faults
 ----------
@@ -155,15 +157,79 @@ withdrawn only while the transmitter already holds a line of another bank,
 or the line unit could get a second output register pair, so that a waiting
 link line never blocks a mesh line.
 
+A second output register pair
+------------------------------
+
+Seed 3 of N6 was traced over the link transmitter's window (610 cycles
+against 600). Every header flit carried a line, and the 10 lost cycles were
+all cycles in which the next line was granted too late: the transmitter
+holds two lines, and a line is ready there 5 cycles after its bank asks for
+the link, so some bank must ask in nearly every cycle in which a place frees.
+On seed 1 one always did. On seed 3 none did in 22 of 222 such cycles. The
+grant limit left each bank about one link line there, against 2.5 on seed 1,
+and a bank that had one often could not offer it, because the line unit has
+one output register pair: a link line sat behind a mesh line that waited
+for its mesh grant, or was withdrawn when a mesh line queued behind it.
+
+P2 gives the line unit an output register pair for each stream. The SRAM
+port reads the next line of a stream into its own pair whenever that pair is
+empty, each pair asks for its own stream, and the bank's beat output is
+taken from the pair last granted. The crossbar already grants a bank only
+once before its second beat, so the two pairs never send at once. A waiting
+link line then never blocks a mesh line, so N6's withdrawal and
+``rdat_urgent`` go, and the crossbar is the release's again. The grant limit
+is N5's, holding only while the bank's send queue holds an entry. The cost
+is 512 flops a bank and a 256-bit two-way select on the beat output. The RTL
+is ``runs/throughput-6/prototype-p2.patch``, in place of N6's.
+
+.. list-table:: Workload run, P2, seeds 1 to 8
+   :header-rows: 1
+
+   * - seeds
+     - 1,000 new transactions
+     - link transmit, link receive, mesh in, mesh out
+     - snoop latency
+   * - 2, 8
+     - 780
+     - 300, 300, 249, 298
+     - 8
+   * - 3, 4, 5
+     - 780
+     - 300, 300, 278, 300
+     - 8 to 9
+   * - 1
+     - 780
+     - 300, 300, 279, 303
+     - 9
+   * - 6, 7
+     - 780
+     - 300, 300, 266, 303
+     - 9
+
+Every run of the bench list passes with P2, and seeds 1 and 3 were run again
+from another clean clone with its patch, with the same figures. Seven more variants of it (its
+grant limit as in N6 or left out, a mesh line read ahead of a link line, the
+update event ahead of parked sends and held grants, and their combinations)
+kept link transmit at 300 and mesh out at 301 to 305 on some seed. On seed 1
+of P2 the read lines arrive from the link exactly every 3 cycles over the
+whole window, but their latency from the link to the mesh rises from 22 to
+26 cycles to 29 to 32 between about the 258th and the 276th line, and the
+window ends at the 260th. A trace of each read line found no wait inside the
+bank: the extra cycles build up between a DRS reaching link receive and link
+receive passing its update to the bank, which covers the inbound crossbar's
+beats and link receive's choice between DRS and NDR updates, and coincides
+with the last writebacks' data entering from the mesh. That stage is the
+next to trace.
+
 The bank bench
 --------------
 
-The bank testbench needs N6's new input ``hom_read_credit`` driven. Its
+The bank testbench needs the new input ``hom_read_credit`` driven. Its
 drive in ``runs/throughput-6/bank-bench-drive.patch`` sets the mark from
 the bench's own HOM release model, in the loop over the four destinations,
 only for the link HOM destination, and no check changes. With it all 12
-runs of the bank bench pass on N6 (run from a clean clone with both
-patches). A first draft of that drive set the mark on every destination's
+runs of the bank bench pass on N6 and on P2 (each run from a clean clone
+with its patches). A first draft of that drive set the mark on every destination's
 release, so a link acknowledgement place freed in the same cycle as a
 read's HOM place cleared the read's mark. The bank's read count then stayed
 at one with nothing queued, no read found a place, and 8 of the 12 runs
@@ -174,7 +240,8 @@ Those were not traced.
 Not done
 --------
 
-- Four-state runs, mutants, coverage, synthesis and timing were not run. L's
+- Four-state runs, mutants, coverage, synthesis and timing were not run, so
+  neither the timing of P2's beat select nor the cell count is known. L's
   link transmitter writes its message places without the release's clock
   gates.
 - The specification, the pipeline model and the message model were not

@@ -25,9 +25,9 @@ Three stalls were found. All three are deadlocks.
   that L's grant rule reserves them for, and only those cancels would give
   them back.
 - **Mixed traffic (seeds 2 to 8).** L let the bank's mesh data events skip
-  the check for the three HOM places that are not a read's, taking every
-  data event for a granted writeback that had its place reserved. The data
-  event that completes a dirty snoop response has none, so it sent a fourth
+  the check for the three HOM places that are not a read's, since it took
+  every data event to be a granted writeback whose place was reserved. The
+  data event that completes a dirty snoop response has none, so it sent a fourth
   message into the transmitter's three-place queue. The message was lost,
   its line reached the transmitter without a header, and the transmitter
   held every header flit from then on.

@@ -36,3 +36,5 @@ route-overflow-2,2026-12-21,cpa_bank,global_route,0.0188,0.000,0.0084,17,,,14125
 route-overflow-2,2026-12-21,cpa_bank,global_route,0.0645,0.000,0.0072,6,,,13940,,8417d43,pin-edge blockage carried 5.4 um below the SRAMs and a 50% density cap on the line SRAM's lower west corner in global placement; seeds 1 2 3 4: 6 11 5 6; not adopted
 route-overflow-2,2026-12-21,cpa_bank,final,0.0553,0.000,0.0091,1,0,,,,84e0e98,SRAM clocks 25 ps ahead of the flops and the data-pin cells fenced west of the pin strip through both placements; seeds 1 2 3 4: 1 1 1 1 at global route; bank skew 40 to 52 ps; seed 1 routed clean (ECO figures); not adopted
 route-overflow-2,2026-12-21,cpa_top,final,0.0445,0.000,0.0007,32,0,,,,84e0e98,outbound and inbound pins interleaved on both edges and band M6 straps at twice the pitch; seeds 1 2 3: 108 50 32; seed 3 routed clean (ECO figures); not adopted
+throughput-7,2026-12-21,cpa_bank,global_route,0.0613,0.000,0.0087,43,,3103,17074,71.9,a5a0ac7,prototype P2 (runs/throughput-6/prototype-p2.patch): 14218 cells at synthesis against 11344; utilization at the floorplan against the plan's 54%; not adopted
+throughput-7,2026-12-21,cpa_top,synthesis,,,,,,,51118,,a5a0ac7,prototype P2 synthesized against its bank's global-route view: 51118 cells against 45255 and the size check's 48000; not adopted

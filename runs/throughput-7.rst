@@ -180,9 +180,21 @@ a cheaper successor, goes in:
 Not done
 --------
 
-- The pipeline and message models and the specification were changed in
-  scratch copies for P2, and are not in the repository, since P2 does not
-  fit. A review of them was not made.
+- The pipeline and message models and the specification were changed for
+  P2 and kept as patches beside this record
+  (``prototype-p2-models.patch``, ``prototype-p2-specification.patch``,
+  each ``patch -p1`` on this commit), not in the design, since P2 does not
+  fit. With the models patch, ``make model MODEL_THREADS=4`` ran for 40
+  minutes and passed: its five pass runs within their 300 s limit, and its
+  26 negative runs, seven of them new (a non-read HOM message sent without a
+  non-read place, a writeback waiting in the send queue taken as sent, a
+  parked read not checked again when it leaves its queue, the link taking a
+  line's messages out of order, and a grant that keeps a HOM place, which
+  deadlocks as prototype L did), each stopped on its named check. The full
+  pipeline size (two lines, two open snoops per line) passes with 1,624,087
+  states in 418 s, past the limit, so it is not in the target. The models do
+  not cover the two output pairs, the link line place in the send room, or
+  the grant limit of three. A review of the changed plan was not made.
 - Four-state runs, mutants, coverage and layout were not run on D or R.
 - A cheaper form of P2 with the changed crossbar is the next step: the
   park, send and grant queues as one flag per entry, no second output pair,

@@ -185,7 +185,7 @@ placements, then keeps the data wires from turning round the corner.
    * - the same clocks, read-pin loads fenced west of the strip through both placements
      - 6, 6, 4, 2
    * - and a second fence for the write-pin drivers (B5)
-     - 1, 1, 1, 1
+     - 1, 1, 1, 1 (1, 0, 0, 1 by the final congestion table, ``runs/route-overflow-3.rst``)
    * - B5 without the early SRAM clocks
      - 1, 5, 1, 2
    * - B5 with the write select gates or a second logic level in the fences

@@ -38,3 +38,5 @@ route-overflow-2,2026-12-21,cpa_bank,final,0.0553,0.000,0.0091,1,0,,,,84e0e98,SR
 route-overflow-2,2026-12-21,cpa_top,final,0.0445,0.000,0.0007,32,0,,,,84e0e98,outbound and inbound pins interleaved on both edges and band M6 straps at twice the pitch; seeds 1 2 3: 108 50 32; seed 3 routed clean (ECO figures); not adopted
 throughput-7,2026-12-21,cpa_bank,global_route,0.0613,0.000,0.0087,43,,3103,17074,71.9,a5a0ac7,prototype P2 (runs/throughput-6/prototype-p2.patch): 14218 cells at synthesis against 11344; utilization at the floorplan against the plan's 54%; not adopted
 throughput-7,2026-12-21,cpa_top,synthesis,,,,,,,51118,,a5a0ac7,prototype P2 synthesized against its bank's global-route view: 51118 cells against 45255 and the size check's 48000; not adopted
+route-overflow-3,2026-12-21,cpa_bank,global_route,0.0276,0.000,0.0085,1,,,,,a5a0ac7,B5 read from the final congestion tables; seeds 1 2 3 4: 1 0 0 1; the earlier record's 1 1 1 1 read the router's last iteration line; not adopted
+route-overflow-3,2026-12-21,cpa_bank,global_route,0.0048,0.000,0.0079,1,,,,,a5a0ac7,K3: early line-SRAM clock through an isolation buffer off the trunk; seeds 1 2 3 4: 1 1 0 0; skew 25 to 42 ps against B5's 40 to 52; not adopted

@@ -1,0 +1,213 @@
+throughput-8: a line-rate variant within the top's size bar
+===========================================================
+
+Prototype P2 with the link-first crossbar of ``runs/throughput-7.rst`` met
+all six workload goals on every seed but added 31% standard-cell area to the
+bank and took the top over the size check's 48,000 cells. This run cut it
+down, variant by variant, to V17, which keeps the figures at about the
+release's flip-flop count. Each variant was built with the simulator from
+the release RTL (commit a5a0ac7) with P2's patch, the bank bench's drive of
+the read-credit input and the crossbar of ``runs/throughput-7.rst``, and was
+synthesized with the project's bank and top synthesis at four threads (the
+top against a bank view from P2's global route, which gives the release
+45,290 cells where its own routed view gives 45,255). V17's RTL and bench
+changes are ``runs/throughput-8/variant-v17.patch`` (``patch -p1`` on this
+commit). None of it is in the design.
+
+The variant
+-----------
+
+V17 keeps P2's rules and the changed crossbar, and changes how they are
+built:
+
+- P2's park, send and grant queues (32 places each) are gone. A waiting
+  entry is known by status bits it already has: a parked read by its kind
+  and ``unsent``, which reads do not otherwise use; a writeback whose grant
+  is held by ``waiting``, which writebacks do not otherwise use, since they
+  never join a chain; a parked send, as in P2, by ``unsent`` and
+  ``data_seen``. One waiting entry is offered a cycle from a register, found
+  by a round-robin search, and waits while the replay queue holds an entry,
+  since both read the line through one select.
+- A new writeback is held without its grant while the bank has a parked send
+  or a queued link line and three of its granted writebacks are unsent (N6's
+  limit).
+- Each stream has a buffer for the low half of its line only. The high half
+  is read from the line memory in the cycle the grant is taken, and the
+  entry is freed then. The data flops are the release's 512.
+- The line queues are 3 deep for each stream, and the link queue holds only
+  the entry.
+- In the link transmitter the message places are written under clock gates
+  again, the per-line order check compares 8 line bits (a false match only
+  delays a message until the older one has left), each queued message
+  carries a mark for every older message of its line in the other queue
+  instead of a count and a second set of comparators, and the header flit's
+  second slot takes only reads.
+
+.. list-table:: Workload run and cost, seeds 1 to 8
+   :header-rows: 1
+
+   * - variant
+     - link tx, link rx, mesh in, mesh out
+     - bench list
+     - bank cells, flip-flops, standard-cell area (um2)
+     - top cells
+   * - release
+     - 313, 313, 300, 325 (seed 1)
+     - pass
+     - 11,344, 3,707, 1,879.5
+     - 45,290
+   * - P2 with the crossbar
+     - 300, 300, 278, 300
+     - pass
+     - 14,218, 4,888, 2,455.4
+     - 51,231
+   * - queues as status bits, one output pair
+     - 300, 300, 266, 301 to 302
+     - ``test=ordering`` over its cycle limit
+     - 11,656, 3,740, 1,951.5
+     - 47,076
+   * - the same, with P2's two full output pairs
+     - 300, 300, 278, 299 to 300
+     - pass
+     - 13,520, 4,362, 2,251.9
+     - 46,858
+   * - low-half buffers only, high half read at the grant, N6's limit
+     - 300, 300, 273 to 283, 299 to 300
+     - pass
+     - 11,947, 3,848, 2,009.5
+     - 46,858
+   * - no buffers, both halves read after the grant
+     - 300 to 301, 300 to 301, 265 to 304, 301
+     - ``test=ordering`` over its cycle limit
+     - 10,962, 3,495, 1,838.8
+     - 46,858
+   * - V17: low-half buffers, link queue of entries, line queues of 3
+     - 300, 300, 273 to 283, 299 to 300
+     - pass
+     - 11,503, 3,716, 1,942.0
+     - 46,858
+
+Every variant took 1,000 new transactions in 780 cycles with a snoop latency
+of 8 to 9 cycles. Every ``test=ordering`` failure above is the run's own
+limit of 30,000 cycles, not a stall or a failed check: its sweeps of a read
+after a writeback's grant, with home data arriving for the writeback's bank,
+run longer when a bank's lines take longer to leave. V17 takes 29,847 cycles
+there, P2 with the crossbar 29,765 and the release 28,468.
+
+On V17 all 12 runs of the top bench pass with the simulator and in four
+states, all 12 runs of the bank bench pass in both, and the four-state reset
+check passes with the new input tied low. The four-state workload run gives
+mesh in 283 on seed 1 where the simulator gives 273, as it did for P2; this
+was not traced.
+
+The cost
+--------
+
+V17's top (46,858 cells at synthesis) is under the size bar. Its bank adds
+3.3% standard-cell area; synthesis maps the 256-bit selects differently after
+small unrelated changes, so the figure is better read as 3 to 5%. At the
+floorplan that is 56.9% of the bank's 3,415 um2 of rows in the locked
+outline, where the plan's utilization of 54% within 2 points allows 1,912
+um2 of cells. Synthesis estimates the beat select (the stream last granted
+to the ``rdat_*`` outputs) 100 ps short, the path that came to +72.5 ps at
+P2's global route.
+
+Review
+------
+
+V17's specification (``runs/throughput-8/variant-v17-specification.patch``,
+on this commit, with P2's changes included) was written from its RTL and
+then reviewed against the
+requirements, the protocol documents and the RTL, case by case. Two bank
+testbenches with a stand-in top drove the V17 bank for the cases marked
+simulated; they are kept as ``runs/throughput-8/review_bank_tb.sv`` (one
+directed case a run, ``+case=NAME``) and ``review_starve_tb.sv`` (a steady
+stream of reads with a parked read among them), each built with the
+simulator from the bank's file list and the SRAM and clock-gate models of
+``tb/models/`` on V17's RTL. The top bench, the models, synthesis and layout
+were not part of the review, so the findings on the link transmitter and
+the crossbar rest on reading the RTL.
+
+.. list-table:: Review findings on V17
+   :header-rows: 1
+
+   * - finding
+     - how far
+     - verdict
+     - proposed fix
+   * - R4-1 a parked read under a steady stream of reads
+     - simulated, 120 settings of read interval and HOM place return delay
+     - fails: in 9 settings a parked read was not sent within 4,000 cycles, one still parked after 20,000 while 1,431 other reads were sent, because the offer moves every cycle and locks in step with the read place's return
+     - an offer pointer for parked reads that stays on one until it is sent, and one of its own for the other kinds
+   * - R4-2 line data for a writeback whose grant is held
+     - simulated
+     - fails rule 7: when the bank has no send room the writeback is sent again and again (58 ``HOM_WB`` of one tid in 300 cycles) and the grant never leaves
+     - take a writeback's data and cancel only while ``waiting`` is clear
+   * - R4-3 a cancel for a held grant
+     - simulated
+     - fails rule 7: the entry retires unflagged and the grant count stays one low until reset
+     - as R4-2, and a ``live`` check on the offered entry
+   * - R4-4 a DRS for a parked read
+     - simulated
+     - fails rule 7: the data is delivered and the read is still sent to the home afterwards
+     - take a DRS only while ``unsent`` is clear
+   * - R4-5 a read's place returned among the first four HOM credits
+     - simulated at the bank
+     - every HOM message of the bank stops, not only reads; the top's round trip rules it out today
+     - count a marked credit as a freed read place whenever it comes
+   * - R4-6 more than seven granted, unsent writebacks
+     - simulated
+     - the 3-bit count wraps and grants leave with 9 unsent
+     - a count of ``ENTRY_BITS + 1`` bits
+   * - R4-7 a snoop to a line whose writeback's grant is held
+     - simulated
+     - the order is correct, but the response waits for the grant limit, which the specification says it never does
+     - state the wait and its bound
+   * - R4-8 a read parked while a writeback of its line arrives
+     - simulated
+     - passes
+     - keep as a bank bench case
+   * - R4-9 a parked send whose line the same agent reads until its send event
+     - simulated, a read every 3 cycles
+     - passes
+     - keep as a bank bench case
+   * - R4-10 a run of home data to one bank while a writeback of that bank waits at the crossbar
+     - read
+     - bounded, but the 8-cycle wait starts again for the line's second beat
+     - bound the wait per line, and assert it in the top bench
+   * - R4-11 a false match of the 8-bit line compare
+     - read
+     - no deadlock, but under strides of 128 KB or larger powers of two every line of a bank matches
+     - compare a fold of more line bits
+   * - R4-12 the crossbar granting both streams of a bank at once
+     - read
+     - never happens, and nothing asserts it
+     - assertions on the bank's grant input
+   * - R4-13 the beat select after the output registers
+     - the plan's synthesis estimate
+     - about 100 ps over the bank's port budget
+     - register the selected beat
+   * - R4-14 the bank's utilization in its outline
+     - the plan's arithmetic
+     - 56.9% against 56% at most
+     - find the area, with the fixes' cost, or budget the outline again
+   * - R4-15 model checking of the changed order and replay rules
+     - read
+     - not done, which the requirements' order of work needs before the RTL
+     - waiting entries as sets with a free pick, and negative runs for R4-2 to R4-4
+
+R4-2 to R4-4 and R4-6 are one condition or one width each. R4-1 needs the
+offer changed and measured again on the workload, and R4-13 and R4-14 decide
+whether V17 fits the bank at all.
+
+Not done
+--------
+
+- Layout, equivalence, mutants and coverage of V17.
+- Its models.
+- The weaknesses listed for P2 in ``runs/throughput-7.rst`` are all still
+  in V17 (R4-2 to R4-6 and R4-12 above).
+- ``test=ordering`` ends 153 cycles inside its 30,000-cycle limit.
+
+The three line-rate goals stay in ``signoff/pending`` with the release
+figures.

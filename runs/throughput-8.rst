@@ -112,6 +112,69 @@ um2 of cells. Synthesis estimates the beat select (the stream last granted
 to the ``rdat_*`` outputs) 100 ps short, the path that came to +72.5 ps at
 P2's global route.
 
+Layout
+------
+
+V17 was then taken through the whole flow at four threads, the bank and then
+the top to their final routes, from a clean clone with its patch and the
+release's flow, settings and constraints. Both levels close:
+
+.. list-table:: V17 in layout against the release
+   :header-rows: 1
+
+   * - figure
+     - bank, release
+     - bank, V17
+     - top, release
+     - top, V17
+   * - utilization at the floorplan
+     - 55.0%
+     - 56.9% (the floorplan check fails)
+     - 18.0%
+     - 18.2%
+   * - setup at global route, slow
+     - +18.8 ps
+     - +14.0 ps
+     - +47.9 ps
+     - +22.6 ps
+   * - final setup (slow) and hold (fast)
+     - +26.2, +8.6 ps
+     - +20.7, +8.6 ps
+     - +51.1, +8.8 ps
+     - +36.6, +9.9 ps
+   * - tracks over the reserve at global route, seed 1
+     - 17
+     - 18
+     - 90
+     - 120
+   * - the same, seeds 2 to 4 (bank) or 2 and 3 (top)
+     - 21, 18, 9
+     - 10, 20, 13
+     - 102, 1,810
+     - 95, 139
+   * - detailed route violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - hold cells (share of cell area)
+     - 1,442 (4.47%)
+     - 1,242 (3.69%)
+     - 2,959 (1.95%)
+     - 2,579 (1.71%)
+
+Flat timing over both levels gives +28.8 ps setup and +8.6 ps hold, against
+the release's +48.5 and +8.6 ps. Neither ECO found a miss. The beat select,
+which synthesis estimated 101 ps short, comes to +55.9 ps at the bank's
+global route and +62.8 ps at its final route; the bank's worst path at
+placement is the new round-robin search into the offer register (29 gates),
+and from the clock tree on it is the release's own. The overflow lies where
+the release's does, and its counts are within the seeds' spread. The one
+miss is the floorplan check: the bank's 1,942 um2 of cells at synthesis
+against the 1,912 um2 that 54% within 2 points allows, a figure that no
+layout setting moves. The sign-off command, the GDS and the hand-off views
+were not run on V17.
+
 Review
 ------
 
@@ -203,7 +266,7 @@ whether V17 fits the bank at all.
 Not done
 --------
 
-- Layout, equivalence, mutants and coverage of V17.
+- Sign-off, equivalence, mutants and coverage of V17.
 - Its models.
 - The weaknesses listed for P2 in ``runs/throughput-7.rst`` are all still
   in V17 (R4-2 to R4-6 and R4-12 above).

@@ -263,13 +263,65 @@ R4-2 to R4-4 and R4-6 are one condition or one width each. R4-1 needs the
 offer changed and measured again on the workload, and R4-13 and R4-14 decide
 whether V17 fits the bank at all.
 
+Fixes after the review
+----------------------
+
+R4-2 to R4-6 were fixed in the bank pipeline
+(``runs/throughput-8/variant-v17-rule-fixes.patch``, on top of V17's patch):
+a DRS is taken only for a read that has been sent, line data and a cancel
+only for a writeback whose grant has gone, the grant count has
+``ENTRY_BITS + 1`` bits, and a marked HOM credit always frees a read's place,
+the initial ones being unmarked. With them, the review's bank cases give:
+
+.. list-table:: Review cases on V17 and with the fixes
+   :header-rows: 1
+
+   * - case
+     - V17
+     - with the fixes
+   * - line data for a held grant
+     - 58 ``HOM_WB``, no grant, no error
+     - flagged, the grant sent once
+   * - a cancel for a held grant
+     - retired unflagged, the count one low
+     - flagged, the grant sent
+   * - a DRS for a parked read
+     - delivered, the read sent later
+     - flagged, not delivered, the read sent
+   * - nine granted, unsent writebacks
+     - two more granted
+     - none granted
+   * - a read's place among the first HOM credits
+     - the bank's HOM messages stop
+     - both sent, the read count back to zero
+
+With these fixes the top bench's workload gives V17's figures on every seed, and every run of the bench list passes (``test=ordering`` in 29,847 cycles); the bank bench was not run on them alone.
+R4-1 needs a fairer choice among the parked reads, and two were tried:
+
+- Two offers (``variant-v17-two-offers.patch``, which includes the fixes
+  above): one for parked reads, held on a read until it is sent, and one
+  moving round robin over the waiting writebacks. The review's starvation
+  bench then sends the parked read within 22 cycles in all 252 settings of
+  read interval (1 to 12 cycles) and HOM place return (0 to 20 cycles), where
+  V17 left it parked in 9 of 120. The bench list and the bank bench pass,
+  but the workload gives 305, 304, 307, 304 on seed 7 (300, 300, 267, 300 on
+  the other seeds): on seed 7 link transmit waits for a line at six points of
+  the window, 10 cycles in all, and mesh in slows to 307.
+- The read offer held on its read, with the writeback offer moving over all
+  waiting entries as V17's does: 302, 302, 304, 302 on every seed.
+
+So the order in which parked reads reach the home moves the line figures,
+and neither fix keeps them. P2's queue sent them in arrival order; a small
+queue of parked reads in arrival order is the next thing to try.
+
 Not done
 --------
 
 - Sign-off, equivalence, mutants and coverage of V17.
 - Its models.
-- The weaknesses listed for P2 in ``runs/throughput-7.rst`` are all still
-  in V17 (R4-2 to R4-6 and R4-12 above).
+- The weaknesses listed for P2 in ``runs/throughput-7.rst`` are all in
+  V17 (R4-2 to R4-6 and R4-12 above); R4-2 to R4-6 have the fixes above,
+  R4-1 and R4-7 to R4-15 are open.
 - ``test=ordering`` ends 153 cycles inside its 30,000-cycle limit.
 
 The three line-rate goals stay in ``signoff/pending`` with the release

@@ -311,8 +311,38 @@ R4-1 needs a fairer choice among the parked reads, and two were tried:
   waiting entries as V17's does: 302, 302, 304, 302 on every seed.
 
 So the order in which parked reads reach the home moves the line figures,
-and neither fix keeps them. P2's queue sent them in arrival order; a small
-queue of parked reads in arrival order is the next thing to try.
+and neither fix keeps them. P2's queue sent them in arrival order, and a
+third fix, V19 (``runs/throughput-8/variant-v19.patch``, on top of V17's
+patch, with the rule fixes), does the same with a queue of 8 parked reads'
+entries; a new read waits at the head of the request queue only while that
+queue has fewer than two free places, and an entry that has left the park
+another way is dropped at the head. V19 gives:
+
+.. list-table:: V19, seeds 1 to 8
+   :header-rows: 1
+
+   * - seeds
+     - 1,000 txn
+     - link tx, link rx, mesh in, mesh out
+     - snoop latency
+   * - 1, 3, 4, 6, 7, 8
+     - 780
+     - 300, 300, 297, 300
+     - 8 to 9
+   * - 2, 5
+     - 780
+     - 300, 300, 293, 299
+     - 8 to 9
+
+Every run of the top bench list passes (``test=ordering`` in 29,834
+cycles), the bank bench passes all 12 runs, the review's starvation bench
+sends the parked read within 22 cycles in all 252 settings, and the
+review's bank cases give the results of the table above. Mesh in comes
+within 3 cycles of its goal. Bank synthesis, however, gives 12,728 cells and
+2,085.5 um2 of standard cells, where V17 gives 11,503 and 1,942.1 um2 and
+V17 with the rule fixes 11,304 and 1,944.5 um2 in the same flow. The queue
+itself is 40 flip-flops; the rest is wide selects mapped anew (OA22, AO22,
+OA332 and AO33 cells, 143 um2 more in all), and its cause was not traced.
 
 Not done
 --------
@@ -320,8 +350,9 @@ Not done
 - Sign-off, equivalence, mutants and coverage of V17.
 - Its models.
 - The weaknesses listed for P2 in ``runs/throughput-7.rst`` are all in
-  V17 (R4-2 to R4-6 and R4-12 above); R4-2 to R4-6 have the fixes above,
-  R4-1 and R4-7 to R4-15 are open.
+  V17 (R4-2 to R4-6 and R4-12 above); R4-1 to R4-6 have the fixes above,
+  and R4-7 to R4-15 are open.
+- V19's synthesis growth, and V19 in layout.
 - ``test=ordering`` ends 153 cycles inside its 30,000-cycle limit.
 
 The three line-rate goals stay in ``signoff/pending`` with the release

@@ -342,7 +342,10 @@ within 3 cycles of its goal. Bank synthesis, however, gives 12,728 cells and
 2,085.5 um2 of standard cells, where V17 gives 11,503 and 1,942.1 um2 and
 V17 with the rule fixes 11,304 and 1,944.5 um2 in the same flow. The queue
 itself is 40 flip-flops; the rest is wide selects mapped anew (OA22, AO22,
-OA332 and AO33 cells, 143 um2 more in all), and its cause was not traced.
+OA332 and AO33 cells, 143 um2 more in all). Synthesis's worst path, 139 ps
+short, now runs from the S1 line through the match compare and the decision
+to park into the queue's count, so the push is the likely cause; pushing a
+cycle later, from S2, was not tried.
 
 Not done
 --------

@@ -344,8 +344,14 @@ V17 with the rule fixes 11,304 and 1,944.5 um2 in the same flow. The queue
 itself is 40 flip-flops; the rest is wide selects mapped anew (OA22, AO22,
 OA332 and AO33 cells, 143 um2 more in all). Synthesis's worst path, 139 ps
 short, now runs from the S1 line through the match compare and the decision
-to park into the queue's count, so the push is the likely cause; pushing a
-cycle later, from S2, was not tried.
+to park into the queue's count. Pushing a cycle later, from S2, leaves the
+area as it is (3,685.5 um2 with the SRAMs). Offering the queue's head
+through the one offer register instead, so that the match flops are read
+for one entry as in V17, brings the bank back to 1,991.4 um2 (V17 with the
+rule fixes and 47 um2), but gives 311, 311, 315, 312 on seeds 1, 2, 4 and
+7, and ``test=ordering`` then runs past its limit. The second select of
+the match flops is therefore what V19's figures rest on, and its cost is
+the open question.
 
 Not done
 --------

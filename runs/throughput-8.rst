@@ -353,11 +353,36 @@ rule fixes and 47 um2), but gives 311, 311, 315, 312 on seeds 1, 2, 4 and
 the match flops is therefore what V19's figures rest on, and its cost is
 the open question.
 
+Models
+------
+
+The pipeline model was changed to V17's rules from P2's
+(``runs/throughput-8/variant-v17-models.patch``, which includes P2's model
+changes): no park, send or grant queue, the waiting entries told apart by
+their status flops, any waiting entry offered in any order, the offer
+waiting while the replay queue holds an entry and skipping the entry in S1,
+N6's grant limit, and a line queue and low-half buffer for each stream. The
+message model needed no change, since it already lets waiting entries go in
+any order. Three negative runs are new (the offer not skipping the entry in
+S1, a parked send recognized without its data flag, a parked read without
+its unsent flag). No order check depended on P2's arrival order, and no
+error was found in V17.
+
+``make model MODEL_THREADS=4`` failed, though: its five pass runs passed,
+but two of its 29 negative runs (``pipeline-replay-own-room`` and
+``pipeline-offer-in-s1``) did not decide within the 300 s limit at two
+lines. At one line each stops on its named check (in 32 and 27 s), and the
+patch sets that, but the target was not run again with it. To fit the
+limit, the pass runs were cut down: none checks snoop chains with two lines,
+two open writebacks with two lines, chains of three reads, or a grant held
+back by the link-line condition alone. The rule fixes, V19's queue and the
+two output pairs are not modelled.
+
 Not done
 --------
 
 - Sign-off, equivalence, mutants and coverage of V17.
-- Its models.
+- ``make model`` passing with the V17 models, and their cut-down sizes.
 - The weaknesses listed for P2 in ``runs/throughput-7.rst`` are all in
   V17 (R4-2 to R4-6 and R4-12 above); R4-1 to R4-6 have the fixes above,
   and R4-7 to R4-15 are open.

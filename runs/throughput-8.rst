@@ -375,8 +375,8 @@ lines. At one line each stops on its named check (in 32 and 27 s), and the
 patch sets that, but the target was not run again with it. To fit the
 limit, the pass runs were cut down: none checks snoop chains with two lines,
 two open writebacks with two lines, chains of three reads, or a grant held
-back by the link-line condition alone. The rule fixes, V19's queue and the
-two output pairs are not modelled.
+back by the link-line condition alone. The rule fixes and V19's queue are
+not modelled.
 
 Not done
 --------

@@ -13,7 +13,9 @@ BANK_TB_RUNS = test=pipeline test=reserve test=snoops test=errors test=reset,see
 VERILATOR ?= verilator
 
 # Run each named run, keep its log, and fail at the end if any run failed.
-# Lines that begin with "- " are the Verilator runtime's own notices.
+# A run passes when its last line is BENCH PASS and the simulator exits with 0, since the
+# four-state simulator reports a failed assertion and runs on. Lines that begin with "- " are
+# the Verilator runtime's own notices.
 define bank_tb_loop
 	@mkdir -p $(BANK_TB_BUILD)
 	@failed=0; \
@@ -23,11 +25,12 @@ define bank_tb_loop
 		seed=$$(echo "$$run" | tr ',' '\n' | sed -n 's/^seed=//p'); \
 		echo "bank bench$(3): $$run"; \
 		$(4) > $$log 2>&1; \
-		if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
 			echo "  pass"; \
 		else \
-			grep -m 5 'BENCH' $$log | sed 's/^/  /'; \
-			echo "  FAIL, log in $$log"; \
+			grep -m 5 'BENCH\|Assertion failed\|AssertFail' $$log | sed 's/^/  /'; \
+			echo "  FAIL with exit status $$status, log in $$log"; \
 			failed=$$((failed + 1)); \
 		fi; \
 	done; \
@@ -76,7 +79,8 @@ sim-bank-mutant:
 		log=$(BANK_MUTANT_BUILD)/$$run.log; \
 		plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
 		timeout 120 $(BANK_MUTANT_BINARY) $$plusargs $(BANK_TB_PERIOD) +verilator+quiet > $$log 2>&1; \
-		if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
 			echo "bank bench on $(notdir $(PATCH)): $$run passes"; \
 		else \
 			echo "bank bench on $(notdir $(PATCH)): $$run fails: $$(grep -m 1 'BENCH ERROR' $$log)"; \

@@ -28,7 +28,9 @@ $(TOP_TB_BINARY): $(TOP_TB_LIST) $(TOP_TB_SOURCES)
 		|| { grep -A2 '%Error' $(TOP_TB_BUILD)/verilator.log; exit 1; }
 
 # Run each named run, keep its log, and fail at the end if any run failed.
-# A run passes when its last line before the simulator's own report is BENCH PASS.
+# A run passes when its last line before the simulator's own report is BENCH PASS and the
+# simulator exits with 0. The four-state simulator reports a failed assertion and runs on,
+# so only its exit status shows it.
 define top_tb_runs
 	@mkdir -p $(TOP_TB_BUILD)
 	@failed=0; \
@@ -39,12 +41,13 @@ define top_tb_runs
 		echo "top bench$(3): $$run"; \
 		start=$$(date +%s); \
 		$(4) > $$log 2>&1; \
+		status=$$?; \
 		grep '^FIGURE' $$log | sed 's/^/  /'; \
-		if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+		if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
 			echo "  pass in $$(( $$(date +%s) - start )) s"; \
 		else \
-			grep -m 5 'BENCH FAIL' $$log | sed 's/^/  /'; \
-			echo "  FAIL, log in $$log"; \
+			grep -m 5 'BENCH FAIL\|Assertion failed\|AssertFail' $$log | sed 's/^/  /'; \
+			echo "  FAIL with exit status $$status, log in $$log"; \
 			failed=$$((failed + 1)); \
 		fi; \
 	done; \
@@ -87,7 +90,8 @@ sim-mutant: $(TOP_TB_LIST)
 		log=$(TOP_MUTANT_BUILD)/$$run.log; \
 		plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
 		timeout 300 $(TOP_MUTANT_BINARY) $$plusargs $(TOP_TB_PERIOD) > $$log 2>&1; \
-		if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
 			echo "top bench on $(notdir $(PATCH)): $$run passes"; \
 		else \
 			echo "top bench on $(notdir $(PATCH)): $$run fails: $$(grep -m 1 'BENCH FAIL' $$log)"; \

@@ -51,6 +51,7 @@ module cpa_bank
   output logic [TXN_BITS-1:0]    msg_txn,
   output logic [MATCH_BITS-1:0]  msg_line,
   input  logic [3:0]             msg_credit,
+  input  logic                   hom_read_credit,
 
   // Line data out
   output logic [1:0]             rdat_request,
@@ -73,7 +74,7 @@ module cpa_bank
 );
 
   localparam int REPLAY_DEPTH = 4;
-  localparam int LINE_QUEUE_DEPTH = 4;
+  localparam int LINE_QUEUE_DEPTH = 3;
   localparam int NEW_BITS = OPCODE_BITS + NODE_BITS + TXN_BITS + MATCH_BITS;
   localparam int UPDATE_BITS = 2 + OPCODE_BITS + ENTRY_BITS;
 
@@ -92,7 +93,8 @@ module cpa_bank
   logic                           line_push_stream;
   logic [NODE_BITS-1:0]           line_push_node;
   logic [TXN_BITS-1:0]            line_push_txn;
-  logic [$clog2(LINE_QUEUE_DEPTH + 1)-1:0] line_count;
+  logic [$clog2(LINE_QUEUE_DEPTH + 1)-1:0] mesh_line_count;
+  logic [$clog2(LINE_QUEUE_DEPTH + 1)-1:0] link_line_count;
   logic                           read_done;
   logic [ENTRY_BITS-1:0]          read_done_entry;
   logic [(1<<ENTRY_BITS)-1:0]     line_open;
@@ -180,7 +182,8 @@ module cpa_bank
     .line_push_stream     (line_push_stream),
     .line_push_node       (line_push_node),
     .line_push_txn        (line_push_txn),
-    .line_count           (line_count),
+    .mesh_line_count      (mesh_line_count),
+    .link_line_count      (link_line_count),
     .read_done            (read_done),
     .read_done_entry      (read_done_entry),
     .line_open            (line_open),
@@ -192,6 +195,7 @@ module cpa_bank
     .msg_txn              (msg_txn),
     .msg_line             (msg_line),
     .msg_credit           (msg_credit),
+    .hom_read_credit      (hom_read_credit),
     .csr_occupancy        (csr_occupancy),
     .csr_request_accepted (csr_request_accepted),
     .csr_snoop_accepted   (csr_snoop_accepted),
@@ -217,7 +221,8 @@ module cpa_bank
     .line_push_stream (line_push_stream),
     .line_push_node   (line_push_node),
     .line_push_txn    (line_push_txn),
-    .line_count       (line_count),
+    .mesh_line_count  (mesh_line_count),
+    .link_line_count  (link_line_count),
     .read_done        (read_done),
     .read_done_entry  (read_done_entry),
     .line_open        (line_open),

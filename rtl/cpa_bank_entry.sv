@@ -7,10 +7,13 @@ module cpa_bank_entry
   input  logic                  reset,
   input  logic                  scan_en,
 
-  // Writes from S1, and a superset of the S1 and S2 writes that opens the status gate
-  input  logic                  select,
+  // Status clock, opened by the group's stage selects
+  input  logic                  status_clock,
+
+  // Writes from S1
   input  logic                  allocate,
   input  logic                  allocate_writeback,
+  input  logic                  allocate_unsent,
   input  logic                  allocate_snoop,
   input  logic [MATCH_BITS-1:0] allocate_line,
   input  logic                  allocate_waiting,
@@ -48,8 +51,6 @@ module cpa_bank_entry
 );
 
   logic line_clock;
-  logic status_clock;
-  logic status_write;
 
   // Line and kind change only on allocation
   cpa_clock_gate u_line_gate (
@@ -65,16 +66,9 @@ module cpa_bank_entry
     snoop <= allocate_snoop;
   end
 
-  // Status bits, gated open by the stage selects rather than the late write decisions
-  assign status_write = select | read_done | reset;
-
-  cpa_clock_gate u_status_gate (
-    .clk         (clk),
-    .enable      (status_write),
-    .test_enable (scan_en),
-    .clock_out   (status_clock)
-  );
-
+  // Status bits
+  // Every write below is qualified by this entry's own select, so the bits hold while another
+  // entry of the group opens the shared gate.
   always_ff @(posedge status_clock) begin
     if (reset) begin
       valid <= 1'b0;
@@ -83,7 +77,6 @@ module cpa_bank_entry
       response_seen <= 1'b0;
       data_seen <= 1'b0;
       unsent <= 1'b0;
-      holding <= 1'b0;
       held <= 1'b0;
       read_pending <= 1'b0;
     end else begin
@@ -92,12 +85,16 @@ module cpa_bank_entry
       waiting <= allocate ? allocate_waiting : waiting & ~clear_waiting;
       response_seen <= ~allocate & (response_seen | set_response_seen);
       data_seen <= ~allocate & (data_seen | set_data_seen);
-      unsent <= allocate ? allocate_writeback : unsent & ~clear_unsent;
-      holding <= ~allocate & ~clear_unsent & (holding | set_holding);
-      held <= allocate ? allocate_held : ~clear_held & (held | set_held);
+      unsent <= allocate ? allocate_unsent : unsent & ~clear_unsent;
+      // Held (reads and snoops) and holding (writebacks) share one flop. A writeback's holding
+      // ends with its unsent flag.
+      held <= allocate ? allocate_held
+            : ~clear_held & ~(clear_unsent & writeback) & (held | set_held | set_holding);
       read_pending <= read_start | (read_pending & ~read_done);
     end
   end
+
+  assign holding = held;
 
   // Compare with the event in S1
   assign line_match = valid & (line == compare_line);

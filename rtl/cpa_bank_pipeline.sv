@@ -36,7 +36,8 @@ module cpa_bank_pipeline
   output logic                       line_push_stream,
   output logic [NODE_BITS-1:0]       line_push_node,
   output logic [TXN_BITS-1:0]        line_push_txn,
-  input  logic [LINE_COUNT_BITS-1:0] line_count,
+  input  logic [LINE_COUNT_BITS-1:0] mesh_line_count,
+  input  logic [LINE_COUNT_BITS-1:0] link_line_count,
   input  logic                       read_done,
   input  logic [ENTRY_BITS-1:0]      read_done_entry,
   output logic [(1<<ENTRY_BITS)-1:0] line_open,
@@ -50,6 +51,7 @@ module cpa_bank_pipeline
   output logic [TXN_BITS-1:0]        msg_txn,
   output logic [MATCH_BITS-1:0]      msg_line,
   input  logic [3:0]                 msg_credit,
+  input  logic                       hom_read_credit,
 
   // Counters and errors
   output logic [5:0]                 csr_occupancy,
@@ -64,8 +66,12 @@ module cpa_bank_pipeline
   localparam int REPLAY_COUNT_BITS = $clog2(REPLAY_DEPTH + 1);
   localparam int CREDIT_BITS = $clog2((BANK_HOM_SLOTS > BANK_MSG_SLOTS ? BANK_HOM_SLOTS : BANK_MSG_SLOTS) + 1);
   localparam int HOM_COUNT_BITS = $clog2(BANK_HOM_SLOTS + 1);
-  localparam int HOM_INDEX_BITS = $clog2(BANK_HOM_SLOTS);
   localparam logic [SLOTS-1:0] PRESENT = SLOTS'((64'd1 << ENTRIES) - 64'd1);
+  localparam int GRANT_LIMIT = BANK_HOM_SLOTS - BANK_HOM_READ_SLOTS;
+  localparam int WATCH_LIMIT = 1023;
+  localparam int WATCH_COUNT_BITS = $clog2(WATCH_LIMIT + 1);
+  localparam int STATUS_GROUP = 8;
+  localparam int STATUS_GATES = (ENTRIES + STATUS_GROUP - 1) / STATUS_GROUP;
 
   typedef enum logic [1:0] {
     EVENT_SNOOP,
@@ -74,10 +80,12 @@ module cpa_bank_pipeline
     EVENT_REPLAY
   } event_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     REPLAY_READ,
     REPLAY_SNOOP,
-    REPLAY_RELEASE
+    REPLAY_RELEASE,
+    REPLAY_SEND,
+    REPLAY_GRANT
   } replay_t;
 
   typedef enum logic [3:0] {
@@ -93,7 +101,9 @@ module cpa_bank_pipeline
     ACTION_RECORD,
     ACTION_RESPOND,
     ACTION_REPLAY_READ,
-    ACTION_REPLAY_SNOOP
+    ACTION_REPLAY_SNOOP,
+    ACTION_PARK_SEND,
+    ACTION_GRANT
   } action_t;
 
   // Resources an event takes, checked in S0 and counted while it is in S1 and S2
@@ -158,7 +168,10 @@ module cpa_bank_pipeline
   logic [3:0]            message_room;
   logic                  read_room;
   logic                  replay_room;
-  logic                  line_room;
+  logic                  mesh_line_room;
+  logic                  link_line_room;
+  logic                  replay_line_room;
+  logic                  update_line_room;
   logic                  snoop_entry_room;
   logic                  request_entry_room;
   logic                  snoop_go;
@@ -170,8 +183,44 @@ module cpa_bank_pipeline
   logic                  issue_replay;
   logic                  issue_update;
   logic                  issue_request;
-  logic [MATCH_BITS-1:0] replay_line;
-  logic [MATCH_BITS-1:0] update_line;
+  logic                  issue_park;
+  logic                  other_room;
+  logic                  update_send;
+  logic                  update_park;
+  logic                  send_room;
+  logic                  issue_send;
+  logic                  send_go;
+  logic                  send_waiting;
+  logic [ENTRY_BITS:0]   granted_unsent;
+  logic [1:0]            grants_in_flight;
+  logic                  grant_room;
+  logic                  issue_grant;
+  logic                  grant_go;
+  logic                  read_credit_pulse;
+  logic                  park_go;
+  logic [SLOTS-1:0]      entry_deferred;
+  logic [SLOTS-1:0]      parked_reads;
+  logic                  park_new_read;
+  logic                  hold_grant;
+  logic [SLOTS-1:0]      deferred_pick;
+  logic [SLOTS-1:0]      deferred_candidates;
+  logic [SLOTS-1:0]      deferred_after;
+  logic [SLOTS-1:0]      deferred_next;
+  logic [ENTRY_BITS-1:0] deferred_entry;
+  logic                  deferred_valid;
+  logic                  deferred_read;
+  logic                  deferred_send;
+  logic                  deferred_ready;
+  logic                  deferred_go;
+  logic [ENTRY_BITS-1:0] watch_entry;
+  logic [WATCH_COUNT_BITS-1:0] watch_count;
+  logic                  watch_parked;
+  logic                  watch_expired;
+  logic                  offer_hold;
+  logic                  replay_yields;
+  logic [ENTRY_BITS-1:0] line_entry;
+  logic [SLOTS-1:0]      line_pick;
+  logic [MATCH_BITS-1:0] stored_line;
   logic                  replay_waiting;
   logic [ENTRY_BITS+1:0] replay_head;
   logic [ENTRY_BITS-1:0] replay_entry;
@@ -182,8 +231,6 @@ module cpa_bank_pipeline
   logic [HOM_COUNT_BITS-1:0] hom_initial;
   logic [HOM_COUNT_BITS-1:0] hom_queued;
   logic [HOM_COUNT_BITS-1:0] hom_reads;
-  logic [BANK_HOM_SLOTS-1:0] hom_is_read;
-  logic [BANK_HOM_SLOTS-1:0] hom_is_read_next;
   logic [HOM_COUNT_BITS-1:0] hom_queued_next;
   logic                  hom_returned;
   logic                  hom_read_sent;
@@ -192,6 +239,7 @@ module cpa_bank_pipeline
 
   // S1
   logic                  s1_valid;
+  logic                  s1_park;
   event_t                s1_event;
   replay_t               s1_replay_kind;
   logic [OPCODE_BITS-1:0] s1_opcode;
@@ -281,6 +329,12 @@ module cpa_bank_pipeline
   logic                  forward_valid;
   logic [ENTRY_BITS-1:0] forward_address;
   row_t                  forward_data;
+  logic [MATCH_BITS-1:0] msg_line_inverse;
+  logic [NODE_BITS-1:0]  msg_node_inverse;
+  logic [TXN_BITS-1:0]   msg_txn_inverse;
+  logic                  forward_whole;
+  logic                  forward_next;
+  logic                  forward_response;
   row_t                  forward_mask;
   logic [OPCODE_BITS-1:0] response;
   logic                  response_dirty;
@@ -291,7 +345,10 @@ module cpa_bank_pipeline
   logic [TXN_BITS-1:0]   message_txn;
   logic                  replay_push;
   logic [ENTRY_BITS-1:0] replay_push_entry;
+  // Only the two low kind bits are queued, since the kinds above them are never replayed
+  /* verilator lint_off UNUSEDSIGNAL */
   replay_t               replay_push_kind;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                  replay_push_second;
   logic                  retire_frees;
   logic                  read_frees;
@@ -342,18 +399,42 @@ module cpa_bank_pipeline
   assign allocate_snoop = s1_event == EVENT_SNOOP;
   assign allocate_writeback = s1_event == EVENT_REQUEST && s1_opcode == REQ_WB;
 
+  // Status gates
+  // One gate serves eight entries, which saves a gate and its enable for each entry. Every
+  // status write is qualified by its own entry, so the other entries of the group hold.
+  logic [STATUS_GATES-1:0] status_enable;
+  logic [STATUS_GATES-1:0] status_clock;
+
+  always_comb begin
+    status_enable = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      status_enable[index / STATUS_GROUP] = status_enable[index / STATUS_GROUP]
+                                          | select_vector[index] | read_done_vector[index];
+    end
+  end
+
+  for (genvar group = 0; group < STATUS_GATES; group++) begin : g_status_gate
+    cpa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (status_enable[group] | reset),
+      .test_enable (scan_en),
+      .clock_out   (status_clock[group])
+    );
+  end
+
   for (genvar index = 0; index < SLOTS; index++) begin : g_entry
     if (index < ENTRIES) begin : g_present
       cpa_bank_entry u_entry (
         .clk                (clk),
         .reset              (reset),
         .scan_en            (scan_en),
-        .select             (select_vector[index]),
+        .status_clock       (status_clock[index / STATUS_GROUP]),
         .allocate           (allocate_vector[index]),
         .allocate_writeback (allocate_writeback),
+        .allocate_unsent    (allocate_writeback || park_new_read),
         .allocate_snoop     (allocate_snoop),
         .allocate_line      (s1_line),
-        .allocate_waiting   (join_chain),
+        .allocate_waiting   (join_chain || hold_grant),
         .allocate_held      (hold_new_read),
         .clear_tail         (clear_tail_vector[index]),
         .clear_waiting      (clear_waiting_vector[index]),
@@ -413,16 +494,17 @@ module cpa_bank_pipeline
     .reset            (reset),
     .scan_en          (scan_en),
     .push             (replay_push),
-    .push_data        ({replay_push_entry, replay_push_kind}),
+    .push_data        ({replay_push_entry, replay_push_kind[1:0]}),
     .push_second      (replay_push_second),
-    .push_second_data ({s2_release_read_entry, REPLAY_READ}),
+    .push_second_data ({s2_release_read_entry, 2'(REPLAY_READ)}),
     .pop              (issue_replay),
     .head             (replay_head),
     .count            (replay_count)
   );
 
+  // Only reads, snoops and releases are queued for replay
   assign replay_entry = replay_head[ENTRY_BITS+1:2];
-  assign replay_kind = replay_t'(replay_head[1:0]);
+  assign replay_kind = replay_t'({1'b0, replay_head[1:0]});
 
   assign replay_waiting = replay_count != '0;
 
@@ -433,8 +515,10 @@ module cpa_bank_pipeline
     request_need = '{message: 1'b1, dest: DEST_LINK_HOM, read: 1'b0, replay: 2'd0, line: 1'b0, allocate: 1'b1};
     if (request_opcode == REQ_WB) begin
       request_need.dest = DEST_MESH_RSP;
+      request_need.message = grant_room;
     end else begin
-      request_need.read = 1'b1;
+      request_need.read = read_room;
+      request_need.message = read_room;
     end
   end
 
@@ -451,7 +535,9 @@ module cpa_bank_pipeline
         end
       end
       SOURCE_MESH_DAT: begin
-        update_need = '{message: 1'b1, dest: DEST_LINK_HOM, read: 1'b0, replay: 2'd2, line: 1'b1, allocate: 1'b0};
+        if (!update_park) begin
+          update_need = '{message: 1'b1, dest: DEST_LINK_HOM, read: 1'b0, replay: 2'd2, line: 1'b1, allocate: 1'b0};
+        end
       end
       SOURCE_LINK_NDR: begin
         update_need = '0;
@@ -494,35 +580,173 @@ module cpa_bank_pipeline
   // its update claims two replay places
   assign replay_room = 32'(replay_count) + 32'(s1_valid ? s1_need.replay : 2'd0)
                      + 32'(s2_valid ? s2_need.replay : 2'd0) + 32'(update_need.replay) <= REPLAY_DEPTH;
-  assign line_room = 32'(line_count) + 32'(s1_valid & s1_need.line) + 32'(s2_valid & s2_need.line)
-                   < LINE_QUEUE_DEPTH;
+  assign mesh_line_room = 32'(mesh_line_count) + 32'(s1_valid && s1_need.line && s1_need.dest == DEST_MESH_RSP)
+                        + 32'(s2_valid && s2_need.line && s2_need.dest == DEST_MESH_RSP) < LINE_QUEUE_DEPTH;
+  assign link_line_room = 32'(link_line_count) + 32'(s1_valid && s1_need.line && s1_need.dest != DEST_MESH_RSP)
+                        + 32'(s2_valid && s2_need.line && s2_need.dest != DEST_MESH_RSP) < LINE_QUEUE_DEPTH;
+  assign replay_line_room = replay_need.dest == DEST_MESH_RSP ? mesh_line_room : link_line_room;
+  assign update_line_room = update_need.dest == DEST_MESH_RSP ? mesh_line_room : link_line_room;
   assign snoop_entry_room = 32'(busy_count) + 32'(s1_valid & s1_need.allocate) < ENTRIES;
   assign request_entry_room = 32'(busy_count) + 32'(s1_valid & s1_need.allocate) < ENTRIES - SNOOP_RESERVE;
 
-  // Pick one event: new snoop, replay, update, new request
+  // Other HOM messages keep the read places free
+  assign other_room = 32'(hom_queued) - 32'(hom_reads)
+                    + 32'(s1_valid && s1_need.message && s1_need.dest == DEST_LINK_HOM && !s1_need.read)
+                    + 32'(s2_valid && s2_need.message && s2_need.dest == DEST_LINK_HOM && !s2_need.read)
+                    < BANK_HOM_SLOTS - BANK_HOM_READ_SLOTS;
+
+  // A writeback's send claims a HOM place, a link line place and two replay places
+  assign send_room = message_room[DEST_LINK_HOM] && other_room && link_line_room
+                  && 32'(replay_count) + 32'(s1_valid ? s1_need.replay : 2'd0)
+                   + 32'(s2_valid ? s2_need.replay : 2'd0) + 2 <= REPLAY_DEPTH;
+
+  // Park a writeback's data event that cannot send now, so that it never blocks the link's
+  // completions behind it in the update queue
+  assign update_send = update_source == SOURCE_MESH_DAT && entry_is_writeback[update_entry];
+  assign update_park = update_send && !send_room;
+
+  // While a send of the bank is parked or a line of the bank waits for the link, grant a
+  // writeback only while fewer than GRANT_LIMIT granted writebacks of the bank are unsent, so
+  // that writeback data comes in no faster than the link takes it. A writeback held back takes
+  // its entry and waits there for its grant. Cancelled writebacks bring no data, so they never
+  // hold grants back, and the limit claims no HOM place, so snoop responses never wait for it.
+  assign grants_in_flight = 2'(s1_valid && ((s1_event == EVENT_REQUEST && s1_opcode == REQ_WB && s1_need.message)
+                                         || (s1_event == EVENT_REPLAY && s1_replay_kind == REPLAY_GRANT)))
+                          + 2'(s2_valid && ((s2_action == ACTION_NEW_WRITEBACK && s2_need.message) || s2_action == ACTION_GRANT));
+  assign grant_room = (!send_waiting && link_line_count == '0)
+                   || 32'(granted_unsent) + 32'(grants_in_flight) < GRANT_LIMIT;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      granted_unsent <= '0;
+    end else begin
+      granted_unsent <= granted_unsent + (ENTRY_BITS+1)'(message_send && message_dest == DEST_MESH_RSP && message_opcode == CMP_WB_GRANT)
+                      - (ENTRY_BITS+1)'(s2_active && (s2_action == ACTION_WRITEBACK_SEND || s2_action == ACTION_WRITEBACK_CANCEL));
+    end
+  end
+
+  // Pick one event: new snoop, replay, parked read, parked send, held grant, update, new request
   assign snoop_go = snoop_waiting && snoop_entry_room && message_room[snoop_need.dest];
-  assign replay_go = replay_waiting && message_room[replay_need.dest] && (!replay_need.line || line_room)
+  assign replay_go = replay_waiting && !replay_yields && message_room[replay_need.dest]
+                  && (!replay_need.line || replay_line_room)
+                  && (replay_need.dest != DEST_LINK_HOM || replay_need.read || other_room)
                   && (!replay_need.read || read_room);
   assign update_go = update_waiting
                   && (!update_need.message || message_room[update_need.dest])
+                  && (!update_need.message || update_need.dest != DEST_LINK_HOM || other_room)
                   && (update_need.replay == 2'd0 || replay_room)
-                  && (!update_need.line || line_room);
-  assign request_go = request_waiting && request_entry_room && message_room[request_need.dest]
-                   && (!request_need.read || read_room);
+                  && (!update_need.line || update_line_room);
+  assign request_go = request_waiting && request_entry_room && (!request_need.message || message_room[request_need.dest]);
+
+  // Deferred entries: reads parked without a read place, writeback sends parked without send
+  // room, and writebacks held without a grant. A read is parked with its unsent flag set, which
+  // reads do not use otherwise. A writeback waits for its grant with its waiting flag set, which
+  // writebacks do not use otherwise, since they never join a chain. A parked send is a
+  // writeback still unsent whose data has been seen. Each waits on a different line, so the
+  // order between them is free and the pick only has to be fair.
+  assign parked_reads = entry_valid & entry_is_read & entry_unsent;
+  assign entry_deferred = entry_valid
+                        & ((entry_is_read & entry_unsent)
+                         | (entry_is_writeback & entry_waiting)
+                         | (entry_is_writeback & entry_unsent & entry_data_seen));
+
+  // Offer one deferred entry a cycle, moving round robin whether it went or not, so that an
+  // entry that cannot go never holds up the others for long. Only a starved read stops it (see
+  // the watch below). The offer is a register, so the search for the next one can run as a
+  // plain chain.
+  assign deferred_pick = deferred_valid ? SLOTS'(1) << deferred_entry : '0;
+  assign deferred_candidates = entry_deferred & ~deferred_pick;
+
+  always_comb begin
+    logic found_after;
+    logic found;
+    logic [SLOTS-1:0] first_after;
+    logic [SLOTS-1:0] first;
+    found_after = 1'b0;
+    found = 1'b0;
+    for (int index = 0; index < SLOTS; index++) begin
+      deferred_after[index] = deferred_candidates[index] && ENTRY_BITS'(index) > deferred_entry;
+      first_after[index] = deferred_after[index] && !found_after;
+      first[index] = deferred_candidates[index] && !found;
+      found_after = found_after || deferred_after[index];
+      found = found || deferred_candidates[index];
+    end
+    deferred_next = found_after ? first_after : first;
+  end
+
+  // Watch the parked reads one at a time, stepping through the entries. A read that stays
+  // parked for WATCH_LIMIT cycles holds the offer once the round robin reaches it, so that the
+  // offer can no longer fall in step with the return of the read place and pass it for good.
+  assign watch_parked = parked_reads[watch_entry];
+  assign watch_expired = watch_count == WATCH_COUNT_BITS'(WATCH_LIMIT);
+  assign offer_hold = watch_expired && deferred_valid && deferred_entry == watch_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      watch_entry <= '0;
+      watch_count <= '0;
+    end else if (!watch_parked) begin
+      watch_entry <= watch_entry + 1'b1;
+      watch_count <= '0;
+    end else if (!watch_expired) begin
+      watch_count <= watch_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      deferred_valid <= 1'b0;
+      deferred_entry <= '0;
+    end else if (!offer_hold) begin
+      deferred_valid <= deferred_candidates != '0;
+      deferred_entry <= encode(deferred_next);
+    end
+  end
+
+  assign deferred_read = entry_is_read[deferred_entry];
+  assign deferred_send = entry_data_seen[deferred_entry];
+
+  assign send_waiting = (entry_valid & entry_is_writeback & entry_unsent & entry_data_seen) != '0;
+  // The offer shares the match-flop read with the replay queue and goes only when no replay
+  // does, but it does not wait for a replay that cannot go, because a replayed read waiting
+  // for its read place would otherwise hold off every waiting entry. A replayed read yields
+  // the read place to a held offer. A deferred entry is cleared only when its event commits in
+  // S1, so the offer skips the entry in S1.
+  assign replay_yields = offer_hold && replay_need.read;
+  assign deferred_ready = deferred_valid && entry_deferred[deferred_entry]
+                       && !(s1_valid && s1_entry == deferred_entry);
+  assign park_go = deferred_ready && deferred_read && read_room && message_room[DEST_LINK_HOM];
+  assign send_go = deferred_ready && !deferred_read && deferred_send && send_room;
+  assign grant_go = deferred_ready && !deferred_read && !deferred_send && grant_room && message_room[DEST_MESH_RSP];
+  assign deferred_go = park_go || send_go || grant_go;
 
   assign issue_snoop = !stall && snoop_go;
   assign issue_replay = !stall && !snoop_go && replay_go;
-  assign issue_update = !stall && !snoop_go && !replay_go && update_go;
-  assign issue_request = !stall && !snoop_go && !replay_go && !update_go && request_go;
-  assign issue = issue_snoop | issue_replay | issue_update | issue_request;
+  assign issue_park = !stall && !snoop_go && !replay_go && park_go;
+  assign issue_send = !stall && !snoop_go && !replay_go && !park_go && send_go;
+  assign issue_grant = !stall && !snoop_go && !replay_go && !park_go && !send_go && grant_go;
+  assign issue_update = !stall && !snoop_go && !replay_go && !park_go && !send_go && !grant_go && update_go;
+  assign issue_request = !stall && !snoop_go && !replay_go && !park_go && !send_go && !grant_go && !update_go
+                      && request_go;
+  assign issue = issue_snoop | issue_replay | issue_park | issue_send | issue_grant | issue_update | issue_request;
 
   assign snoop_pop = issue_snoop;
   assign request_pop = issue_request;
   assign update_pop = issue_update;
 
   // Take the line of an existing entry from its match flops
-  assign replay_line = entry_line[replay_entry];
-  assign update_line = entry_line[update_entry];
+  // Replays, deferred entries and updates share one read of the match flops, chosen by the go
+  // terms. Write it as an AND-OR over a one-hot pick, because synthesis maps the indexed form
+  // of this width to 15 to 30 um2 more, varying with unrelated logic.
+  assign line_entry = replay_go ? replay_entry : deferred_go ? deferred_entry : update_entry;
+  assign line_pick = SLOTS'(1) << line_entry;
+
+  always_comb begin
+    stored_line = '0;
+    for (int index = 0; index < SLOTS; index++) begin
+      stored_line = stored_line | (entry_line[index] & {MATCH_BITS{line_pick[index]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -543,8 +767,9 @@ module cpa_bank_pipeline
   // Steer by the go terms
   always_ff @(posedge stage_clock) begin
     s1_source <= update_source;
-    s1_replay_kind <= replay_kind;
-    s1_entry <= replay_go ? replay_entry : update_entry;
+    s1_park <= update_park;
+    s1_replay_kind <= replay_go ? replay_kind : park_go ? REPLAY_READ : send_go ? REPLAY_SEND : REPLAY_GRANT;
+    s1_entry <= line_entry;
     s1_node <= snoop_go ? snoop_node : request_node;
     s1_txn <= snoop_go ? snoop_txn : request_txn;
     if (snoop_go) begin
@@ -555,12 +780,27 @@ module cpa_bank_pipeline
     end else if (replay_go) begin
       s1_event <= EVENT_REPLAY;
       s1_opcode <= update_opcode;
-      s1_line <= replay_line;
+      s1_line <= stored_line;
       s1_need <= replay_need;
+    end else if (park_go) begin
+      s1_event <= EVENT_REPLAY;
+      s1_opcode <= update_opcode;
+      s1_line <= stored_line;
+      s1_need <= '{message: 1'b1, dest: DEST_LINK_HOM, read: 1'b1, replay: 2'd0, line: 1'b0, allocate: 1'b0};
+    end else if (send_go) begin
+      s1_event <= EVENT_REPLAY;
+      s1_opcode <= update_opcode;
+      s1_line <= stored_line;
+      s1_need <= '{message: 1'b1, dest: DEST_LINK_HOM, read: 1'b0, replay: 2'd2, line: 1'b1, allocate: 1'b0};
+    end else if (grant_go) begin
+      s1_event <= EVENT_REPLAY;
+      s1_opcode <= update_opcode;
+      s1_line <= stored_line;
+      s1_need <= '{message: 1'b1, dest: DEST_MESH_RSP, read: 1'b0, replay: 2'd0, line: 1'b0, allocate: 1'b0};
     end else if (update_go) begin
       s1_event <= EVENT_UPDATE;
       s1_opcode <= update_opcode;
-      s1_line <= update_line;
+      s1_line <= stored_line;
       s1_need <= update_need;
     end else begin
       s1_event <= EVENT_REQUEST;
@@ -658,7 +898,8 @@ module cpa_bank_pipeline
           error = 1'b1;
           error_code = BANK_ERROR_STALE;
         end else if (entry_is_read[s1_entry]) begin
-          if (update_drs && !entry_waiting[s1_entry] && !entry_held[s1_entry] && !entry_response_seen[s1_entry]) begin
+          if (update_drs && !entry_waiting[s1_entry] && !entry_held[s1_entry] && !entry_unsent[s1_entry]
+              && !entry_response_seen[s1_entry]) begin
             action = ACTION_DELIVER;
             set_response_seen = 1'b1;
           end else if (update_ack && entry_response_seen[s1_entry]) begin
@@ -668,11 +909,14 @@ module cpa_bank_pipeline
             error = 1'b1;
           end
         end else if (entry_is_writeback[s1_entry]) begin
-          if (update_line_done && entry_unsent[s1_entry]) begin
+          if (update_line_done && entry_unsent[s1_entry] && !entry_waiting[s1_entry] && !entry_data_seen[s1_entry] && s1_park) begin
+            action = ACTION_PARK_SEND;
+            set_data_seen = 1'b1;
+          end else if (update_line_done && entry_unsent[s1_entry] && !entry_waiting[s1_entry] && !entry_data_seen[s1_entry]) begin
             action = ACTION_WRITEBACK_SEND;
             clear_unsent = 1'b1;
             release_held = held_found && !other_holding;
-          end else if (update_cancel && entry_unsent[s1_entry]) begin
+          end else if (update_cancel && entry_unsent[s1_entry] && !entry_waiting[s1_entry] && !entry_data_seen[s1_entry]) begin
             action = ACTION_WRITEBACK_CANCEL;
             retire = 1'b1;
             clear_unsent = 1'b1;
@@ -684,7 +928,10 @@ module cpa_bank_pipeline
             error = 1'b1;
           end
         end else begin
-          if (response_complete && unsent_hits != '0) begin
+          // A parked data event claimed nothing, so it must not complete a snoop answer
+          if (s1_park) begin
+            error = 1'b1;
+          end else if (response_complete && unsent_hits != '0) begin
             action = update_dirty || update_clean ? ACTION_RECORD : ACTION_NONE;
             set_held = 1'b1;
             set_response_seen = 1'b1;
@@ -707,10 +954,20 @@ module cpa_bank_pipeline
           REPLAY_READ: begin
             action = unsent_hits != '0 ? ACTION_NONE : ACTION_REPLAY_READ;
             clear_waiting = 1'b1;
+            clear_unsent = 1'b1;
             hold_read = unsent_hits != '0;
           end
           REPLAY_SNOOP: begin
             action = ACTION_REPLAY_SNOOP;
+            clear_waiting = 1'b1;
+          end
+          REPLAY_SEND: begin
+            action = ACTION_WRITEBACK_SEND;
+            clear_unsent = 1'b1;
+            release_held = held_found && !other_holding;
+          end
+          REPLAY_GRANT: begin
+            action = ACTION_GRANT;
             clear_waiting = 1'b1;
           end
           default: begin
@@ -722,6 +979,11 @@ module cpa_bank_pipeline
       end
     endcase
   end
+
+  // A new read without a read place is parked, and a new writeback without a grant is held
+  assign park_new_read = s1_event == EVENT_REQUEST && s1_opcode != REQ_WB && !s1_need.message && !join_chain
+                      && !hold_new_read;
+  assign hold_grant = allocate_writeback && !s1_need.message;
 
   // Write the match flops at the end of S1
   assign s1_commit = s1_valid && !stall;
@@ -806,6 +1068,12 @@ module cpa_bank_pipeline
   assign s2_active = s2_valid && !s2_second;
 
   // Merge the row written in the previous cycle
+  // A write covers the whole row, the next pointer or the response, so three flags rebuild its mask
+  assign forward_mask = '{opcode: {OPCODE_BITS{forward_whole}}, node: {NODE_BITS{forward_whole}},
+                          txn: {TXN_BITS{forward_whole}}, next: {ENTRY_BITS{forward_next}},
+                          next_valid: forward_next, response: {OPCODE_BITS{forward_response}},
+                          spare: {12{forward_whole}}};
+
   assign row = (forward_valid && forward_address == s2_entry)
              ? (read_row & ~forward_mask) | (forward_data & forward_mask)
              : read_row;
@@ -828,13 +1096,13 @@ module cpa_bank_pipeline
     replay_push_second = 1'b0;
     case (s2_action)
       ACTION_NEW_READ: begin
-        message_send = !s2_join && !s2_hold;
+        message_send = !s2_join && !s2_hold && s2_need.message;
         message_opcode = home_read_opcode(s2_opcode);
         message_node = s2_node;
         message_txn = s2_txn;
       end
       ACTION_NEW_WRITEBACK: begin
-        message_send = 1'b1;
+        message_send = s2_need.message;
         message_dest = DEST_MESH_RSP;
         message_opcode = CMP_WB_GRANT;
         message_node = s2_node;
@@ -890,6 +1158,11 @@ module cpa_bank_pipeline
         message_dest = DEST_MESH_SNP;
         message_opcode = row.opcode;
       end
+      ACTION_GRANT: begin
+        message_send = 1'b1;
+        message_dest = DEST_MESH_RSP;
+        message_opcode = CMP_WB_GRANT;
+      end
       default: begin
       end
     endcase
@@ -910,7 +1183,7 @@ module cpa_bank_pipeline
   // An entry takes line data until the update that reports its line has been decided
   assign line_open = entry_valid
                    & ((entry_is_read & ~entry_waiting & ~entry_held & ~entry_response_seen)
-                    | (entry_is_writeback & entry_unsent)
+                    | (entry_is_writeback & entry_unsent & ~entry_data_seen)
                     | (entry_is_snoop & ~entry_waiting & ~entry_data_seen));
 
   // State row write: a new entry, the old tail's next pointer, or a waiting snoop answer
@@ -951,7 +1224,9 @@ module cpa_bank_pipeline
   always_ff @(posedge clk) begin
     forward_address <= row_write_address;
     forward_data <= row_write_data;
-    forward_mask <= row_write_mask;
+    forward_whole <= row_write_mask.txn[0];
+    forward_next <= row_write_mask.next_valid;
+    forward_response <= row_write_mask.response[0];
   end
 
   // Header register
@@ -963,19 +1238,26 @@ module cpa_bank_pipeline
     end
   end
 
+  // Store line, node and transaction inverted, so that neither these flops nor S2's need an
+  // inverter behind them
   always_ff @(posedge clk) begin
     msg_dest <= message_dest;
     msg_opcode <= message_opcode;
     msg_entry <= s2_entry;
-    msg_node <= message_node;
-    msg_txn <= message_txn;
-    msg_line <= s2_line;
+    msg_node_inverse <= ~message_node;
+    msg_txn_inverse <= ~message_txn;
+    msg_line_inverse <= ~s2_line;
   end
+
+  assign msg_line = ~msg_line_inverse;
+  assign msg_node = ~msg_node_inverse;
+  assign msg_txn = ~msg_txn_inverse;
 
   // Register credit pulses without the reset, because the reset register lags the pin by a
   // cycle and a credit returned in the first cycle after rst_n rises must still be counted
   always_ff @(posedge clk) begin
     credit_pulse <= msg_credit;
+    read_credit_pulse <= hom_read_credit;
   end
 
   // Header credits, one counter per destination
@@ -992,37 +1274,24 @@ module cpa_bank_pipeline
     end
   end
 
-  // Mirror the kinds of the bank's messages in the top HOM queue, which frees its places in
-  // order. The first BANK_HOM_SLOTS credits after reset are the initial ones and free nothing.
-  assign hom_returned = credit_pulse[DEST_LINK_HOM] && hom_initial == '0;
+  // Count the bank's messages in the top HOM queues. A returned place is marked when it was a
+  // read's. The first BANK_HOM_SLOTS credits after reset are the initial ones and free nothing.
+  assign hom_returned = credit_pulse[DEST_LINK_HOM] && (hom_initial == '0 || read_credit_pulse);
   assign hom_read_sent = message_send && message_dest == DEST_LINK_HOM
                       && (s2_action == ACTION_NEW_READ || s2_action == ACTION_REPLAY_READ);
 
-  // Drop the oldest kind on a return, then add the message sent
-  always_comb begin
-    hom_is_read_next = hom_is_read;
-    hom_queued_next = hom_queued;
-    if (hom_returned) begin
-      hom_is_read_next = hom_is_read >> 1;
-      hom_queued_next = hom_queued - 1'b1;
-    end
-    if (message_send && message_dest == DEST_LINK_HOM) begin
-      hom_is_read_next[HOM_INDEX_BITS'(hom_queued_next)] = hom_read_sent;
-      hom_queued_next = hom_queued_next + 1'b1;
-    end
-  end
+  assign hom_queued_next = hom_queued - HOM_COUNT_BITS'(hom_returned)
+                         + HOM_COUNT_BITS'(message_send && message_dest == DEST_LINK_HOM);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hom_initial <= HOM_COUNT_BITS'(BANK_HOM_SLOTS);
       hom_queued <= '0;
       hom_reads <= '0;
-      hom_is_read <= '0;
     end else begin
-      hom_initial <= hom_initial - HOM_COUNT_BITS'(credit_pulse[DEST_LINK_HOM] && hom_initial != '0);
+      hom_initial <= hom_initial - HOM_COUNT_BITS'(credit_pulse[DEST_LINK_HOM] && hom_initial != '0 && !read_credit_pulse);
       hom_queued <= hom_queued_next;
-      hom_is_read <= hom_is_read_next;
-      hom_reads <= hom_reads + HOM_COUNT_BITS'(hom_read_sent) - HOM_COUNT_BITS'(hom_returned && hom_is_read[0]);
+      hom_reads <= hom_reads + HOM_COUNT_BITS'(hom_read_sent) - HOM_COUNT_BITS'(hom_returned && read_credit_pulse);
     end
   end
 

@@ -17,6 +17,7 @@ module cpa_link_tx
   input  logic [BANKS-1:0][TXN_BITS-1:0] msg_txn,
   input  logic [BANKS-1:0][LINE_BITS-1:0] msg_line,
   output logic [BANKS-1:0] hom_msg_credit,
+  output logic [BANKS-1:0] hom_read_credit,
   output logic [BANKS-1:0] ack_msg_credit,
 
   // Lines from the crossbar
@@ -39,7 +40,8 @@ module cpa_link_tx
   localparam int ACK_DEPTH = BANKS * BANK_MSG_SLOTS;
   localparam int ACK_INDEX_BITS = $clog2(ACK_DEPTH);
   localparam int ACK_COUNT_BITS = $clog2(ACK_DEPTH + 1);
-  localparam int HOM_WIDTH = OPCODE_BITS + ENTRY_BITS + NODE_BITS + TXN_BITS + LINE_BITS;
+  localparam int LOW_BITS = LINE_BITS - MATCH_BITS;
+  localparam int HOM_WIDTH = OPCODE_BITS + ENTRY_BITS + NODE_BITS + TXN_BITS + MATCH_BITS;
   localparam int SLOT_COUNT_BITS = $clog2(BANK_MSG_SLOTS + 1);
   localparam int HOM_COUNT_BITS = $clog2(BANK_HOM_SLOTS + 1);
   localparam int LINE_SLOTS = 2;
@@ -121,50 +123,111 @@ module cpa_link_tx
 
   assign ack_count_next = ack_count + ACK_COUNT_BITS'(ack_arrivals) - ACK_COUNT_BITS'(ack_send_count);
 
-  // Queue HOM messages per bank, oldest at place 0, so that the two oldest can leave together
-  logic [BANKS-1:0][1:0] hom_pops;
-  logic [BANKS-1:0] hom_valid;
-  logic [BANKS-1:0] hom_next_valid;
-  logic [BANKS-1:0][HOM_WIDTH-1:0] hom_head;
-  logic [BANKS-1:0][HOM_WIDTH-1:0] hom_next;
-  logic [BANKS-1:0][HOM_COUNT_BITS-1:0] hom_count;
-  logic [BANKS-1:0][HOM_COUNT_BITS-1:0] hom_position;
+  // Queue each bank's reads and its other HOM messages apart, oldest at place 0
+  localparam int READ_PLACES = BANK_HOM_READ_SLOTS;
+  localparam int OTHER_PLACES = BANK_HOM_SLOTS - BANK_HOM_READ_SLOTS;
+  localparam int QUEUES = 2 * BANKS;
+  localparam int MAX_PLACES = OTHER_PLACES > READ_PLACES ? OTHER_PLACES : READ_PLACES;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_hom
-    logic [BANK_HOM_SLOTS-1:0][HOM_WIDTH-1:0] message;
+  // Messages of one line keep their order across a bank's two queues. The check compares an
+  // XOR fold of the line address above the bank hash into ORDER_BITS bits, so that lines a power
+  // of two apart seldom match. A false match only holds a message back until the older one has
+  // left. A queued message keeps the fold in place of the low ORDER_BITS line bits, which are
+  // restored when it is sent.
+  localparam int ORDER_BITS = 8;
+  localparam int FOLDS = (MATCH_BITS + ORDER_BITS - 1) / ORDER_BITS;
+  localparam int FOLD_WIDTH = FOLDS * ORDER_BITS;
+
+  function automatic logic [ORDER_BITS-1:0] order_fold(input logic [MATCH_BITS-1:0] match_line);
+    logic [FOLD_WIDTH-1:0] padded;
+    logic [ORDER_BITS-1:0] fold;
+    padded = FOLD_WIDTH'(match_line);
+    fold = '0;
+    for (int part = 0; part < FOLDS; part++) begin
+      fold = fold ^ padded[ORDER_BITS*part +: ORDER_BITS];
+    end
+    return fold;
+  endfunction
+
+  // Fold each bank's arriving line
+  logic [BANKS-1:0][ORDER_BITS-1:0] arriving_order;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      arriving_order[bank] = order_fold(msg_line[bank][LINE_BITS-1:LOW_BITS]);
+    end
+  end
+
+  logic [QUEUES-1:0] queue_push;
+  logic [QUEUES-1:0] queue_pop;
+  logic [QUEUES-1:0] queue_valid;
+  logic [QUEUES-1:0][HOM_WIDTH-1:0] queue_head;
+  logic [QUEUES-1:0][ACK_COUNT_BITS-1:0] queue_acks;
+  logic [QUEUES-1:0] queue_data;
+  logic [BANKS-1:0] hom_data_queued;
+  logic [BANKS-1:0] hom_is_read;
+  logic [QUEUES-1:0][MAX_PLACES-1:0][ORDER_BITS-1:0] queue_order;
+  logic [QUEUES-1:0][MAX_PLACES-1:0] queue_live;
+  logic [QUEUES-1:0] queue_free_to_go;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      hom_is_read[bank] = msg_opcode[bank] == HOM_RD_SHARED || msg_opcode[bank] == HOM_RD_OWN;
+      queue_push[bank] = hom_push[bank] && !hom_is_read[bank];
+      queue_push[BANKS + bank] = hom_push[bank] && hom_is_read[bank];
+    end
+  end
+
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
+    localparam int PLACES = queue < BANKS ? OTHER_PLACES : READ_PLACES;
+    localparam int COUNT_BITS = $clog2(PLACES + 1);
+    localparam int BANK = queue % BANKS;
+    localparam int PARTNER = queue < BANKS ? queue + BANKS : queue - BANKS;
+    localparam int PARTNER_PLACES = queue < BANKS ? READ_PLACES : OTHER_PLACES;
+    logic [PLACES-1:0][HOM_WIDTH-1:0] message;
+    logic [PLACES-1:0][ACK_COUNT_BITS-1:0] acks;
+    logic [PLACES-1:0][PARTNER_PLACES-1:0] ahead;
+    logic [COUNT_BITS-1:0] count;
+    logic [COUNT_BITS-1:0] position;
     logic [HOM_WIDTH-1:0] arriving;
+    logic [PARTNER_PLACES-1:0] arriving_ahead;
+    logic [PLACES-1:0] is_data;
 
-    assign arriving = {msg_opcode[bank], msg_entry[bank], msg_node[bank], msg_txn[bank], msg_line[bank]};
-    assign hom_position[bank] = hom_count[bank] - HOM_COUNT_BITS'(hom_pops[bank]);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        hom_count[bank] <= '0;
-      end else begin
-        hom_count[bank] <= hom_position[bank] + HOM_COUNT_BITS'(hom_push[bank]);
+    // Mark the places of the other queue that hold an older message of the same line. The marks
+    // move down with that queue's places as it pops.
+    always_comb begin
+      for (int other = 0; other < PARTNER_PLACES; other++) begin
+        arriving_ahead[other] = queue_live[PARTNER][other]
+                             && queue_order[PARTNER][other] == arriving_order[BANK];
       end
     end
 
-    for (genvar place = 0; place < BANK_HOM_SLOTS; place++) begin : g_place
+    function automatic logic [PARTNER_PLACES-1:0] follow(input logic [PARTNER_PLACES-1:0] marks, input logic partner_pop);
+      return partner_pop ? marks >> 1 : marks;
+    endfunction
+
+    // Queue the line without its low bits, which follow from the bank and the rest of the line
+    assign arriving = {msg_opcode[BANK], msg_entry[BANK], msg_node[BANK], msg_txn[BANK],
+                       msg_line[BANK][LINE_BITS-1:LOW_BITS+ORDER_BITS], arriving_order[BANK]};
+    assign position = count - COUNT_BITS'(queue_pop[queue]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= position + COUNT_BITS'(queue_push[queue]);
+      end
+    end
+
+    for (genvar place = 0; place < PLACES; place++) begin : g_place
       logic written;
       logic moved;
       logic place_clock;
-      logic [HOM_WIDTH-1:0] next_message;
+      logic [HOM_WIDTH-1:0] stored;
+      logic [ACK_COUNT_BITS-1:0] counted;
 
-      assign written = hom_push[bank] && hom_position[bank] == HOM_COUNT_BITS'(place);
-      assign moved = hom_pops[bank] != 2'd0;
-
-      always_comb begin
-        next_message = arriving;
-        if (!written) begin
-          if (place + 1 < BANK_HOM_SLOTS && hom_pops[bank] == 2'd1) begin
-            next_message = message[(place + 1) % BANK_HOM_SLOTS];
-          end
-          if (place + 2 < BANK_HOM_SLOTS && hom_pops[bank] == 2'd2) begin
-            next_message = message[(place + 2) % BANK_HOM_SLOTS];
-          end
-        end
-      end
+      assign written = queue_push[queue] && position == COUNT_BITS'(place);
+      assign moved = queue_pop[queue] && place + 1 < PLACES;
 
       cpa_clock_gate u_gate (
         .clk(clk),
@@ -174,51 +237,54 @@ module cpa_link_tx
       );
 
       always_ff @(posedge place_clock) begin
-        message[place] <= next_message;
+        stored <= written ? arriving : message[(place + 1) % PLACES];
       end
-    end
 
-    assign hom_valid[bank] = hom_count[bank] != '0;
-    assign hom_next_valid[bank] = hom_count[bank] > HOM_COUNT_BITS'(1);
-    assign hom_head[bank] = message[0];
-    assign hom_next[bank] = message[1];
-  end
+      assign message[place] = stored;
 
-  // Count, beside each queued HOM message, the acknowledgements still queued ahead of it
-  logic [BANKS-1:0][BANK_HOM_SLOTS-1:0][ACK_COUNT_BITS-1:0] acks_ahead;
-  logic [BANKS-1:0][BANK_HOM_SLOTS-1:0][ACK_COUNT_BITS-1:0] acks_ahead_next;
+      always_comb begin
+        counted = acks[place] > ACK_COUNT_BITS'(ack_send_count) ? acks[place] - ACK_COUNT_BITS'(ack_send_count) : '0;
+      end
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic [BANK_HOM_SLOTS-1:0][ACK_COUNT_BITS-1:0] counted;
-
-      for (int place = 0; place < BANK_HOM_SLOTS; place++) begin
-        if (acks_ahead[bank][place] > ACK_COUNT_BITS'(ack_send_count)) begin
-          counted[place] = acks_ahead[bank][place] - ACK_COUNT_BITS'(ack_send_count);
+      always_ff @(posedge clk) begin
+        if (written) begin
+          acks[place] <= ack_count_next;
+          ahead[place] <= follow(arriving_ahead, queue_pop[PARTNER]);
+        end else if (queue_pop[queue]) begin
+          if (place + 1 < PLACES) begin
+            acks[place] <= acks[(place + 1) % PLACES] > ACK_COUNT_BITS'(ack_send_count)
+                         ? acks[(place + 1) % PLACES] - ACK_COUNT_BITS'(ack_send_count) : '0;
+            ahead[place] <= follow(ahead[(place + 1) % PLACES], queue_pop[PARTNER]);
+          end
         end else begin
-          counted[place] = '0;
+          acks[place] <= counted;
+          ahead[place] <= follow(ahead[place], queue_pop[PARTNER]);
         end
       end
-      for (int place = 0; place < BANK_HOM_SLOTS; place++) begin
-        acks_ahead_next[bank][place] = counted[place];
-        if (place + 1 < BANK_HOM_SLOTS && hom_pops[bank] == 2'd1) begin
-          acks_ahead_next[bank][place] = counted[(place + 1) % BANK_HOM_SLOTS];
-        end
-        if (place + 2 < BANK_HOM_SLOTS && hom_pops[bank] == 2'd2) begin
-          acks_ahead_next[bank][place] = counted[(place + 2) % BANK_HOM_SLOTS];
-        end
-        if (hom_push[bank] && hom_position[bank] == HOM_COUNT_BITS'(place)) begin
-          acks_ahead_next[bank][place] = ack_count_next;
-        end
+
+      assign is_data[place] = COUNT_BITS'(place) < count
+                            && (message[place][HOM_WIDTH-1 -: OPCODE_BITS] == HOM_WB
+                             || message[place][HOM_WIDTH-1 -: OPCODE_BITS] == HOM_RSP_I_WB
+                             || message[place][HOM_WIDTH-1 -: OPCODE_BITS] == HOM_RSP_S_WB);
+    end
+
+    for (genvar place = 0; place < MAX_PLACES; place++) begin : g_live
+      if (place < PLACES) begin : g_real
+        assign queue_live[queue][place] = COUNT_BITS'(place) < count;
+        assign queue_order[queue][place] = message[place][ORDER_BITS-1:0];
+      end else begin : g_none
+        assign queue_live[queue][place] = 1'b0;
+        assign queue_order[queue][place] = '0;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acks_ahead <= '0;
-    end else begin
-      acks_ahead <= acks_ahead_next;
+    assign queue_free_to_go[queue] = ahead[0] == '0;
+    assign queue_valid[queue] = count != '0;
+    assign queue_head[queue] = message[0];
+    assign queue_acks[queue] = acks[0];
+    assign queue_data[queue] = queue_valid[queue] && is_data[0];
+    if (queue < BANKS) begin : g_other
+      assign hom_data_queued[queue] = is_data != '0;
     end
   end
 
@@ -309,105 +375,80 @@ module cpa_link_tx
     end
   end
 
-  // Decide which HOM heads may leave in this header flit
+  // Decide which queue heads may leave in this header flit
   logic header_turn;
   logic line_coming;
   logic header_open;
   logic [1:0] ack_offer;
-  logic [BANKS-1:0] eligible;
-  logic [BANKS-1:0] carries_data;
+  logic [QUEUES-1:0] eligible;
+  logic [QUEUES-1:0] with_line;
+  logic [QUEUES-1:0] turn_mask;
+  logic [QUEUES-1:0] first_pick;
+  logic [QUEUES-1:0] second_pick;
 
   assign header_turn = data_flits_left == 2'd0;
 
-  // While a granted line is on its way, hold the header flit for it, so that the waiting
-  // messages ride in its spare slot instead of taking a flit of their own
+  // While a granted line is on its way, or a queued data message waits for its line, hold the
+  // header flit for it, so that the waiting messages ride in its spare slot
   assign line_coming = lines_held != '0 && !line_ready[line_head];
-  assign header_open = header_turn & !line_coming;
+  assign header_open = header_turn & !line_coming & !(lines_held == '0 && hom_data_queued != '0);
   assign ack_offer = ack_count >= ACK_COUNT_BITS'(2) ? 2'd2 : 2'(ack_count);
 
-  logic [BANKS-1:0] next_data;
-  logic [BANKS-1:0] follows;
-
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic [OPCODE_BITS-1:0] opcode;
+    for (int queue = 0; queue < QUEUES; queue++) begin
       logic [ENTRY_BITS-1:0] entry;
-      logic [OPCODE_BITS-1:0] next_opcode;
-      logic [ENTRY_BITS-1:0] next_entry;
-      logic line_here;
-      logic line_there;
-      logic next_line_there;
-
-      opcode = hom_head[bank][HOM_WIDTH-1 -: OPCODE_BITS];
-      entry = hom_head[bank][HOM_WIDTH-OPCODE_BITS-1 -: ENTRY_BITS];
-      next_opcode = hom_next[bank][HOM_WIDTH-1 -: OPCODE_BITS];
-      next_entry = hom_next[bank][HOM_WIDTH-OPCODE_BITS-1 -: ENTRY_BITS];
-      carries_data[bank] = opcode == HOM_WB || opcode == HOM_RSP_I_WB || opcode == HOM_RSP_S_WB;
-      next_data[bank] = next_opcode == HOM_WB || next_opcode == HOM_RSP_I_WB || next_opcode == HOM_RSP_S_WB;
-      line_here = line_ready[line_head] && line_bank[line_head] == BANK_BITS'(bank);
-      line_there = line_here && line_entry[line_head] == entry;
-      next_line_there = line_here && line_entry[line_head] == next_entry;
-      eligible[bank] = header_open & hom_valid[bank] & acks_ahead[bank][0] <= ACK_COUNT_BITS'(ack_offer)
-                     & (!carries_data[bank] | line_there);
-      follows[bank] = eligible[bank] & hom_next_valid[bank] & acks_ahead[bank][1] <= ACK_COUNT_BITS'(ack_offer)
-                    & (!next_data[bank] | (!carries_data[bank] & next_line_there));
+      entry = queue_head[queue][HOM_WIDTH-OPCODE_BITS-1 -: ENTRY_BITS];
+      with_line[queue] = line_ready[line_head] && line_bank[line_head] == BANK_BITS'(queue % BANKS)
+                       && line_entry[line_head] == entry;
+      eligible[queue] = header_open & queue_valid[queue] & queue_free_to_go[queue] & queue_acks[queue] <= ACK_COUNT_BITS'(ack_offer)
+                      & (!queue_data[queue] | with_line[queue]);
     end
   end
 
-  // Pick up to two messages, one a slot, the buffered line's header first. The second slot may
-  // take the next message of the same bank, so that a read queued just ahead of a writeback
-  // rides in the writeback's header flit instead of taking a flit of its own.
-  logic [BANKS-1:0] turn_mask;
-  logic [BANKS-1:0] line_first;
-  logic [BANKS-1:0] line_second;
-  logic [BANKS-1:0] first_pick;
-  logic [BANKS-1:0] second_pick;
-  logic [BANKS-1:0] second_request;
-  logic same_bank;
-
-  function automatic logic [BANKS-1:0] lowest(input logic [BANKS-1:0] request);
-    return request & (~request + BANKS'(1));
+  function automatic logic [QUEUES-1:0] lowest(input logic [QUEUES-1:0] request);
+    return request & (~request + QUEUES'(1));
   endfunction
 
-  function automatic logic [BANKS-1:0] next_in_turn(input logic [BANKS-1:0] request, input logic [BANKS-1:0] mask);
+  function automatic logic [QUEUES-1:0] next_in_turn(input logic [QUEUES-1:0] request, input logic [QUEUES-1:0] mask);
     return (request & mask) != '0 ? lowest(request & mask) : lowest(request);
   endfunction
 
-  assign line_first = eligible & carries_data;
-  assign line_second = follows & next_data;
+  // The line's message first, then a read, then any other message without data
+  logic [QUEUES-1:0] data_ready;
+  logic [QUEUES-1:0] plain;
+  logic [QUEUES-1:0] reads;
+
+  assign data_ready = eligible & queue_data;
+  assign plain = eligible & ~queue_data;
+  assign reads = plain & {{BANKS{1'b1}}, {BANKS{1'b0}}};
 
   always_comb begin
     first_pick = '0;
+    second_pick = '0;
     if (hom_credits != '0) begin
-      if (line_second != '0) begin
-        first_pick = line_second;
-      end else if (line_first != '0) begin
-        first_pick = line_first;
+      if (data_ready != '0) begin
+        first_pick = next_in_turn(data_ready, turn_mask);
+      end else if (reads != '0) begin
+        first_pick = next_in_turn(reads, turn_mask);
       end else begin
-        first_pick = next_in_turn(eligible, turn_mask);
+        first_pick = next_in_turn(plain, turn_mask);
+      end
+      if (hom_credits >= 8'd2) begin
+        second_pick = next_in_turn(reads & ~first_pick, turn_mask);
       end
     end
   end
 
-  assign second_request = line_second != '0 ? '0 : eligible & ~first_pick;
-  assign second_pick = first_pick != '0 && hom_credits >= 8'd2 ? next_in_turn(second_request, turn_mask) : '0;
-  assign same_bank = (first_pick & follows) != '0 && second_request == '0 && hom_credits >= 8'd2;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      hom_pops[bank] = 2'(first_pick[bank]) + 2'(second_pick[bank]) + 2'(first_pick[bank] & same_bank);
-    end
-  end
-
-  assign hom_sent = 2'(first_pick != '0) + 2'(second_pick != '0 || same_bank);
+  assign queue_pop = first_pick | second_pick;
+  assign hom_sent = 2'(first_pick != '0) + 2'(second_pick != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_mask <= '1;
     end else if (second_pick != '0) begin
-      turn_mask <= ~((second_pick << 1) - BANKS'(1));
+      turn_mask <= ~((second_pick << 1) - QUEUES'(1));
     end else if (first_pick != '0) begin
-      turn_mask <= ~((first_pick << 1) - BANKS'(1));
+      turn_mask <= ~((first_pick << 1) - QUEUES'(1));
     end
   end
 
@@ -426,19 +467,19 @@ module cpa_link_tx
     slot_message = '0;
     slot_bank = '0;
     slot_data = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      slot_message[0] = slot_message[0] | (hom_head[bank] & {HOM_WIDTH{first_pick[bank]}});
-      slot_message[1] = slot_message[1] | (hom_head[bank] & {HOM_WIDTH{second_pick[bank]}})
-                      | (hom_next[bank] & {HOM_WIDTH{first_pick[bank] & same_bank}});
-      slot_bank[0] = slot_bank[0] | (BANK_BITS'(bank) & {BANK_BITS{first_pick[bank]}});
-      slot_bank[1] = slot_bank[1] | (BANK_BITS'(bank) & {BANK_BITS{second_pick[bank] | (first_pick[bank] & same_bank)}});
-      slot_data[0] = slot_data[0] | (carries_data[bank] & first_pick[bank]);
-      slot_data[1] = slot_data[1] | (carries_data[bank] & second_pick[bank]) | (next_data[bank] & first_pick[bank] & same_bank);
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      slot_message[0] = slot_message[0] | (queue_head[queue] & {HOM_WIDTH{first_pick[queue]}});
+      slot_bank[0] = slot_bank[0] | (BANK_BITS'(queue % BANKS) & {BANK_BITS{first_pick[queue]}});
+      slot_data[0] = slot_data[0] | (queue_data[queue] & first_pick[queue]);
+    end
+    for (int queue = BANKS; queue < QUEUES; queue++) begin
+      slot_message[1] = slot_message[1] | (queue_head[queue] & {HOM_WIDTH{second_pick[queue]}});
+      slot_bank[1] = slot_bank[1] | (BANK_BITS'(queue % BANKS) & {BANK_BITS{second_pick[queue]}});
     end
   end
 
   assign slot_valid[0] = first_pick != '0;
-  assign slot_valid[1] = second_pick != '0 || same_bank;
+  assign slot_valid[1] = second_pick != '0;
   assign slot_ack_valid[0] = header_open & ack_offer != 2'd0;
   assign slot_ack_valid[1] = header_open & ack_offer == 2'd2;
 
@@ -459,11 +500,15 @@ module cpa_link_tx
       logic [ENTRY_BITS-1:0] entry;
       logic [NODE_BITS-1:0] node;
       logic [TXN_BITS-1:0] txn;
+      logic [MATCH_BITS-1:0] match_line;
       logic [LINE_BITS-1:0] line;
       logic [HDR_BITS-1:0] header;
       logic [SLOT_BITS-1:0] bits;
 
-      {opcode, entry, node, txn, line} = slot_message[slot];
+      // Restore the line bits that the fold stands in for
+      {opcode, entry, node, txn, match_line} = slot_message[slot];
+      match_line[ORDER_BITS-1:0] = order_fold(match_line);
+      line = {match_line, line_low_bits(slot_bank[slot], match_line)};
       header = {opcode, slot_bank[slot], entry, node, txn, line, 24'd0};
       bits = '0;
       bits[SLOT_VALID_BIT] = slot_valid[slot];
@@ -524,8 +569,9 @@ module cpa_link_tx
     link_tx_flit <= send_data ? data_beat : header_flit;
   end
 
-  // Give the banks their places back one a cycle, a place in the cycle it frees
-  logic [BANKS-1:0][HOM_COUNT_BITS-1:0] hom_owed;
+  // Give the banks their places back one a cycle, marking those of reads
+  logic [BANKS-1:0][HOM_COUNT_BITS-1:0] other_owed;
+  logic [BANKS-1:0][HOM_COUNT_BITS-1:0] read_owed;
   logic [BANKS-1:0][SLOT_COUNT_BITS-1:0] ack_owed;
   logic [BANKS-1:0][1:0] acks_freed;
 
@@ -538,16 +584,27 @@ module cpa_link_tx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hom_owed <= {BANKS{HOM_COUNT_BITS'(BANK_HOM_SLOTS)}};
+      other_owed <= {BANKS{HOM_COUNT_BITS'(BANK_HOM_SLOTS)}};
+      read_owed <= '0;
       ack_owed <= {BANKS{SLOT_COUNT_BITS'(BANK_MSG_SLOTS)}};
       hom_msg_credit <= '0;
+      hom_read_credit <= '0;
       ack_msg_credit <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        hom_msg_credit[bank] <= hom_owed[bank] != '0 || hom_pops[bank] != 2'd0;
+        logic give_read;
+        logic give_other;
+        logic [HOM_COUNT_BITS-1:0] reads_due;
+        logic [HOM_COUNT_BITS-1:0] others_due;
+        reads_due = read_owed[bank] + HOM_COUNT_BITS'(queue_pop[BANKS + bank]);
+        others_due = other_owed[bank] + HOM_COUNT_BITS'(queue_pop[bank]);
+        give_read = reads_due != '0;
+        give_other = !give_read && others_due != '0;
+        hom_msg_credit[bank] <= give_read || give_other;
+        hom_read_credit[bank] <= give_read;
+        read_owed[bank] <= reads_due - HOM_COUNT_BITS'(give_read);
+        other_owed[bank] <= others_due - HOM_COUNT_BITS'(give_other);
         ack_msg_credit[bank] <= ack_owed[bank] != '0 || acks_freed[bank] != '0;
-        hom_owed[bank] <= hom_owed[bank] + HOM_COUNT_BITS'(hom_pops[bank])
-                          - HOM_COUNT_BITS'(hom_owed[bank] != '0 || hom_pops[bank] != 2'd0);
         ack_owed[bank] <= ack_owed[bank] + SLOT_COUNT_BITS'(acks_freed[bank])
                           - SLOT_COUNT_BITS'(ack_owed[bank] != '0 || acks_freed[bank] != '0);
       end

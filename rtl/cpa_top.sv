@@ -111,6 +111,7 @@ module cpa_top
   logic [BANKS-1:0] snp_msg_credit;
   logic [BANKS-1:0] rsp_msg_credit;
   logic [BANKS-1:0] hom_msg_credit;
+  logic [BANKS-1:0] hom_read_credit;
   logic [BANKS-1:0] ack_msg_credit;
   logic [BANKS-1:0][1:0] rdat_request;
   logic [BANKS-1:0][1:0] rdat_grant;
@@ -348,6 +349,7 @@ module cpa_top
     .msg_txn(msg_txn),
     .msg_line(msg_full_line),
     .hom_msg_credit(hom_msg_credit),
+    .hom_read_credit(hom_read_credit),
     .ack_msg_credit(ack_msg_credit),
     .stream_valid(link_line_valid),
     .stream_bank(link_line_bank),
@@ -429,6 +431,7 @@ module cpa_top
     .msg_txn(msg_txn[0]),
     .msg_line(msg_line[0]),
     .msg_credit({ack_msg_credit[0], hom_msg_credit[0], rsp_msg_credit[0], snp_msg_credit[0]}),
+    .hom_read_credit(hom_read_credit[0]),
     .rdat_request(rdat_request[0]),
     .rdat_grant(rdat_grant[0]),
     .rdat_valid(rdat_valid[0]),
@@ -482,6 +485,7 @@ module cpa_top
     .msg_txn(msg_txn[1]),
     .msg_line(msg_line[1]),
     .msg_credit({ack_msg_credit[1], hom_msg_credit[1], rsp_msg_credit[1], snp_msg_credit[1]}),
+    .hom_read_credit(hom_read_credit[1]),
     .rdat_request(rdat_request[1]),
     .rdat_grant(rdat_grant[1]),
     .rdat_valid(rdat_valid[1]),
@@ -535,6 +539,7 @@ module cpa_top
     .msg_txn(msg_txn[2]),
     .msg_line(msg_line[2]),
     .msg_credit({ack_msg_credit[2], hom_msg_credit[2], rsp_msg_credit[2], snp_msg_credit[2]}),
+    .hom_read_credit(hom_read_credit[2]),
     .rdat_request(rdat_request[2]),
     .rdat_grant(rdat_grant[2]),
     .rdat_valid(rdat_valid[2]),
@@ -588,6 +593,7 @@ module cpa_top
     .msg_txn(msg_txn[3]),
     .msg_line(msg_line[3]),
     .msg_credit({ack_msg_credit[3], hom_msg_credit[3], rsp_msg_credit[3], snp_msg_credit[3]}),
+    .hom_read_credit(hom_read_credit[3]),
     .rdat_request(rdat_request[3]),
     .rdat_grant(rdat_grant[3]),
     .rdat_valid(rdat_valid[3]),
@@ -641,6 +647,7 @@ module cpa_top
     .msg_txn(msg_txn[4]),
     .msg_line(msg_line[4]),
     .msg_credit({ack_msg_credit[4], hom_msg_credit[4], rsp_msg_credit[4], snp_msg_credit[4]}),
+    .hom_read_credit(hom_read_credit[4]),
     .rdat_request(rdat_request[4]),
     .rdat_grant(rdat_grant[4]),
     .rdat_valid(rdat_valid[4]),
@@ -694,6 +701,7 @@ module cpa_top
     .msg_txn(msg_txn[5]),
     .msg_line(msg_line[5]),
     .msg_credit({ack_msg_credit[5], hom_msg_credit[5], rsp_msg_credit[5], snp_msg_credit[5]}),
+    .hom_read_credit(hom_read_credit[5]),
     .rdat_request(rdat_request[5]),
     .rdat_grant(rdat_grant[5]),
     .rdat_valid(rdat_valid[5]),
@@ -747,6 +755,7 @@ module cpa_top
     .msg_txn(msg_txn[6]),
     .msg_line(msg_line[6]),
     .msg_credit({ack_msg_credit[6], hom_msg_credit[6], rsp_msg_credit[6], snp_msg_credit[6]}),
+    .hom_read_credit(hom_read_credit[6]),
     .rdat_request(rdat_request[6]),
     .rdat_grant(rdat_grant[6]),
     .rdat_valid(rdat_valid[6]),
@@ -800,6 +809,7 @@ module cpa_top
     .msg_txn(msg_txn[7]),
     .msg_line(msg_line[7]),
     .msg_credit({ack_msg_credit[7], hom_msg_credit[7], rsp_msg_credit[7], snp_msg_credit[7]}),
+    .hom_read_credit(hom_read_credit[7]),
     .rdat_request(rdat_request[7]),
     .rdat_grant(rdat_grant[7]),
     .rdat_valid(rdat_valid[7]),

@@ -60,27 +60,40 @@ module cpa_xbar
   localparam int COLUMNS = BANKS / 2;
   localparam int WRITE_CREDIT_BITS = $clog2(BANK_WDAT_DEPTH + 1);
 
-  // Inbound: one beat a bank a cycle, the two streams taking turns when they meet, and a
-  // mesh beat marked to be dropped leaves its buffer without reaching a bank
+  // Inbound: one beat a bank a cycle. Where both streams meet at a bank the link beat goes
+  // first, because link receive has no spare cycle at the line rate while the mesh stream has
+  // credits to slow the mesh stop. A mesh line that has waited MESH_WAIT_LIMIT cycles, counted
+  // over both of its beats, goes first instead, and holds the link beats of its bank off until
+  // its second beat is written, so that a run of home data to one bank cannot starve it. A mesh
+  // beat marked to be dropped leaves its buffer without reaching a bank.
+  localparam int MESH_WAIT_LIMIT = 8;
+  localparam int MESH_WAIT_BITS = $clog2(MESH_WAIT_LIMIT + 1);
+
   logic [BANK_BITS-1:0] mesh_bank;
   logic [BANK_BITS-1:0] link_bank;
   logic [BANKS-1:0][WRITE_CREDIT_BITS-1:0] write_credits;
+  logic mesh_live;
   logic mesh_ready;
   logic mesh_write;
   logic link_ready;
   logic clash;
-  logic link_first;
+  logic [MESH_WAIT_BITS-1:0] mesh_wait;
+  logic mesh_urgent;
+  logic link_held;
   logic [BANKS-1:0] write_valid;
   logic [BANKS-1:0] write_from_link;
 
   assign mesh_bank = mesh_beat_tid[TID_BITS-1 -: BANK_BITS];
   assign link_bank = link_beat_tid[TID_BITS-1 -: BANK_BITS];
-  assign mesh_ready = mesh_beat_valid && !mesh_beat_drop && write_credits[mesh_bank] != '0;
-  assign link_ready = link_beat_valid && write_credits[link_bank] != '0;
+  assign mesh_live = mesh_beat_valid && !mesh_beat_drop;
+  assign mesh_urgent = mesh_wait == MESH_WAIT_BITS'(MESH_WAIT_LIMIT);
+  assign mesh_ready = mesh_live && write_credits[mesh_bank] != '0;
+  assign link_held = mesh_urgent && mesh_live && link_bank == mesh_bank;
+  assign link_ready = link_beat_valid && !link_held && write_credits[link_bank] != '0;
   assign clash = mesh_ready && link_ready && mesh_bank == link_bank;
-  assign mesh_write = mesh_ready & !(clash & link_first);
+  assign mesh_write = mesh_ready & !clash;
   assign mesh_beat_pop = mesh_write | (mesh_beat_valid & mesh_beat_drop);
-  assign link_beat_pop = link_ready & !(clash & !link_first);
+  assign link_beat_pop = link_ready;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -92,10 +105,12 @@ module cpa_xbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_credits <= '0;
-      link_first <= 1'b0;
+      mesh_wait <= '0;
     end else begin
-      if (clash) begin
-        link_first <= !link_first;
+      if (mesh_beat_pop && mesh_beat_half) begin
+        mesh_wait <= '0;
+      end else if (mesh_live && !mesh_write && !mesh_urgent) begin
+        mesh_wait <= mesh_wait + MESH_WAIT_BITS'(1);
       end
       for (int bank = 0; bank < BANKS; bank++) begin
         write_credits[bank] <= write_credits[bank] + WRITE_CREDIT_BITS'(wdat_credit[bank]) - WRITE_CREDIT_BITS'(write_valid[bank]);
@@ -194,6 +209,38 @@ module cpa_xbar
       link_booked <= 1'b0;
     end else begin
       link_booked <= link_reserve;
+    end
+  end
+
+  // Check the mesh line's wait bound
+  // A live mesh beat loses a cycle when a link beat is written to its bank instead. Each loss
+  // counts, and the count falls only when a line's second beat leaves, so that no mesh line
+  // loses more than MESH_WAIT_LIMIT cycles to link beats. Every check waits for a known reset,
+  // because four-state runs start with the reset pipeline unknown.
+  logic mesh_lost;
+
+  assign mesh_lost = mesh_live && !mesh_write && write_from_link[mesh_bank];
+
+  mesh_loss_below_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    mesh_lost |-> mesh_wait < MESH_WAIT_BITS'(MESH_WAIT_LIMIT));
+
+  mesh_loss_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    mesh_lost |=> mesh_wait == $past(mesh_wait) + MESH_WAIT_BITS'(1));
+
+  mesh_wait_kept_for_line: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    mesh_wait < $past(mesh_wait) |-> $past(mesh_beat_pop && mesh_beat_half) || !$past(rst_n));
+
+  // Check the grants at the bank inputs
+  // The bank takes at most one stream's grant in a cycle, and only for a request that it has
+  // held since the cycle before. The grants are compared case-wise, so that the unknown grants
+  // of a four-state run before its first reset pass.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_grant_check
+    grant_one_stream: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      rdat_grant[bank] !== 2'b11);
+
+    for (genvar stream = 0; stream < 2; stream++) begin : g_stream
+      grant_after_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        rdat_grant[bank][stream] |-> $past(rdat_request[bank][stream]));
     end
   end
 

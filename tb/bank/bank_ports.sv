@@ -29,6 +29,7 @@ package bank_ports_pkg;
     logic wdat_half;
     logic [255:0] wdat_data;
     logic [3:0] msg_credit;
+    logic hom_read_credit;
     logic [1:0] rdat_grant;
   } bank_in_t;
 
@@ -329,6 +330,7 @@ package bank_ports_pkg;
           foreach (release_dest[index]) begin
             if (release_dest[index] == dest && release_step[index] <= now) begin
               hom_reads -= release_read[index];
+              if (dest == DEST_LINK_HOM) in.hom_read_credit = release_read[index];
               release_dest.delete(index);
               release_step.delete(index);
               release_read.delete(index);

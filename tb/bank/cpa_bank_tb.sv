@@ -50,6 +50,7 @@ module cpa_bank_tb;
   logic [255:0] wdat_data = '0;
   logic [3:0] msg_credit = '0;
   logic [1:0] rdat_grant = '0;
+  logic hom_read_credit = 1'b0;
 
   // Bank outputs
   logic [1:0] scan_out;
@@ -115,6 +116,7 @@ module cpa_bank_tb;
     .msg_txn(msg_txn),
     .msg_line(msg_line),
     .msg_credit(msg_credit),
+    .hom_read_credit(hom_read_credit),
     .rdat_request(rdat_request),
     .rdat_grant(rdat_grant),
     .rdat_valid(rdat_valid),
@@ -202,9 +204,49 @@ module cpa_bank_tb;
       wdat_data <= drive.wdat_data;
       msg_credit <= drive.msg_credit;
       rdat_grant <= drive.rdat_grant;
+      hom_read_credit <= drive.hom_read_credit;
       if (env.now >= step_limit) begin
         $display("BENCH FAIL: watchdog at step %0d", env.now);
         $fatal(1, "watchdog");
+      end
+    end
+  end
+
+  // Reads: the wait of each from its acceptance to its home read, seen at the ports, against
+  // the bound of the bank's starvation watch. The watch steps through the entries and stays on
+  // a parked read until it leaves, and a read parked for WATCH_LIMIT cycles holds the offer,
+  // which the round robin reaches within ENTRIES cycles, until a read place comes back within
+  // HOLD_LIMIT cycles. A parked read therefore waits at most ENTRIES such turns. The bound also
+  // covers reads that wait in a chain or are held, whose waits are far shorter in every run.
+  // WATCH_LIMIT must match the pipeline's.
+  localparam int WATCH_LIMIT = 1023;
+  localparam int HOLD_LIMIT = 64;
+  localparam int PARK_BOUND = ENTRIES * (WATCH_LIMIT + ENTRIES + HOLD_LIMIT + 1);
+  int park_wait_max;
+
+  // Replayed read cases. Each setting waits at most four turns of the watch, far inside
+  // PARK_BOUND, to keep the runs short.
+  localparam int GRANT_LIMIT = BANK_HOM_SLOTS - BANK_HOM_READ_SLOTS;
+  localparam int LINK_LINE_PLACES = 3;
+  localparam int REPLAY_CASE_LIMIT = 4 * (WATCH_LIMIT + ENTRIES + HOLD_LIMIT + 1);
+  localparam int SWEEP_HOT [3] = '{4, 6, 8};
+  int PARKED_REPLAY_SETTINGS [$] = '{4, 10, 4, 6, 20, 2};
+  int GRANT_REPLAY_SETTINGS [$] = '{4, 20, 10, 6, 10, 2};
+
+
+  always @(posedge clk) begin
+    bank_txn t;
+    int waited;
+    if (rst_n === 1'b1 && env != null) begin
+      foreach (env.model.open_txns[index]) begin
+        t = env.model.open_txns[index];
+        if (t.kind == KIND_READ && t.accepted >= 0 && t.home_sent < 0) begin
+          waited = env.now - t.accepted;
+          if (waited > park_wait_max) park_wait_max = waited;
+          if (waited == PARK_BOUND + 1) begin
+            bank_report::fail($sformatf("%s not sent to its home %0d cycles after it was taken", t.describe(), PARK_BOUND));
+          end
+        end
       end
     end
   end
@@ -1281,6 +1323,191 @@ module cpa_bank_tb;
     settle("random traffic", 20000);
   endtask
 
+  // Keep a parked read waiting under a steady stream of new reads of other lines. The offer of
+  // parked reads moves every cycle, so with some read intervals and place return delays it
+  // falls in step with the return of the one read place and passes the parked read each time.
+  task automatic parked_read_under_stream(int interval, int hom_delay, int home_delay, int limit);
+    bank_txn victim;
+    int start;
+    int release_min = env.ports.release_min;
+    int release_max = env.ports.release_max;
+    int home_min = env.traffic.home_min;
+    int home_max = env.traffic.home_max;
+    env.ports.release_min = hom_delay;
+    env.ports.release_max = hom_delay;
+    env.traffic.home_min = home_delay;
+    env.traffic.home_max = home_delay;
+    void'(env.traffic.read(REQ_RD_SHARED, new_line()));
+    victim = env.traffic.read(REQ_RD_SHARED, new_line());
+    `BANK_WAIT(victim.accepted >= 0, 200, "parked read not accepted")
+    start = env.now;
+    while (victim.home_sent < 0 && env.now - start < limit) begin
+      if (env.ports.req_queue.size() < 2) void'(env.traffic.read(REQ_RD_SHARED, new_line()));
+      tick(interval);
+    end
+    if (victim.home_sent < 0) begin
+      bank_report::fail($sformatf("read interval %0d, place return %0d: read still parked after %0d cycles",
+                                  interval, hom_delay, env.now - start));
+    end else begin
+      bank_report::note($sformatf("read interval %0d, place return %0d: parked read sent after %0d cycles",
+                                  interval, hom_delay, victim.home_sent - victim.accepted));
+    end
+    settle("reads under a steady stream", 20000);
+    env.ports.release_min = release_min;
+    env.ports.release_max = release_max;
+    env.traffic.home_min = home_min;
+    env.traffic.home_max = home_max;
+  endtask
+
+  task automatic case_parked_read_wait();
+    int settings [$] = '{1, 3, 1, 8, 2, 5, 2, 14, 3, 8, 3, 18, 4, 11, 4, 17};
+    int interval;
+    int hom_delay;
+    bank_report::note("case: parked read under a steady stream of reads");
+    if ($value$plusargs("interval=%d", interval) && $value$plusargs("hom_delay=%d", hom_delay)) begin
+      settings = '{interval, hom_delay};
+    end else if ($test$plusargs("sweep")) begin
+      settings.delete();
+      for (int read_interval = 1; read_interval <= 12; read_interval++) begin
+        for (int return_delay = 0; return_delay <= 20; return_delay++) begin
+          settings.push_back(read_interval);
+          settings.push_back(return_delay);
+        end
+      end
+    end
+    for (int index = 0; index + 1 < settings.size(); index += 2) begin
+      parked_read_under_stream(settings[index], settings[index + 1], 10, PARK_BOUND + 100);
+    end
+    bank_report::note($sformatf("longest wait of a read for its home read %0d cycles, bound %0d", park_wait_max, PARK_BOUND));
+  endtask
+
+  // Tell from the ports that a read or writeback waits in the bank: taken, and its home read
+  // or its grant not yet sent
+  function automatic bit waiting(bit writeback, bank_txn t);
+    return t.accepted >= 0 && (writeback ? t.granted < 0 : t.home_sent < 0);
+  endfunction
+
+  // Open chains of reads on a few hot lines, so that a replayed read waits for the read place in
+  // almost every cycle, and time a read or a held writeback grant on a line of its own. A
+  // replay that waited kept the offer of waiting entries off for as long as the chains stayed
+  // open. Each setting gives the hot lines, the home delay and the place return delay.
+  task automatic waiting_entry_under_replays(bit writeback, int hot, int home_delay, int hom_delay, int limit);
+    logic [36:0] lines [$];
+    bank_txn victim;
+    bank_txn writebacks [$];
+    int sent;
+    int start;
+    int link_return;
+    int next_read = 0;
+    int release_min = env.ports.release_min;
+    int release_max = env.ports.release_max;
+    int home_min = env.traffic.home_min;
+    int home_max = env.traffic.home_max;
+    int agent_min = env.traffic.agent_min;
+    int agent_max = env.traffic.agent_max;
+    int valid_percent [4] = env.ports.valid_percent;
+    int grant_percent = env.ports.grant_percent;
+    string what = writeback ? "held grant" : "parked read";
+
+    // Take every input and grant every line at once
+    foreach (env.ports.valid_percent[port]) env.ports.valid_percent[port] = 100;
+    env.ports.grant_percent = 100;
+    env.ports.release_min = hom_delay;
+    env.ports.release_max = hom_delay;
+    env.traffic.home_min = home_delay;
+    env.traffic.home_max = home_delay;
+    env.traffic.agent_min = 4;
+    env.traffic.agent_max = 4;
+    for (int index = 0; index < hot; index++) lines.push_back(new_line());
+
+    // Open the chains
+    start = env.now;
+    while (next_read < 60 && env.now - start < 2000) begin
+      if (env.ports.req_queue.size() < 2) begin
+        void'(env.traffic.read(REQ_RD_SHARED, lines[next_read % hot]));
+        next_read++;
+      end
+      tick();
+    end
+
+    // Hold the link lines so that writeback grants run out, or send the read
+    if (writeback) begin
+      env.ports.grant_enable[1] = 0;
+      for (int index = 0; index < GRANT_LIMIT + LINK_LINE_PLACES + 4; index++) begin
+        writebacks.push_back(env.traffic.writeback(new_line()));
+        tick(12);
+      end
+      victim = writebacks[$];
+    end else begin
+      victim = env.traffic.read(REQ_RD_SHARED, new_line());
+    end
+    `BANK_WAIT(victim.accepted >= 0, 400, $sformatf("%s not accepted", what))
+    // A read or grant that is not parked or held leaves within a few cycles
+    tick(8);
+    if (!waiting(writeback, victim)) begin
+      string text = $sformatf("hot lines %0d, home delay %0d, place return %0d: no %s", hot, home_delay, hom_delay, what);
+      if ($test$plusargs("sweep")) bank_report::note(text);
+      else bank_report::fail(text);
+    end
+    link_return = env.now + 400;
+
+    // Keep the chains open until the victim goes
+    start = env.now;
+    sent = -1;
+    while (sent < 0 && env.now - start < limit) begin
+      if (writeback && env.now >= link_return) env.ports.grant_enable[1] = 1;
+      if (env.ports.req_queue.size() < 2) begin
+        void'(env.traffic.read(REQ_RD_SHARED, lines[next_read % hot]));
+        next_read++;
+      end
+      tick();
+      sent = writeback ? victim.granted : victim.home_sent;
+    end
+    env.ports.grant_enable[1] = 1;
+    if (sent < 0) begin
+      bank_report::fail($sformatf("hot lines %0d, home delay %0d, place return %0d: %s still waiting after %0d cycles, %0d reads sent",
+                                  hot, home_delay, hom_delay, what, env.now - start, next_read));
+    end else begin
+      bank_report::note($sformatf("hot lines %0d, home delay %0d, place return %0d: %s went after %0d cycles",
+                                  hot, home_delay, hom_delay, what, sent - victim.accepted));
+    end
+    settle($sformatf("%s under replayed reads", what), 20000);
+    env.ports.release_min = release_min;
+    env.ports.release_max = release_max;
+    env.traffic.home_min = home_min;
+    env.traffic.home_max = home_max;
+    env.traffic.agent_min = agent_min;
+    env.traffic.agent_max = agent_max;
+    env.ports.valid_percent = valid_percent;
+    env.ports.grant_percent = grant_percent;
+  endtask
+
+  task automatic case_replay_stream(bit writeback, int settings [$]);
+    int hot;
+    int home_delay;
+    int hom_delay;
+    string what = writeback ? "held writeback grant" : "parked read";
+    bank_report::note($sformatf("case: %s under a stream of replayed reads", what));
+    if ($value$plusargs("hot=%d", hot) && $value$plusargs("home_delay=%d", home_delay)
+        && $value$plusargs("hom_delay=%d", hom_delay)) begin
+      settings = '{hot, home_delay, hom_delay};
+    end else if ($test$plusargs("sweep")) begin
+      settings.delete();
+      foreach (SWEEP_HOT[index]) begin
+        for (int home = 10; home <= 60; home += 10) begin
+          for (int place = 2; place <= 10; place += 2) begin
+            settings.push_back(SWEEP_HOT[index]);
+            settings.push_back(home);
+            settings.push_back(place);
+          end
+        end
+      end
+    end
+    for (int index = 0; index + 2 < settings.size(); index += 3) begin
+      waiting_entry_under_replays(writeback, settings[index], settings[index + 1], settings[index + 2], REPLAY_CASE_LIMIT);
+    end
+  endtask
+
   // Reset in mid-traffic, with the first access right after it
   task automatic case_reset();
     int old_entries [$];
@@ -1372,6 +1599,7 @@ module cpa_bank_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("step_limit=%d", step_limit));
     $display("bank bench: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     env = new(seed);
     env.trace = $test$plusargs("trace");
@@ -1407,6 +1635,18 @@ module cpa_bank_tb;
       end
       "credits": begin
         case_credits();
+        case_parked_read_wait();
+        case_replay_stream(0, PARKED_REPLAY_SETTINGS);
+        case_replay_stream(1, GRANT_REPLAY_SETTINGS);
+      end
+      "parked": begin
+        case_parked_read_wait();
+      end
+      "parked_replays": begin
+        case_replay_stream(0, PARKED_REPLAY_SETTINGS);
+      end
+      "grant_replays": begin
+        case_replay_stream(1, GRANT_REPLAY_SETTINGS);
       end
       "random": begin
         case (seed % 6)

@@ -522,15 +522,22 @@ module cpa_tb;
     quiet_models();
   endtask
 
-  // Reads and writebacks together at full offered load
-  task automatic measure_line_rates(output int link_tx, output int link_rx, output int mesh_in, output int mesh_out);
+  // Reads and writebacks together at full offered load, on fresh lines or, with a stride, on
+  // lines that many line addresses apart
+  task automatic measure_line_rates(int stride, output int link_tx, output int link_rx, output int mesh_in,
+                                    output int mesh_out);
     int pairs;
     line_t victims[$];
+    line_t base;
     pairs = 320;
     quiet_models();
+    if (stride != 0) begin
+      base = env.fresh_line();
+      env.skip_lines(2 * pairs * stride);
+    end
     for (int index = 0; index < pairs; index++) begin
       line_t line;
-      line = env.fresh_line();
+      line = stride == 0 ? env.fresh_line() : base + 40'(stride) * 40'(2 * index);
       env.mesh.preload(index % 4, line, env.store.fresh_value());
       env.home.mark_held(line);
       victims.push_back(line);
@@ -541,7 +548,9 @@ module cpa_tb;
     env.mesh.record_lines = 1;
     env.link.record_lines = 1;
     for (int index = 0; index < pairs; index++) begin
-      env.mesh.issue_read(index % 4, env.fresh_line(), (index % 2 == 1) ? REQ_RD_OWN : REQ_RD_SHARED);
+      line_t line;
+      line = stride == 0 ? env.fresh_line() : base + 40'(stride) * 40'(2 * index + 1);
+      env.mesh.issue_read(index % 4, line, (index % 2 == 1) ? REQ_RD_OWN : REQ_RD_SHARED);
       env.mesh.issue_writeback(index % 4, victims[index]);
     end
     wait_idle("line rate traffic");
@@ -658,7 +667,7 @@ module cpa_tb;
     mixed_traffic(96, 3000, 200);
 
     $display("workload: reads and writebacks at full offered load");
-    measure_line_rates(link_tx, link_rx, mesh_in, mesh_out);
+    measure_line_rates(0, link_tx, link_rx, mesh_in, mesh_out);
 
     $display("workload: new transactions without data at full offered load");
     measure_acceptance(0, accept);
@@ -684,11 +693,23 @@ module cpa_tb;
 
   task automatic run_stride();
     int accept;
+    int link_tx;
+    int link_rx;
+    int mesh_in;
+    int mesh_out;
     cycle_limit = 20000;
     start_run(4);
     $display("stride: new transactions without data on lines 4 KB apart");
     measure_acceptance(1, accept);
     $display("FIGURE cycles_per_1000_txn_stride %0d", accept);
+
+    // Lines 128 KB apart agree in every line address bit below the stride
+    $display("stride: reads and writebacks at full offered load on lines 128 KB apart");
+    measure_line_rates(2048, link_tx, link_rx, mesh_in, mesh_out);
+    $display("FIGURE link_tx_cycles_per_100_lines_stride %0d", link_tx);
+    $display("FIGURE link_rx_cycles_per_100_lines_stride %0d", link_rx);
+    $display("FIGURE mesh_in_cycles_per_100_lines_stride %0d", mesh_in);
+    $display("FIGURE mesh_out_cycles_per_100_lines_stride %0d", mesh_out);
     $display("stride: reads, writebacks and snoops");
     mixed_traffic(48, 1000, 200);
     finish_run();

@@ -68,6 +68,7 @@ module xcheck_bank_tb;
     .msg_txn(),
     .msg_line(),
     .msg_credit(msg_credit),
+    .hom_read_credit(1'b0),
     .rdat_request(rdat_request),
     .rdat_grant(2'b00),
     .rdat_valid(rdat_valid),

@@ -37,6 +37,18 @@ and no asynchronous input.
    * - ``BANKS``
      - 8
      - tracker banks, interleaved by line address
+   * - ``WATCH_LIMIT``
+     - 1,023
+     - cycles a watched parked read waits before the offer is held on it
+   * - ``ORDER_BITS``
+     - 8
+     - width of the line fold on which the link transmitter keeps each line's order
+   * - ``MESH_WAIT_LIMIT``
+     - 8
+     - cycles a mesh data line may wait at the inbound crossbar before it goes first
+
+``WATCH_LIMIT``, ``ORDER_BITS`` and ``MESH_WAIT_LIMIT`` are local parameters
+of the bank pipeline, the link transmitter and the inbound crossbar.
 
 A line is 64 bytes. The physical address has 46 bits, so a line address
 (``line``) has 40. A tracker ID (``tid``) is ``{bank[2:0], entry[4:0]}``.
@@ -345,7 +357,10 @@ two 128-bit slots, slot 0 in ``flit[127:0]`` and slot 1 in
 
 At most one slot of a header flit sets ``data``. The two data flits of that
 message are the next two flits, low half first, and the agent sends them in
-the two cycles right after the header flit. On receive, the agent also
+the two cycles right after the header flit. The agent puts a HOM read
+(``HOM_RD_SHARED``, ``HOM_RD_OWN``) in either slot and every other HOM message
+in slot 0 only, so a header flit it sends carries at most one HOM message that
+is not a read. On receive, the agent also
 accepts idle cycles between them. An acknowledgement field can be used in a
 slot whose ``valid`` is 0, and a header flit may carry acknowledgements alone.
 
@@ -446,11 +461,11 @@ Transactions
      - link acknowledgement field with the tid
    * - local writeback
      - mesh ``REQ_WB``
-     - allocates an entry and grants it at once
+     - allocates an entry and grants it, at once unless its bank's grant limit holds the grant back
      - mesh ``CMP_WB_GRANT``
    * - writeback data
      - two mesh DAT beats tagged with the tid
-     - stores the line and sends it
+     - stores the line and sends it, after a wait in its entry while its bank has no room for it
      - link ``HOM_WB`` with two data flits
    * - writeback completion
      - link ``NDR_WB_DONE``
@@ -501,27 +516,31 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
    line from this socket therefore reach the home one at a time, in arrival
    order. A read does not wait for snoops of its line. It waits for
    writebacks of its line only as rule 4 says.
-2. A writeback never waits and never joins a chain. It is granted as soon as
-   it has an entry, and sent to the home as soon as both data beats have
-   arrived. That send, or a cancel, is its send event.
+2. A writeback never joins a chain and never waits for another transaction
+   of its line. It is granted as soon as it has an entry, unless its bank's
+   grant limit holds the grant back (see "Tracker bank partition"). It is sent
+   to the home once both data beats have arrived and its bank has room for the
+   message and its line, and until then its send is parked in its entry. That
+   send, or a cancel, is its send event.
 3. A new snoop that finds an open snoop of its line that has not yet sent its
    link response waits behind the youngest such snoop. It is forwarded to the
    mesh as soon as the snoop ahead has sent its link response. Any other snoop
    is forwarded at once. A snoop never waits for a read or a writeback.
-4. A snoop's link response is held when it arrives while a writeback entry
-   of its line is unsent. A read to the home is held when a writeback entry
-   of its line is unsent at the moment the read would be sent, that is, when
-   it takes its entry as the head of its chain, or when it is replayed. A held
-   response or read marks the unsent writebacks of its line as the ones it
-   waits for. A send event releases every held response and read of its line
-   once none of the marked writebacks of the line remains unsent. A released
-   response leaves at once, the response ahead of a read released with it. A
-   released read is checked again as a replayed read, so it can also wait for
-   a writeback that arrived after it was held. All of these travel in the
-   ordered HOM class, so the home sees the writeback first. Seen at the
-   ports: when a ``REQ_WB`` enters the mesh port before a read of its line,
-   its ``HOM_WB`` leaves on the link before that read's HOM request, unless
-   the writeback is cancelled.
+4. A snoop's link response is held when it arrives while a writeback entry of
+   its line is unsent. A read to the home is held when a writeback entry of
+   its line is unsent at the moment the read would be sent, that is, when it
+   takes its entry as the head of its chain, when it is replayed, or when it
+   is sent after it was parked (see "Tracker bank partition"). A held response or
+   read marks the unsent writebacks of its line as the ones it waits for. A
+   send event releases every held response and read of its line once none of
+   the marked writebacks of the line remains unsent. A released response
+   leaves at once, the response ahead of a read released with it. A released
+   read is checked again as a replayed read, so it can also wait for a
+   writeback that arrived after it was held. All of these travel in the HOM
+   class, which keeps the order of one line (rule 11), so the home sees the
+   writeback first. Seen at the ports: when a ``REQ_WB`` enters the mesh port
+   before a read of its line, its ``HOM_WB`` leaves on the link before that
+   read's HOM request, unless the writeback is cancelled.
 5. A read retires when its completion has reached the requester and the
    requester has acknowledged it. The acknowledgement is forwarded to the home
    in a link acknowledgement field. The home must send no snoop for that line
@@ -546,7 +565,7 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
         - phase
         - expects
       * - read
-        - held, or waiting in its chain
+        - held, waiting in its chain, or parked
         - nothing
       * - read
         - sent to the home
@@ -555,8 +574,14 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
         - delivered to the requester
         - ``RSP_ACK``
       * - writeback
-        - granted, unsent
+        - grant held back
+        - nothing
+      * - writeback
+        - granted, data not yet arrived
         - its two DAT beats, or ``RSP_WB_CANCEL``
+      * - writeback
+        - data arrived, send parked
+        - nothing
       * - writeback
         - sent to the home
         - ``NDR_WB_DONE``
@@ -564,21 +589,45 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
         - forwarded to the mesh
         - one of ``RSP_I`` to ``RSP_S_WB``, with two DAT beats for the last two
 
+   The phases that wait in the bank expect nothing, and a response for one
+   of them leaves the entry waiting as before. A DRS for a read that is
+   parked, held or waiting in its chain is not delivered, and the read is
+   still sent to the home later. Line data (its ``DAT_LINE_DONE``) or
+   ``RSP_WB_CANCEL`` for a writeback whose grant is held back neither sends
+   nor retires the writeback, and its grant is still sent later, exactly
+   once. Each of these needs a protocol fault of the home or of a caching
+   agent. Note one exception. A read released by rule 4 looks like a sent
+   read until its replay is taken, so a DRS that arrives for it in that
+   window is delivered, and the read is still sent to the home afterwards.
+
 8. A caching agent that has sent ``REQ_WB`` but has not yet received the
    grant still holds the line's data. It answers a snoop of that line with
    ``RSP_I_WB`` or ``RSP_S_WB`` and later answers the grant with
    ``RSP_WB_CANCEL``. Once it has sent its data beats after the grant, it
    answers a snoop with ``RSP_I``. The writeback may still wait in the request
    queue without an entry when the snoop arrives, and the dirty response then
-   carries the data to the home.
-9. An entry is freed only after every line-data read it started has read
-   both halves of its line, so that a new owner of the entry cannot overwrite
-   the rows first.
+   carries the data to the home. It may also have an entry whose grant is
+   held back, and the snoop response is then held (rule 4) until the cancel
+   that answers the grant.
+9. An entry is freed only after every line it started to read has been
+   granted to its stream. The bank reads the line's high half in the cycle
+   it takes the grant, and holds the low half already, so a new owner of the
+   entry cannot overwrite the rows first.
 10. A HOM message leaves only after every acknowledgement that the agent
     queued before it. A receiver applies a header flit's acknowledgement
     fields before its slots. A tracker ID released at the home by an
     acknowledgement is therefore never reused by a request that arrives
     earlier.
+11. On the link, the HOM messages of one line leave in the order in which
+    its bank sent them. HOM messages of different lines may leave in any
+    order, whether they come from one bank or from several. A read can
+    therefore overtake an older writeback or snoop response of another line,
+    and a writeback can share its header flit with a read of any bank. The
+    orderer tells lines apart by an exclusive-OR fold of ``line[39:3]`` into
+    ``ORDER_BITS`` bits (see the plan), so two lines of one bank whose folds
+    agree also keep their order, which rule 11 allows. Two lines of one bank whose addresses
+    differ only within ``ORDER_BITS`` adjacent bits of ``line[39:3]`` never
+    fold alike.
 
 .. list-table:: Outcomes where requests meet
    :header-rows: 1
@@ -591,6 +640,8 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
      - the read is held until the writeback's send event, so the home sees the writeback first (rule 4)
    * - a read chained behind another read, and a new writeback of its line
      - the read is checked when it is replayed, and held if the writeback is still unsent then
+   * - a parked read, and a new writeback of its line
+     - the read is checked when it is sent, so a writeback that has its entry by then reaches the home first; otherwise the order at the home is free
    * - a read already sent, or a writeback already sent and waiting for ``NDR_WB_DONE``, and a new read or writeback of one line
      - both proceed; the order at the home is free
    * - a held read and a held snoop response of one line, released by one send event
@@ -603,18 +654,28 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
      - the snoop is forwarded at once; its link response follows the writeback's send event (rule 4)
    * - a snoop and a writeback still without an entry
      - the caching agent answers with data and later cancels the writeback (rule 8)
+   * - a snoop and a writeback whose grant is held back
+     - the snoop is forwarded at once, the caching agent answers with data and cancels at the grant, and the link response follows the cancel (rules 4 and 8); the response waits for the grant limit ("Waits and their bounds")
    * - a new snoop and a new request for one bank in one cycle
      - both are queued; the bank takes the snoop first
    * - events for one bank in one cycle
-     - taken in the order new snoop, replay, update, new request
+     - taken in the order new snoop, replay, the one waiting entry on offer (a parked read, a parked send or a held grant), update, new request
    * - messages from different banks for one mesh or link channel
-     - the order among banks is free; messages of one bank keep their order
+     - the order among banks is free; messages of one bank keep their order, except link HOM messages, which keep it only within a line (rule 11)
    * - lines from different banks for one data stream
      - a line's two beats are never split; the order among banks is free
    * - a request while only ``SNOOP_RESERVE`` entries are free
      - it waits in its bank's request queue, and later requests to that bank wait behind it
-   * - a read while its bank's reads hold ``BANK_HOM_READ_SLOTS`` link HOM places
-     - it waits at the head of its queue, and later requests to that bank wait behind it; writebacks and snoop responses still find a place
+   * - a new read while its bank's reads hold ``BANK_HOM_READ_SLOTS`` link HOM places
+     - it takes its entry and is parked, and the requests behind it are taken; parked reads are sent in any order, since no two of them share a line, each within ``W_park`` ("Waits and their bounds")
+   * - a replayed read while its bank's reads hold ``BANK_HOM_READ_SLOTS`` link HOM places
+     - it waits at the head of the replay queue, and the replays behind it wait too; writebacks and snoop responses still find a place
+   * - a writeback while its bank has a parked send or a line queued for the link stream, and three of its granted writebacks are unsent
+     - it takes its entry and its grant is held back; held grants are sent in any order
+   * - a writeback's data while its bank has no room to send it
+     - the send is parked, and the updates behind it in the update queue are taken; parked sends leave in any order, since no two of them share a line
+   * - a mesh data beat and a link data beat for one bank in one cycle
+     - the link beat is written first, unless the mesh beat's line has waited ``MESH_WAIT_LIMIT`` (8) cycles, counted over both its beats; the order of the two lines is free
    * - a write of 1 to an ``ERROR`` bit in the cycle that sets that bit
      - the bit stays set
    * - a counter read in the cycle it counts
@@ -801,9 +862,14 @@ and line addresses on the way in and adds them back on the way out. A bank
 sees ``line[39:3]``, which with its bank number fixes the line, and the top
 restores ``line[2:0]`` from the bank number by the hash above.
 
-Every signal port of the bank is registered inside the bank next to its pin.
-Every credit counter resets to zero, and every receiver returns its credits
-one a cycle after reset, inside the block as at its ports.
+Every signal port of the bank is registered inside the bank next to its
+pin. An input goes straight into a flip-flop, and an output comes straight
+from one, with no logic between the flip-flop and the pin. Some output
+registers store their value inverted, and the flip-flop's inverted output
+then drives the pin. This holds for the line outputs too (``rdat_*``),
+which come from one output register loaded a cycle before each beat. Every credit counter resets to zero, and every
+receiver returns its credits one a cycle after reset, inside the block as at
+its ports.
 
 .. list-table:: Bank ports
    :header-rows: 1
@@ -843,16 +909,19 @@ one a cycle after reset, inside the block as at its ports.
      - a header for a top queue; the opcode is that of the destination channel
    * - ``msg_credit[3:0]``
      - in
-     - one place freed in the bank's top queue of that destination (``BANK_HOM_SLOTS``, 4, for link HOM and ``BANK_MSG_SLOTS``, 2, for each other)
+     - one place freed in the bank's top queue of that destination (``BANK_HOM_SLOTS``, 4, for link HOM and ``BANK_MSG_SLOTS``, 2, for each other), a one-cycle pulse
+   * - ``hom_read_credit``
+     - in
+     - high in the cycle of a ``msg_credit[2]`` pulse when the freed link HOM place held a read, low otherwise
    * - ``rdat_request[1:0]``
      - out
-     - a line is ready in the bank's output buffer for the mesh ``[0]`` or link ``[1]`` stream
+     - bit ``s`` (mesh 0, link 1): the bank holds a line for the stream; rises in the cycle after the line's low half is read, stays high if the bank reads that half again, and falls with the line's first beat; both bits can be high at once
    * - ``rdat_grant[1:0]``
      - in
-     - the stream may take the line; a one-cycle pulse
+     - stream ``s`` may take its line; a one-cycle pulse with at most one bit set, which must come no earlier than the cycle after ``rdat_request[s]`` rises, and after a grant no further grant may come before the cycle in which the granted line's second beat is on ``rdat_data``; the bank does not check these rules, and a grant that breaks them has an undefined outcome
    * - ``rdat_valid``, ``rdat_dest``, ``rdat_half``, ``rdat_entry[4:0]``, ``rdat_node[7:0]``, ``rdat_txn[11:0]``, ``rdat_data[255:0]``
      - out
-     - the line's two beats, low half first, on consecutive cycles after the grant
+     - the granted line's two beats, low half first, in the second and third cycles after the grant pulse; ``rdat_dest`` is its stream, and ``rdat_node`` and ``rdat_txn`` are zero on the link stream
    * - ``csr_occupancy[5:0]``
      - out
      - open entries
@@ -902,21 +971,166 @@ one a cycle after reset, inside the block as at its ports.
      - the entry in ``msg_entry``; opcode 0
 
 The top passes a line's data beats to ``wdat`` before it sends the update that
-reports them, and the bank writes its data buffer before it reads for any
-later event, so an event never reads rows that are still being written. A
-header with data to the link is queued in the bank's HOM queue before its
-line is offered on the link stream, and the lines of one bank reach a stream
-in the order of their headers.
+reports them, and the bank writes its data buffer before it starts to read a
+line for any later event, so an event never reads rows that are still being
+written. A header with data to the link is queued in the top's HOM queue of
+the bank before its line is offered on the link stream. The lines of one bank
+reach each stream in the order of their headers, and the two streams are not
+ordered with each other.
 
-A read to the home (``HOM_RD_SHARED`` or ``HOM_RD_OWN``, new or replayed)
-takes a link HOM place only while fewer than ``BANK_HOM_READ_SLOTS`` (1) of the
-bank's places hold reads. The other places are kept for writebacks and snoop
-responses, so that these never wait for a place behind the bank's reads. A
-read that finds no place waits at the head of the request queue or the replay
-queue, and the requests behind it wait too. A held snoop response released
-into the replay queue behind such a read therefore waits with it, until a
-read's place is freed. The bank tells the kind of each
-freed place from the order of its credits, so the top must free the link HOM
-places of a bank in the order in which their headers arrived. The
-``BANK_HOM_SLOTS`` credits that the top returns after reset are counted as
-empty places, not as freed ones.
+The top keeps the link HOM messages of each bank in two queues,
+``BANK_HOM_READ_SLOTS`` (1) places for reads (``HOM_RD_SHARED``,
+``HOM_RD_OWN``) and ``BANK_HOM_SLOTS - BANK_HOM_READ_SLOTS`` (3) for every
+other HOM message. A bank sends a read only while fewer than
+``BANK_HOM_READ_SLOTS`` of its places hold reads, and any other HOM message,
+whatever event sends it, only while fewer than three hold other messages.
+Neither kind therefore waits for a place behind the other.
+
+The top frees a bank's HOM place when its message leaves on the link, in any
+order, and returns at most one place a cycle to each bank, a read's place
+first. It raises ``hom_read_credit`` in the cycle of the ``msg_credit[2]``
+pulse that returns a read's place. The bank counts the places its reads hold
+from these marks, so a missing or misplaced mark leaves that count wrong
+until the next reset. The bank ignores ``hom_read_credit`` without a
+``msg_credit[2]`` pulse. The ``BANK_HOM_SLOTS`` credits that the top returns
+after reset carry no mark, and the bank counts the first ``BANK_HOM_SLOTS``
+unmarked credits after reset as empty places, not as freed ones. A marked
+credit always frees a read's place, whenever it comes. A read that leaves on
+the link before the top has returned all four initial credits is therefore
+counted correctly, and the initial count goes on waiting for its unmarked
+credits.
+
+An entry can wait in the bank for a resource in three ways. None of them
+uses a queue. Each is known from the entry's own flags, so the bank can hold
+any number of waiting entries up to ``ENTRIES``.
+
+.. list-table:: Waiting entries
+   :header-rows: 1
+
+   * - waiting entry
+     - waits for
+     - flags
+     - leaves when
+   * - parked read
+     - a read place among the bank's link HOM places
+     - read, unsent
+     - its read is sent, or held by rule 4
+   * - held grant
+     - the grant limit to allow it, and a mesh RSP place
+     - writeback, waiting
+     - its ``CMP_WB_GRANT`` is sent
+   * - parked send
+     - a HOM place for other messages, a link line place and two replay places
+     - writeback, unsent, data seen
+     - its ``HOM_WB`` is sent
+
+A new read that finds no read place still takes its entry and is parked, so
+the requests behind it are taken. A read that joins a chain or is held by
+rule 4 is not parked. A replayed read that finds no read place waits at the
+head of the replay queue instead, and the replays behind it wait too, so a
+held snoop response released behind such a read waits with it until a read's
+place is freed.
+
+A writeback whose data has arrived (``DAT_LINE_DONE``) is sent at once only
+if the bank has room for its message and its line. Otherwise its send is
+parked, and the updates behind it in the update queue are taken, so the
+link's completions are not held up behind writeback data.
+
+A new writeback is granted at once unless the bank has a parked send or a
+line queued for the link stream and at least ``BANK_HOM_SLOTS -
+BANK_HOM_READ_SLOTS`` (3) of its granted writebacks are unsent, counting the
+grants on their way out. The count covers every granted, unsent writeback of
+the bank, up to ``ENTRIES``, so the limit holds however many there are. A
+writeback held back takes its entry without a grant. The limit keeps
+writeback data from arriving faster than the link sends it. A cancel counts
+as a send. The limit reserves no HOM place, so no HOM message waits for a
+place behind it, but a snoop response can wait for a held grant (see "Waits
+and their bounds").
+
+The bank offers one waiting entry a cycle, after the replay queue and ahead
+of updates and new requests. The offer moves to the next waiting entry in
+entry order, round robin, every cycle, whether the offered entry could go or
+not, so an entry that cannot go holds up the others for one cycle only. A
+new read or writeback that finds its resource free takes it at once, ahead of
+waiting entries that are not on offer in that cycle. A replay that can go goes
+ahead of the offer, and one that cannot go holds up nothing. A replayed read
+that needs the read place leaves it to an offer that the watch holds
+(below).
+
+A watch keeps a parked read from being passed over for good. It looks at
+one entry at a time and steps to the next entry in every cycle in which
+that entry holds no parked read. On a parked read it stays and counts the
+cycles. When the read leaves the park, sent or held by rule 4, the watch
+steps on and starts its count again from zero. When the count reaches
+``WATCH_LIMIT``, the offer stops on the watched entry as soon as the round
+robin reaches it and stays there until the read leaves the park, and no
+other waiting entry is offered meanwhile. The held offer takes the first
+read place that comes free, because a replayed read yields the place to it
+and a parked read on offer goes ahead of updates and new requests. The watch
+therefore takes the parked reads in entry order, one at a time.
+
+Waiting entries leave in no fixed order. Two parked reads never share a
+line, since a second read of an open line joins its chain, and two waiting
+writebacks of one line would need two owners of the line at once, so the
+order among them is free. A parked read and a held grant can share a line.
+The read is then held by rule 4 when it is offered, because the writeback is
+unsent, and it follows the writeback's send event.
+
+Waits and their bounds
+~~~~~~~~~~~~~~~~~~~~~~
+
+A parked read is sent, or held by rule 4, within
+
+::
+
+   W_park <= ENTRIES x (WATCH_LIMIT + ENTRIES + H + 1)
+
+cycles of the cycle in which it is parked, which is 35,840 cycles for
+``ENTRIES`` of 32 and ``H`` of 64. ``H`` is the longest time from the start
+of a held offer to the held read's issue. It covers the bank's read in the
+link transmitter leaving and its place's return, and every cycle in which
+S0 takes a new snoop or a replayed snoop response, or stalls behind a chain
+join. No read takes the place ahead of a held offer: a replayed read yields
+it, and new reads come after the offer. The plan
+derives the bound under "Parked-read watch".
+
+A snoop of a line whose writeback holds its grant back is forwarded at
+once, and the caching agent answers it with its data (rule 8). The answer is
+held by rule 4 until the cancel that answers the grant, so the link
+response waits for the held grant to be sent, for the caching agent's
+``RSP_WB_CANCEL``, and for the cancel's update in the bank. Of these only
+the first is the bank's own:
+
+::
+
+   W_grant <= W_limit + ENTRIES + H + 1
+
+``W_limit`` is the time until the grant limit allows a grant, that is,
+until fewer than three granted writebacks of the bank are unsent or the
+bank has neither a parked send nor a line queued for the link stream. The
+other terms are one round of the offer and at most one held offer of the
+watch, which holds because ``WATCH_LIMIT`` is larger than ``ENTRIES``. They
+assume that a mesh RSP place of the bank is free when the held grant comes
+on offer, and each round in which it is not adds another ``ENTRIES``
+cycles.
+
+The bank gives no bound on ``W_limit``. Each time the limit opens, a new
+writeback, or another held grant that is on offer, can take the opening
+first, and held grants and parked sends have no watch of their own. While
+the limit holds, no writeback of the bank is granted, so the count only
+falls, and the limit opens once the count is below three or the bank's
+parked sends and queued link lines have all left on the link, which the
+link layer's return of HOM credits ensures. Once the bank takes no new
+writeback, the count of granted, unsent writebacks falls as their data is
+sent or cancelled, and each time it falls below three a held grant is sent,
+so every held grant is sent after at most ``ENTRIES`` such openings.
+
+A mesh data line loses at most ``MESH_WAIT_LIMIT`` (8) cycles at the
+inbound crossbar to link beats written to its bank. A cycle is lost when a
+beat of the line is at the head of the mesh stream, is not written, and a
+link beat is written to the same bank. The line's count runs from its first
+beat to its second, and every cycle in which one of its beats waits counts,
+whether it waits behind a link beat or for a write credit. Once the count
+reaches the limit, every further wait of the line's beats is for its bank's
+write credits only. Cycles between the two beats, while the second beat has
+not yet reached the head of the mesh stream, are not counted.

@@ -10,8 +10,14 @@ stalls and bypasses of the plan. Both run at the smallest size at which
 requests collide: one or two lines and one entry reserved for snoops
 (``SNOOP_RESERVE`` is 2 in the RTL). The message model has four entries,
 so that a read replayed behind its chain can meet an unsent writeback of
-its line. The pipeline model has three, and one of its pass runs opens all
-three to local requests for the same case.
+its line. The pipeline model has three, and two of its pass runs open all
+three to local requests for the same case. Both models let the bank's
+parked reads, parked writeback sends and held grants leave in any order,
+and both have the link's separate HOM places for reads and for every other
+message. The pipeline model tells these waiting entries apart by the status
+flops the bank RTL uses for them, and decodes the responses of the home and
+the caching agents from the same flops, so that it can flag a response that
+its entry does not expect.
 
 Running the models
 ------------------
@@ -43,7 +49,9 @@ Results
 
 The figures are from ``make model MODEL_THREADS=4`` on the project machine
 with rumur 2025.02.02 from the Debian package. The machine was shared with
-other jobs, so check times can vary by about a fifth from run to run. The
+other jobs, so check times can vary by about a fifth from run to run, and
+the pipeline runs took up to a third longer than on an idle machine. The
+run ``pipeline-two-writebacks`` is the closest to the limit. The
 check time is the one that rumur reports, progress check included.
 
 .. list-table::
@@ -57,37 +65,60 @@ check time is the one that rumur reports, progress check included.
    * - message
      - one line, 4 entries, 1 reserved, 2 on-die caching agents, 2 remote
        requesters, one home
-     - 370,294
-     - 39 s
-     - no error, 11 covers reached
+     - 460,659
+     - 47 s
+     - no error, 14 covers reached
    * - message-read-before-data
      - as message, with caches that request the line between their
        writeback request and its data beats
-     - 564,891
-     - 60 s
-     - no error, 11 covers reached
+     - 755,304
+     - 89 s
+     - no error, 14 covers reached
    * - pipeline
-     - one bank, 3 entries, 1 reserved, 2 lines, output queues of one slot,
-       2 replay places
-     - 1,204,052
-     - 160 s
-     - no error, 12 covers reached, the 2 of the read limit and the chain
-       successor trivially
-   * - pipeline-read-limit
-     - as pipeline, with 2 link HOM slots, 1 read slot and one open snoop
-       per line
-     - 1,225,018
-     - 157 s
-     - no error, 12 covers reached, the chain successor trivially
+     - one bank, 3 entries, 1 reserved, 2 lines, one open snoop, one open
+       writeback, 1 read and 1 other link HOM place, other output queues of
+       one slot, 2 replay places, stray responses, offer held on a parked
+       read
+     - 127,627
+     - 136 s
+     - no error, 23 covers reached, 8 of them trivially
+   * - pipeline-snoop-chain
+     - as pipeline, with one line, two open snoops and three open
+       writebacks, without the held offer
+     - 115,809
+     - 76 s
+     - no error, 23 covers reached, 7 of them trivially
    * - pipeline-read-chain
-     - as pipeline, with no snoops and no entry reserved
-     - 696,809
-     - 70 s
-     - no error, 12 covers reached, the 5 of snoops trivially
+     - as pipeline, with no snoops, no entry reserved, two open reads and
+       one open writeback
+     - 37,428
+     - 24 s
+     - no error, 23 covers reached, 12 of them trivially
+   * - pipeline-local-line
+     - as pipeline-read-chain, with one line, three open reads and three
+       open writebacks, without the held offer
+     - 72,327
+     - 54 s
+     - no error, 23 covers reached, 11 of them trivially
+   * - pipeline-two-writebacks
+     - as pipeline, with two open writebacks, one open read and without the
+       held offer
+     - 290,167
+     - 224 s
+     - no error, 23 covers reached, 9 of them trivially
+   * - pipeline-snoop-lines
+     - as pipeline, with two snoops for each line and two open in all, one
+       open read and without the held offer
+     - 256,545
+     - 150 s
+     - no error, 23 covers reached, 12 of them trivially
 
 Most of the check time is rumur's progress check, which runs after the
-state search. The whole target, with generation, compilation and the 19
-negative runs, takes about 21 minutes.
+state search on one thread. On a machine loaded by another job, the pass runs
+took 55 minutes with generation and compilation, and the 34 negative runs,
+four at a time, about 50 more. rumur's generation of each pipeline verifier
+takes about three minutes on an idle machine and up to six on a loaded one,
+and its compilation half a minute.
 
 Message model
 -------------
@@ -118,10 +149,22 @@ held snoop responses, retirement on the acknowledgement, the snoop reserve,
 the order of acknowledgements, and the answers of a caching agent whose
 writeback has no entry yet. A read is about to be sent when it takes its
 entry as the head of its chain or when it is replayed as a successor. At
-that moment it notes every granted writeback of the line that has not sent
-its data, and it is held until each of these has sent its data or its
-cancel. This is the same rule as R4 for snoop responses. A send event
-first sends the responses that it releases and then the read.
+that moment it notes every writeback of the line that has not been sent,
+and it is held until each of these has been sent or cancelled. This is the
+same rule as R4 for snoop responses. A send event first sends the
+responses that it releases and then the read.
+
+Three steps of the agent can wait in the bank: the send of a read for a
+read place, the grant of a writeback behind the grant limit, and the send
+of a writeback whose data has arrived for a HOM place. The model lets each
+of them wait for any time, and each is done by a rule of its own. A parked
+read looks for unsent writebacks again when it is sent, and is held if it
+finds one, and a released read is parked again. A writeback is unsent from
+its request until its header is sent, so a writeback that waits for its
+grant, or whose data is parked without send room, holds the reads and snoop
+responses of its line. This allows more delay than the bank's limits do.
+The link keeps the HOM order only per line. With one line that is the
+whole order, so the link classes are as before.
 
 .. list-table::
    :header-rows: 1
@@ -153,26 +196,39 @@ Pipeline model
 --------------
 
 The pipeline model (``model/pipeline.m``) has one bank of three entries with
-its match flops (valid, line, tail, kind, home response seen, writeback
-unsent, writeback holding, held), its state table rows (phase, next pointer
-and its valid, response, dirty and data flags), the free list and the
-line-data rows, two halves per entry. Each rule firing is one clock cycle. Events
+its match flops (valid, line, tail, kind, home response seen, unsent,
+writeback holding, held, waiting, data seen), its state table rows (phase,
+next pointer and its valid, response, dirty and data flags), the free list,
+the line-data rows, two halves per entry, and the line unit's queue and
+low-half buffer for each stream. Each rule firing is one clock cycle. Events
 arrive from a small environment: new snoops, new local reads and
 writebacks, updates by tracker ID for entries in the right phase, and line
 data for the write port. The environment takes the headers from three
 output queues (mesh SNP, mesh RSP, link HOM with acknowledgements). The mesh
-queues have one slot each and the link HOM queue has ``HOME_SLOTS``, which
-are freed in order. The replay queue has ``REPLAY_SLOTS`` (2) places. The
+queues have one slot each. The link HOM queue has ``HOME_SLOTS`` places,
+``HOME_READ_SLOTS`` of them for reads and the others (``OTHER_SLOTS``) for
+every other HOM message. The link takes the oldest read and the oldest other
+message in the same cycle, each only once no older message of its line is
+queued, so it keeps each line's order but not the bank's. The replay queue
+has ``REPLAY_SLOTS`` (2) places. The
 home of the environment keeps the window of R5 and sends no data for a
 read of a line while a snoop it sent for that line is unanswered.
 ``NDR_WB_DONE`` (``WB_CMP`` in the model) retires its writeback and needs no
 output slot.
 
+Entries and lines are scalarsets, so rumur counts states up to a renaming of
+the entries and of the lines. A new transaction takes the lowest free entry,
+and a free entry holds nothing, so any free entry would give the same state
+and the renaming loses no case. A cycle without an offer is one rule, and a
+cycle with an offer is one rule for each entry, so that rumur does not fire
+the same cycle once for every entry.
+
 A read that heads its chain, new or replayed, looks in S1 for unsent
 writebacks of its line, as a snoop answer does. If it finds one, S2 writes
 its row phase as held, sets its held flop and the holding flop of every
 unsent writeback that S1 found, and sends nothing. A writeback's send event
-(its data-in update or its cancel) looks in S1 for another unsent writeback
+(its data-in update when it is sent at once, its parked send, or its
+cancel) looks in S1 for another unsent writeback
 of the line with the holding flop. If there is none, S2 releases every held
 entry of the line. It clears their held flops and queues the release of the
 snoop response and then the replay of the read, so the replay queue can take
@@ -180,24 +236,149 @@ two pushes in one cycle. A released response is sent without a new match. A
 released read is a replay like any other and looks for unsent writebacks
 again, so a writeback granted after the read was held can hold it once more.
 
+Three kinds of entry wait in the bank without a queue. Each is recognized
+from status flops it already has, written at the end of S1 as in the RTL.
+The model clears the unsent flop of every writeback send in S2, where the
+held entries of its line are released:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Waiting entry
+     - Flops
+     - Set
+     - Cleared
+   * - Parked read
+     - read, unsent
+     - at allocation, when a new read takes no read place, heads its chain
+       and is not held
+     - when its event leaves S1
+   * - Held grant
+     - writeback, waiting
+     - at allocation, when the grant limit holds the writeback back
+     - when its event leaves S1
+   * - Parked send
+     - writeback, unsent, data seen
+     - when a writeback's data-in update without send room leaves S1
+     - when its send leaves S1 (S2 in the model)
+
+Reads use the unsent flop only while parked, and writebacks use the waiting
+flop only for the grant, since they never join a chain. A held writeback is
+also unsent, so the data seen flop tells a parked send from a held grant.
+
+* A new read that finds no read place in S0 is issued without one. If S1
+  finds it neither joined nor held, it is parked, and S2 writes its phase as
+  parked. A parked read that leaves looks for unsent writebacks in S1 again,
+  as a replayed read does.
+* A writeback's data-in update that finds no send room (an other place and
+  two replay places) claims nothing. S2 writes its phase as parked. The
+  writeback stays unsent, so it still holds the reads and snoop responses
+  of its line. Its send event is the parked send, which sends the header,
+  starts the line read and releases the held entries.
+* A new writeback is granted at once unless the bank has a parked send or
+  a link line in its line unit and ``GRANT_LIMIT`` granted writebacks are
+  unsent, parked ones included. A writeback held back takes its entry and
+  waits for its grant. The limit is the number of other places, three in
+  the RTL and one in the model.
+
+One waiting entry is offered in each cycle. The RTL moves the offer round
+robin, so waiting entries leave in no fixed order, and the model lets any
+waiting entry be offered. The offer waits while the replay queue holds an
+entry, and it skips the entry in S1, whose flops change as it leaves. The
+offer is a register loaded from the flops of the cycle before, so it never
+holds the entry in S2, which has just become a waiting entry or stopped
+being one, and the model skips that entry too. An offered entry goes when the resources of its kind are free. S0
+takes, in this order: a new snoop, a replay, the offered entry, a line-data
+update, a header update and a new request.
+
+The line unit has a line queue for each stream, reads to the mesh and the
+rest to the link. The port reads the low half of a stream's next line into
+that stream's empty buffer and the high half when the line is granted,
+which frees an entry that has retired. The high half goes ahead of line
+writes, and line writes ahead of low halves.
+
 The model has the four stalls and the bypasses of the plan:
 
 * S0 issues an event only when the entry, output slots and replay places it
   needs remain after counting the events in S1 and S2. A writeback's
-  data-in update or cancel claims two replay places, an acknowledgement or
-  a snoop answer one. The release of a held response claims one for the
-  events behind it but does not wait for it, because it frees its own place
-  as it leaves the queue.
+  data-in update, parked send or cancel claims two replay places, an
+  acknowledgement or a snoop answer one. The release of a held response
+  claims one for the events behind it but does not wait for it, because it
+  frees its own place as it leaves the queue. Every HOM message other than
+  a read claims an other place, whatever event sends it, and a read claims
+  a read place.
 * A join holds S2 for two cycles, and in the second cycle S1 holds and S0
   issues nothing.
 * A new local request waits while only ``SNOOP_RESERVE`` entries are free.
-* A read, new or replayed, waits while the reads in the link HOM queue and
-  the reads in S1 and S2 together reach ``HOME_READ_SLOTS``.
+* A replayed or parked read waits while the reads in the link HOM queue
+  and the reads in S1 and S2 together reach ``HOME_READ_SLOTS``. A new
+  read does not wait for a read place but parks.
 * The S2 row write is forwarded to the next event's S2, merged under the
   write mask.
 * S1 matches the flops as S2 leaves them in the same cycle. This extends
   the plan's bypass for retiring entries, see the first counterexample
   below.
+
+Responses an entry does not expect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S1 decodes a read's data (DRS), a writeback's data and a writeback's cancel
+from the flops of its entry, as the bank RTL does, and S2 drops an update
+that S1 has flagged. Read data is taken only while the read is not waiting,
+not held, not unsent and has had no data. Writeback data and a cancel are
+taken only while the writeback is unsent, not waiting and has no data seen.
+A chained read waits from its join until its replay leaves S1. A read that a
+writeback's send or cancel releases waits from its release until its replay
+leaves S1, which the bank RTL does not do yet (see decision 21).
+
+With ``STRAY_RESPONSES`` set to 1 the environment can also send read data
+for a read that has not been sent (chained, held, released or parked), and
+data or a cancel for a writeback whose grant is held. Such a response is
+offered to S0 below every other source and is lost if S0 takes something
+else. It is sent only while its entry is in neither S1 nor S2, so its phase
+has not changed by the time it reaches S2. S2 checks every update that it
+takes against the row phase, so a response that the flops let through stops
+the model as an update in the wrong phase. Three covers show a flagged
+response for a parked read, for a released read and for a held grant.
+
+Grant count
+~~~~~~~~~~~
+
+The bank counts its granted, unsent writebacks in a register, up at a grant
+and down at a writeback send or cancel, all in S2. The model keeps the same
+register, wide enough for every entry as the RTL's ``ENTRY_BITS + 1`` bits
+are, and the grant limit reads it. When S0 issues a grant, the model checks
+the limit again against the row phases of the writebacks. The register
+cannot wrap at the model's size. A register of one bit wraps past one, as
+the former 3-bit count wraps past seven with 32 entries, and run
+``pipeline-grant-count-wraps`` shows that the check catches it.
+
+Offer held on a parked read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's watch holds the offer on a parked read that has waited
+``WATCH_LIMIT`` cycles, from the cycle in which the offer reaches it until
+the read leaves the park. It only
+restricts the order in which waiting entries are offered, which the model
+already leaves free, so every order it allows is among those checked. A hold
+could still stop the bank where a free order would not, because no other
+waiting entry is offered while it lasts. With ``WATCHDOG`` set to 1 the model
+may hold the offer on a parked read in any cycle in which it offers that
+read, since the wait limit itself is not modelled, and keeps it there until
+the read leaves the park. The offer is empty while the held read cannot be
+offered, for example while a stray response for it is in S1. The deadlock
+check then covers the held offer. The runs ``pipeline`` and
+``pipeline-read-chain`` set ``WATCHDOG``, and in the second a parked send
+can wait while the offer is held on a parked read.
+
+The model cannot show that a parked read is sent within a bound. The
+liveness check of rumur asks only that a state can be reached from every
+state, so it shows that every parked read can be sent. It has no fairness
+and no check that a state is always reached. A counter of the cycles that a held read waits
+would need an environment that returns HOM places within a bound, while the
+model's environment must be able to withhold them for as long as it likes to
+reach the read limit. The bound therefore rests on the assertion in the
+bank bench.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +387,8 @@ The model has the four stalls and the bypasses of the plan:
      - How the model checks it
    * - No event lost
      - Every queue push, the replay queue's included, is checked for room,
-       a new transaction in S1 must find a free entry, and every update must
+       every HOM message must find a place of its own kind, a new
+       transaction in S1 must find a free entry, and every update must
        find its entry in the expected phase. The bank must be able to drain
        from every state.
    * - Chain integrity
@@ -217,15 +399,33 @@ The model has the four stalls and the bypasses of the plan:
    * - One sent read per line
      - Invariant: at most one read of a line is sent or delivered.
    * - Read hold
-     - A read is never sent while a writeback of its line is unsent.
+     - A read is never sent while a writeback of its line is unsent, judged
+       by the writeback's row phase, so a writeback that waits for its
+       grant or is parked counts as unsent.
        Invariant: every held entry has an unsent writeback of its line with
        the holding flop, or its replay is queued or in S1 or S2.
+   * - Waiting entries
+     - Invariant: every parked read, parked send and held grant has its
+       flops, or is its own event in S1 or S2. S2 stops on an offered entry
+       whose phase does not match the kind its flops gave.
+   * - Unexpected responses
+     - S1 flags read data, writeback data and cancels that the flops do not
+       expect, and S2 stops on any update that it takes for an entry in
+       another phase. With ``STRAY_RESPONSES`` this catches a decode that
+       takes a response which no entry expects.
+   * - Grant limit
+     - A grant is never issued while a send is parked or a link line is
+       queued and ``GRANT_LIMIT`` granted writebacks are unsent, judged by
+       their row phases.
+   * - Line order on the link
+     - The home stops on a HOM message that reaches it while an older
+       message of its line is still queued.
    * - Reserve
      - A local request never takes one of the last ``SNOOP_RESERVE`` free
        entries.
    * - Read limit
      - A read header is never sent while ``HOME_READ_SLOTS`` reads hold
-       link HOM slots.
+       the link's read places.
    * - Line data (R9)
      - A line-data write must not reach rows with a read outstanding, a
        read must find rows that still belong to its entry, and a free entry
@@ -237,28 +437,56 @@ The model has the four stalls and the bypasses of the plan:
 Read limit
 ~~~~~~~~~~
 
-The bank RTL has ``BANK_HOM_SLOTS`` (4) link HOM places and lets reads hold
-at most ``BANK_HOM_READ_SLOTS`` (1) of them. The model has ``HOME_SLOTS`` and
-``HOME_READ_SLOTS`` for these. A read claims a home slot and a read slot in
-S0, as the RTL's ``read_room`` does, and a home slot that holds a read is
-counted as a read until the environment frees it. A writeback header, an
-acknowledgement or a snoop response claims only a home slot.
+The bank RTL has ``BANK_HOM_SLOTS`` (4) link HOM places, of which
+``BANK_HOM_READ_SLOTS`` (1) take reads and the other three take every other
+HOM message. The model has ``HOME_SLOTS`` (2) and ``HOME_READ_SLOTS`` (1),
+one place of each kind, which is the smallest size at which the read limit
+binds. A read claims a read place in S0, as the RTL's ``read_room`` does,
+and holds it until the environment takes the read. Two covers show that
+the limit binds: a read parked while an other place is free, and a
+writeback or snoop response queued behind a read. A read parks only behind
+a read of the other line, so a run with one line counts the first cover as
+reached.
 
-With one home slot the read limit of 1 can never bind, because every read
-already needs the only slot. The limit is therefore checked in a second
-pass run, ``pipeline-read-limit``, with two home slots and one read slot.
-This is the smallest size at which a read waits while a slot is free and a
-writeback or snoop response takes that slot. More home slots only add
-slots for headers that are not reads. Two covers show that the limit binds:
-a read that waits while a home slot is free, and a writeback or snoop
-response queued behind a read. Both hold trivially in a run with one home
-slot.
+The pipeline model at its full default size does not finish in the time
+limit. With two lines, two snoops for each line, three reads, three
+writebacks and stray responses it has more than 1.2 million states even with
+entries and lines symmetric, and the state search alone ran past 300 s.
+Most of a run's time is rumur's progress check, which runs after the search
+on one thread whatever ``MODEL_THREADS`` is, and which visits every state
+again on each of its rounds. The pass runs therefore divide the model with
+environment limits: ``SNOOPS_OPEN`` and ``SNOOPS_PER_LINE``, and the number
+of open reads (``READS_OPEN``) and writebacks (``WRITEBACKS_OPEN``).
 
-To stay within the time limit, the read-limit run allows one open snoop per
-line, so it has no snoop chains. The default run keeps two snoops per line
-and checks the chains. Before the read hold was added, the model with two
-home slots and two snoops per line had 2,482,468 states and found no error,
-but the check took 336 s, which is past the limit.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it adds
+   * - pipeline
+     - two lines with one snoop and one writeback, so that reads park
+       behind reads of the other line and the link's line order is checked,
+       with the offer held on a parked read
+   * - pipeline-snoop-chain
+     - snoop chains and three writebacks on one line, so held grants and
+       the grant limit beside snoop responses
+   * - pipeline-read-chain
+     - three entries open to local requests with two reads and one
+       writeback on two lines, with the offer held on a parked read while
+       a parked send waits
+   * - pipeline-local-line
+     - three entries open to local requests on one line, so chains of
+       three reads and grants held by a queued link line alone
+   * - pipeline-two-writebacks
+     - two lines with two writebacks, one snoop and one read
+   * - pipeline-snoop-lines
+     - snoop chains on two lines, with one read and one writeback
+
+Every pipeline pass run has stray responses. A writeback is held only behind
+another one, so the cover of a held grant holds trivially in the runs with
+one open writeback, and a read parks only behind a read of the other line,
+so the covers of a parked read hold trivially in the runs with one line or
+one read.
 
 Read chains
 ~~~~~~~~~~~
@@ -266,12 +494,24 @@ Read chains
 With one of three entries reserved, only two entries are open to local
 requests. A chain successor then never meets an unsent writeback, because
 the two reads of the chain and the writeback need three entries. The pass
-run ``pipeline-read-chain`` opens all three entries to local requests and
-has no snoops (``SNOOP_RESERVE`` and ``SNOOPS_OPEN`` are 0), so the reserve
-has nothing to protect. It checks chain successors that a writeback holds
-and released reads that a later writeback holds again. Its five covers of
-snoop cases hold trivially, and the cover of a held chain successor holds
-trivially in the other two runs.
+runs ``pipeline-read-chain`` and ``pipeline-local-line`` open all three
+entries to local requests and have no snoops (``SNOOP_RESERVE`` and
+``SNOOPS_OPEN`` are 0), so the reserve has nothing to protect. They check
+chain successors that a writeback holds and released reads that a later
+writeback holds again. ``pipeline-read-chain`` opens two reads and one
+writeback on two lines, and it is the only run in which a parked read meets
+a writeback of its line that arrived after it parked, since the read, the
+read of the other line that it waits for and the writeback need three
+entries. ``pipeline-local-line`` opens three reads and three writebacks on
+one line, so it checks chains of three reads. The seven covers of snoop
+cases hold trivially in both runs, and the cover of a held chain successor
+holds trivially in the other pipeline runs.
+
+The grant limit holds a writeback back while a link line is queued even
+with no parked send. A hold that this term alone decides needs a sent
+writeback whose line waits, a granted one and the new one, so three
+writebacks open to local requests. ``pipeline-local-line`` has that, and a
+cover shows a new writeback held while no send is parked.
 
 Decisions the rules did not settle
 ----------------------------------
@@ -324,7 +564,9 @@ decision before the bank RTL or the interface specification is written.
    read, in the cycle in which it leaves S1.
 #. S0 takes the highest-priority source whose entry and slots fit, so a
    new snoop that waits for a mesh SNP slot does not block a replay.
-   Line-data arrivals go ahead of header updates.
+   Line-data arrivals go ahead of header updates. The RTL has one update
+   queue for every source, so there a header update can wait behind line
+   data and the reverse.
 #. The data of a read is written to the line-data rows before the bank
    sees its DRS update. A line write starts only when its data-in update
    has room, and a line read, once started, takes two consecutive cycles.
@@ -340,18 +582,68 @@ decision before the bank RTL or the interface specification is written.
 #. A snoop's data-in update claims one replay place, since S0 can tell the
    entry's kind from its match flops. Claiming two places for every
    data-in update, as a decode by message source alone would, is also safe.
-#. The environment frees link HOM slots in order whatever they hold, as a
-   home that sinks every HOM message does, so a read that waits for the
-   read limit always gets a slot in the end. A released snoop response
+#. The environment takes HOM messages whatever they hold, as a home that
+   sinks every HOM message does, and returns read places and other places
+   together, so a read that waits for the read limit always gets a place
+   in the end. A released snoop response
    queued for replay behind a waiting read waits with it, because the
    replay queue is in order. The model finds no deadlock from this, but
    such a response does wait behind a read.
+#. A writeback whose data is parked stays unsent, for the grant limit and
+   for the holds, and only its parked send releases the held entries of
+   its line. If the parked data counted as the send, a held snoop response
+   or read would reach the home ahead of the writeback (runs
+   ``message-parked-send-sent`` and ``message-read-passes-send``). In the
+   bank the same fault is a hold match that takes unsent without data seen
+   as unsent, as the line-data rule does (run
+   ``pipeline-parked-send-sent``).
+#. A parked read looks for unsent writebacks again when it is offered,
+   because a writeback of its line can arrive while it is parked (run
+   ``pipeline-parked-read-unheld``).
+#. Waiting entries leave in any order, and both models find no error with
+   every order. No rule needs the old arrival order. A second read of an
+   open line joins its chain or is held, so two parked reads never share a
+   line. A held grant and a parked send are writebacks, and no agent can own
+   a line, and so write it back, while a writeback of the line is unsent.
+   A parked read of a line with a held grant is held behind that writeback
+   when it is offered. The watch's held offer gives one of these orders.
+#. The offer is decoded from the flops. A held writeback is also unsent,
+   so a decode of a parked send by the unsent flop alone would send a
+   writeback that has no data (run ``pipeline-send-by-unsent``), and a read
+   parked without its unsent flop is never offered (run
+   ``pipeline-parked-read-unmarked``). The offer must skip the entry in S1,
+   which the RTL clears only as it leaves S1. With more than one place of a
+   kind the entry is otherwise issued twice (run ``pipeline-offer-in-s1``,
+   with two mesh RSP places). The negative runs ``pipeline-offer-in-s1`` and
+   ``pipeline-replay-own-room`` have one line, because at two lines the
+   free order makes the search too wide to reach the fault in time.
+#. The link transmitter compares 8 bits of the line. A false match only
+   holds a message behind an older message of another line, and the oldest
+   message of the bank can always leave, so the link still drains. The
+   model compares whole lines. A header flit takes a second message only if
+   it is a read, and the model's link takes at most one read and one other
+   message in a cycle, which is the same.
+#. The message model lets the agent hold any grant for any time, which
+   covers every case that the grant limit allows. With one line the limit
+   itself can never bind there. No agent can own the line, and so write it
+   back, while a writeback of the line is unsent, because every read of the
+   line is held behind that writeback.
+#. (Open) A read that a writeback's send or cancel releases has its held
+   flop cleared as that event leaves S1, and its replay is queued. Until
+   the replay leaves S1, none of its flops tells it from a sent read, and
+   the replay can wait for a read place for as long as the link keeps the
+   read places. The fix that takes a DRS only while unsent is clear
+   therefore still takes a DRS for such a read, and the read is then sent
+   to the home as well (run ``pipeline-drs-for-released-read``). The model
+   sets the waiting flop of a released read and clears it as the replay
+   leaves S1, as it does for a chained read. The bank RTL must do the same,
+   or mark a released read in another flop, before that fix is complete.
 
 Counterexamples
 ---------------
 
-Three counterexamples came up while the models were built. The model change
-each led to is part of the models above.
+The counterexamples below came up while the models were built. The model
+change each led to is part of the models above.
 
 **Held response released by nobody.** With the bypasses exactly as in the
 plan, a snoop response in S2 sets the held flop of its entry in the same
@@ -380,6 +672,28 @@ for a place that only its own issue could free, and the bank stopped. A
 replay now frees its own place as it leaves the queue, which is what the
 bank RTL's ``replay_go`` does. Test case:
 ``tests/cases/model/replay_frees_its_own_place.txt``.
+
+**Grant that keeps a HOM place.** If a grant claims an other place and
+keeps it until its writeback is sent or cancelled, the bank can stop with a
+snoop response at the head of the update queue waiting for that place and
+the writeback's cancel behind it. Only the cancel would free the place. Run
+``pipeline-grant-keeps-place`` finds this at two update queue places, in
+nine cycles on one line: the grant takes the only other place, the first
+snoop's clean response waits for it at the head of the update queue, and
+the writeback's cancel is queued behind the response. Without the fault
+the model finds no error at two update queue places, with one line or with
+two. The grant limit claims no place for this reason, and a
+writeback's data, which needs one, parks instead of waiting in the update
+queue.
+
+**Read data for a released read.** With stray responses, the flop decode
+of the bank RTL with its rule fixes takes read data in 10 cycles on two
+lines: a writeback and then a read of one line arrive, the read is held
+behind the writeback, the writeback's grant leaves and the agent cancels,
+which releases the read and queues its replay. A DRS for the read reaches
+S1 before the replay and finds it neither waiting, held nor unsent, so S2
+delivers data for a read that the home has not received. Decision 21 closes
+this in the model. Run ``pipeline-drs-for-released-read`` keeps the fault.
 
 Each negative run reproduces a review finding or shows why a rule is
 needed. Every run and its test case, in ``tests/cases/model`` unless a path
@@ -453,7 +767,7 @@ is given:
      - deadlock
      - snoop_reserve_behind_reads.txt
    * - pipeline-no-read-count
-     - reads of S1 and S2 ignored by the read limit, at two home slots
+     - reads of S1 and S2 ignored by the read limit
      - read took a home slot kept for writebacks and responses
      - read_limit_counted_in_flight.txt
    * - pipeline-release-one
@@ -465,9 +779,74 @@ is given:
      - read sent while a writeback of its line is unsent
      - released_read_held_again.txt
    * - pipeline-replay-own-room
-     - a replay waits for its own replay place
+     - a replay waits for its own replay place, at one line
      - deadlock
      - replay_frees_its_own_place.txt
+   * - message-parked-send-sent
+     - parked writeback data taken as the send
+     - snoop response ahead of the writeback
+     - none
+   * - message-read-passes-send
+     - parked writeback data taken as the send by reads only
+     - writeback from an agent not seen as owner
+     - none
+   * - pipeline-data-no-place
+     - the data-in update that completes a dirty snoop answer checks only
+       the bank's HOM total, not an other place
+     - HOM message without a place, event lost
+     - none
+   * - pipeline-parked-send-sent
+     - a parked send taken as sent by the hold match
+     - read sent while a writeback of its line is unsent
+     - none
+   * - pipeline-parked-read-unheld
+     - a parked read not matched again when it is offered, in the
+       read-chain setting
+     - read sent while a writeback of its line is unsent
+     - none
+   * - pipeline-link-unordered
+     - the link takes the oldest read without the line order
+     - HOM message ahead of an older one of its line
+     - none
+   * - pipeline-grant-keeps-place
+     - a grant keeps an other place until its writeback is sent, at two
+       update queue places
+     - deadlock
+     - none
+   * - pipeline-offer-in-s1
+     - the offer does not skip the entry in S1, at one line and two mesh
+       RSP places
+     - held grant issued out of its phase
+     - none
+   * - pipeline-send-by-unsent
+     - a parked send recognized by the unsent flop alone
+     - parked send issued out of its phase
+     - none
+   * - pipeline-parked-read-unmarked
+     - a parked read without its unsent flop
+     - waiting entry orphaned
+     - none
+   * - pipeline-drs-for-parked-read
+     - a DRS taken for a read whatever its unsent flop, with stray responses
+     - home data for a read that was not sent
+     - none
+   * - pipeline-data-for-held-grant
+     - writeback data taken whatever the waiting flop, with stray responses,
+       three entries open to local requests and one line
+     - writeback data without a grant
+     - none
+   * - pipeline-cancel-for-held-grant
+     - a cancel taken whatever the waiting flop, in the same setting
+     - cancel without a grant
+     - none
+   * - pipeline-grant-count-wraps
+     - a grant count of one bit, with three entries open to local requests
+     - writeback granted past the grant limit
+     - none
+   * - pipeline-drs-for-released-read
+     - a released read without its waiting flop, with stray responses
+     - home data for a read that was not sent
+     - none
 
 The message model cannot show DR-6 at four entries either. With two caching
 agents at most two reads are open, and a writeback always completes, so an
@@ -475,6 +854,14 @@ entry is always left for a snoop. The run therefore uses two entries.
 
 The run ``pipeline-retire-mask-only`` used to stop on the deadlock check.
 The invariant on held entries now stops it earlier, on the same fault.
+
+The runs from ``message-parked-send-sent`` on have no test case yet.
+
+The fix that counts a marked HOM credit as a freed read place whenever it
+comes, the initial credits after reset included, has no negative run. The
+model frees a HOM place when the link takes the message and keeps no count
+of credits, so it has no initial credits and no marks that the fault could
+miscount. The fix rests on the bank bench's case.
 
 What the models leave out
 -------------------------
@@ -488,29 +875,58 @@ traffic, which the home applies at once, and a home that breaks the R5
 window. Responses for free entries (R7) cannot occur in it and would stop
 it as errors.
 
+Stray responses in the pipeline model enter S0 directly and write no line
+data. No stray goes to a snoop, no second DRS goes to a delivered read, and
+no second data or cancel to a writeback whose data has come. A response
+that becomes expected while it waits in the bank's queues, such as a DRS
+that overtakes its own read on the way to the home, looks like a real one to
+the bank and is left out.
+
 The pipeline model leaves out data values and coherence, which the message
-model covers, reset, and back pressure on line data leaving the bank. Its
+model covers, reset, and back pressure on line data leaving the bank. It
+keeps one low-half buffer for each stream, where the bank has an output
+register and a side buffer and reads a line's low half again when the other
+stream's line is granted first. The re-read changes neither the order of the
+lines on a stream nor which entries are freed. A
+line is granted as soon as its low half is in the buffer, so its entry is
+freed at most a few cycles after it retires, and a writeback's send room
+has no link line place, so a send waits only for an other place and replay
+places. ``LINE_GRANT_WAIT`` set to 1 makes lines wait for their grant with
+the output credits. The offer passes over a waiting entry that could go
+only while it holds another waiting entry, while the RTL's offer can also
+be empty or hold an entry that cannot go, which lets updates and new
+requests go first more often. ``OFFER_SKIP`` set to 1 allows that too.
+The offer is not held to the round-robin order, which only allows more
+orders. The grant count has the width the model needs, and its width at
+32 entries is a matter of the RTL parameter. The link returns both kinds of
+HOM place together with the other output credits. Acknowledgements take an
+other place and keep the line order of the HOM queue, while the RTL sends
+them on credits of their own, so the model makes them wait more often than
+the RTL does. Its
 environment is cut down so that the check finishes in time: output credits
 are returned to all three queues together or withheld from all, at most two
 snoops are open at once, and the input queues and output queues hold one
-item each. With credits returned per queue and two snoops open per line
-(``make model-wide``) the model has 3,089,779 states and finds no error
-with every cover reached, progress check included, but the run takes 27
-minutes on four threads, so it is not part of ``make model``. It had
-5,811,572 states and took 49 minutes before the read hold was added. Since
-then ``WB_CMP`` no longer needs a mesh RSP credit, a released response no
-longer matches again, and updates wait for replay places. How much each of
-these removed was not traced. The default run and the wide run have one
-link HOM slot, where the read limit never binds. The run
-``pipeline-read-limit`` has two link HOM slots but no snoop chains, so no
-run checks the read limit together with chained snoops. Likewise, only the
-run ``pipeline-read-chain`` lets a replayed read meet an unsent writeback,
-and it has no snoops, so no run checks that case together with held snoop
-responses.
+item each. With credits returned together, the full size does not finish
+in the time limit (see `Read limit`_). The pass runs divide it, so no run of
+``make model`` checks snoop chains together with reads parked behind another
+line, two open writebacks together with two open reads on two lines, or
+chains of three reads together with snoops. With credits returned per queue
+(``make model-wide``) the model had 3,089,779 states and took 27 minutes on
+four threads before the waiting entries and the second kind of HOM place
+were added. That run has not been repeated since, and the waiting entries,
+the places and the stray responses are unchecked with credits returned per
+queue. Only the run ``pipeline-read-chain`` lets a replayed or parked read
+meet an unsent writeback that arrived after it, and it has no snoops, so no
+run checks that case together with held snoop responses. The held offer is
+checked only in the runs ``pipeline`` and ``pipeline-read-chain``, and only
+the second lets another entry wait beside the held read.
 
 At three entries the replay queue never holds more than two items. A
 release fills two places only when nothing else is queued, so a writeback
 send event that claimed one replay place would not overflow the queue at
 this size. The claim of two places is modelled, but the model does not show
 that it is needed. It is needed in a larger bank, where a release of a
-held response and a held read can find other replays already queued.
+held response and a held read can find other replays already queued. The
+same holds for the two replay places that a parked send claims. Likewise,
+the grant limit of one is reached only with the single other place of the
+model, and the RTL limit of three is not checked at its own size.

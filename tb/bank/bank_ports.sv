@@ -88,6 +88,7 @@ package bank_ports_pkg;
     int initial_credits [4];
     bit credit_enable [4];
     int release_min;
+    int hom_other_delay = 0;
     int release_max;
 
     // Line streams
@@ -191,7 +192,8 @@ package bank_ports_pkg;
         slots_used[dest]++;
         hom_reads += read;
         release_dest.push_back(dest);
-        release_step.push_back(now + rng.range(release_min, release_max));
+        release_step.push_back(now + rng.range(release_min, release_max)
+                               + (dest == DEST_LINK_HOM && !read ? hom_other_delay : 0));
         release_read.push_back(read);
         msg_seen = 1;
         msg_dest = out.msg_dest;

@@ -1482,6 +1482,53 @@ module cpa_bank_tb;
     env.ports.grant_percent = grant_percent;
   endtask
 
+  // Take a read's completion while the bank's other HOM places are all taken. An update that
+  // sends no HOM message must not wait for those places.
+  task automatic case_update_without_hom_place();
+    bank_txn writebacks [$];
+    bank_txn read;
+    int home_min = env.traffic.home_min;
+    int home_max = env.traffic.home_max;
+    int agent_min = env.traffic.agent_min;
+    int agent_max = env.traffic.agent_max;
+    int valid_percent [4] = env.ports.valid_percent;
+    int grant_percent = env.ports.grant_percent;
+
+    bank_report::note("case: a read completion while the other HOM places are taken");
+    foreach (env.ports.valid_percent[port]) env.ports.valid_percent[port] = 100;
+    env.ports.grant_percent = 100;
+    env.ports.hom_other_delay = 600;
+    env.traffic.home_min = 10;
+    env.traffic.home_max = 10;
+    env.traffic.agent_min = 4;
+    env.traffic.agent_max = 4;
+
+    // Three writebacks take the other HOM places, which the stand-in top gives back late
+    for (int index = 0; index < GRANT_LIMIT; index++) begin
+      writebacks.push_back(env.traffic.writeback(new_line()));
+      tick(2);
+    end
+    foreach (writebacks[index]) begin
+      `BANK_WAIT(writebacks[index].wb_sent >= 0, 200, "writeback not sent to its home")
+    end
+
+    // The read's place and its completion need none of them
+    read = env.traffic.read(REQ_RD_SHARED, new_line());
+    `BANK_WAIT(read.drs_driven >= 0, 200, "no DRS for the read")
+    `BANK_WAIT(read.completion >= 0, 100, "read completion waited for a HOM place it does not need")
+    if (read.completion >= 0) begin
+      bank_report::note($sformatf("read completion %0d cycles after its DRS", read.completion - read.drs_driven));
+    end
+    settle("read completion while the other HOM places are taken", 2000);
+    env.ports.hom_other_delay = 0;
+    env.traffic.home_min = home_min;
+    env.traffic.home_max = home_max;
+    env.traffic.agent_min = agent_min;
+    env.traffic.agent_max = agent_max;
+    env.ports.valid_percent = valid_percent;
+    env.ports.grant_percent = grant_percent;
+  endtask
+
   task automatic case_replay_stream(bit writeback, int settings [$]);
     int hot;
     int home_delay;
@@ -1638,6 +1685,10 @@ module cpa_bank_tb;
         case_parked_read_wait();
         case_replay_stream(0, PARKED_REPLAY_SETTINGS);
         case_replay_stream(1, GRANT_REPLAY_SETTINGS);
+        case_update_without_hom_place();
+      end
+      "update_room": begin
+        case_update_without_hom_place();
       end
       "parked": begin
         case_parked_read_wait();

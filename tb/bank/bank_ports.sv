@@ -89,6 +89,8 @@ package bank_ports_pkg;
     bit credit_enable [4];
     int release_min;
     int hom_other_delay = 0;
+    int hom_read_delay = 0;
+    bit hom_free_in_order = 1;
     int release_max;
 
     // Line streams
@@ -193,7 +195,8 @@ package bank_ports_pkg;
         hom_reads += read;
         release_dest.push_back(dest);
         release_step.push_back(now + rng.range(release_min, release_max)
-                               + (dest == DEST_LINK_HOM && !read ? hom_other_delay : 0));
+                               + (dest == DEST_LINK_HOM && !read ? hom_other_delay : 0)
+                               + (read ? hom_read_delay : 0));
         release_read.push_back(read);
         msg_seen = 1;
         msg_dest = out.msg_dest;
@@ -322,7 +325,8 @@ package bank_ports_pkg;
       end
 
       // Return header credits, one a cycle for each queue. The link HOM queue frees its places in
-      // order, and the others in any order.
+      // order unless a case lets reads and other messages leave apart, as the top's two HOM
+      // queues of a bank do, and the others in any order.
       for (int dest = 0; dest < 4; dest++) begin
         if (initial_credits[dest] > 0) begin
           initial_credits[dest]--;
@@ -340,7 +344,7 @@ package bank_ports_pkg;
               in.msg_credit[dest] = 1;
               break;
             end
-            if (release_dest[index] == dest && dest == DEST_LINK_HOM) begin
+            if (release_dest[index] == dest && dest == DEST_LINK_HOM && hom_free_in_order) begin
               break;
             end
           end

@@ -1529,6 +1529,65 @@ module cpa_bank_tb;
     env.ports.grant_percent = grant_percent;
   endtask
 
+  // Take the waiting entries in turn: a writeback's parked send must go once a HOM place is
+  // back, while two reads parked in lower entries still wait for the read place
+  task automatic case_offer_in_turn();
+    bank_txn reads [$];
+    bank_txn writebacks [$];
+    bank_txn parked;
+    int home_min = env.traffic.home_min;
+    int home_max = env.traffic.home_max;
+    int agent_min = env.traffic.agent_min;
+    int agent_max = env.traffic.agent_max;
+    int valid_percent [4] = env.ports.valid_percent;
+    int grant_percent = env.ports.grant_percent;
+
+    bank_report::note("case: a parked send among reads parked in lower entries");
+    foreach (env.ports.valid_percent[port]) env.ports.valid_percent[port] = 100;
+    env.ports.grant_percent = 100;
+    env.ports.hom_free_in_order = 0;
+    env.ports.hom_read_delay = 800;
+    env.ports.hom_other_delay = 250;
+    env.traffic.home_min = 10;
+    env.traffic.home_max = 10;
+    env.traffic.agent_min = 4;
+    env.traffic.agent_max = 4;
+
+    // One read takes the read place, which comes back late, and two more park
+    for (int index = 0; index < 3; index++) begin
+      reads.push_back(env.traffic.read(REQ_RD_SHARED, new_line()));
+      tick(2);
+    end
+
+    // Three writebacks take the other HOM places, and the send of a fourth parks
+    for (int index = 0; index <= GRANT_LIMIT; index++) begin
+      writebacks.push_back(env.traffic.writeback(new_line()));
+      tick(2);
+    end
+    parked = writebacks[$];
+    `BANK_WAIT(parked.data_driven >= 0, 200, "no data for the writeback whose send parks")
+    tick(8);
+    if (parked.wb_sent >= 0 || reads[2].home_sent >= 0) begin
+      bank_report::fail("no parked send among parked reads");
+    end
+
+    // The send goes when a HOM place comes back, long before the read place does
+    `BANK_WAIT(parked.wb_sent >= 0, 500, "parked send not offered while reads in lower entries wait")
+    if (parked.wb_sent >= 0 && reads[2].home_sent >= 0 && reads[2].home_sent < parked.wb_sent) begin
+      bank_report::fail("the reads left before the parked send, so the case did not test the offer's turn");
+    end
+    settle("parked send among parked reads", 4000);
+    env.ports.hom_free_in_order = 1;
+    env.ports.hom_read_delay = 0;
+    env.ports.hom_other_delay = 0;
+    env.traffic.home_min = home_min;
+    env.traffic.home_max = home_max;
+    env.traffic.agent_min = agent_min;
+    env.traffic.agent_max = agent_max;
+    env.ports.valid_percent = valid_percent;
+    env.ports.grant_percent = grant_percent;
+  endtask
+
   task automatic case_replay_stream(bit writeback, int settings [$]);
     int hot;
     int home_delay;
@@ -1686,6 +1745,10 @@ module cpa_bank_tb;
         case_replay_stream(0, PARKED_REPLAY_SETTINGS);
         case_replay_stream(1, GRANT_REPLAY_SETTINGS);
         case_update_without_hom_place();
+        case_offer_in_turn();
+      end
+      "offer_turn": begin
+        case_offer_in_turn();
       end
       "update_room": begin
         case_update_without_hom_place();

@@ -47,8 +47,9 @@ gives the shortest counterexample, and four of them run at a time.
 Results
 -------
 
-The figures are from ``make model MODEL_THREADS=4`` on the project machine
-with rumur 2025.02.02 from the Debian package. The machine was shared with
+The figures are from the runs of ``make model`` with ``MODEL_THREADS=4``,
+four runs at a time, on the project machine with rumur 2025.02.02 from the
+Debian package. The machine was shared with
 other jobs, so check times can vary by about a fifth from run to run, and
 the pipeline runs took up to a third longer than on an idle machine. The
 run ``pipeline-two-writebacks`` is the closest to the limit. The
@@ -66,7 +67,7 @@ check time is the one that rumur reports, progress check included.
      - one line, 4 entries, 1 reserved, 2 on-die caching agents, 2 remote
        requesters, one home
      - 460,659
-     - 47 s
+     - 58 s
      - no error, 14 covers reached
    * - message-read-before-data
      - as message, with caches that request the line between their
@@ -80,45 +81,46 @@ check time is the one that rumur reports, progress check included.
        one slot, 2 replay places, stray responses, offer held on a parked
        read
      - 127,627
-     - 136 s
+     - 130 s
      - no error, 23 covers reached, 8 of them trivially
    * - pipeline-snoop-chain
      - as pipeline, with one line, two open snoops and three open
        writebacks, without the held offer
      - 115,809
-     - 76 s
+     - 89 s
      - no error, 23 covers reached, 7 of them trivially
    * - pipeline-read-chain
      - as pipeline, with no snoops, no entry reserved, two open reads and
        one open writeback
-     - 37,428
-     - 24 s
+     - 37,462
+     - 23 s
      - no error, 23 covers reached, 12 of them trivially
    * - pipeline-local-line
      - as pipeline-read-chain, with one line, three open reads and three
        open writebacks, without the held offer
      - 72,327
-     - 54 s
+     - 37 s
      - no error, 23 covers reached, 11 of them trivially
    * - pipeline-two-writebacks
      - as pipeline, with two open writebacks, one open read and without the
        held offer
-     - 290,167
-     - 224 s
+     - 290,161
+     - 196 s
      - no error, 23 covers reached, 9 of them trivially
    * - pipeline-snoop-lines
      - as pipeline, with two snoops for each line and two open in all, one
        open read and without the held offer
      - 256,545
-     - 150 s
+     - 189 s
      - no error, 23 covers reached, 12 of them trivially
 
 Most of the check time is rumur's progress check, which runs after the
-state search on one thread. On a machine loaded by another job, the pass runs
-took 55 minutes with generation and compilation, and the 34 negative runs,
-four at a time, about 50 more. rumur's generation of each pipeline verifier
-takes about three minutes on an idle machine and up to six on a loaded one,
-and its compilation half a minute.
+state search on one thread. Generation and compilation take longer than the
+checks. rumur's generation of each pipeline verifier takes about three
+minutes on an idle machine and six to seven on a loaded one, and its
+compilation under a minute, so each pipeline run takes seven to ten minutes
+in all. Run one after the other, as ``make model`` does, the pass runs take
+about an hour and the negative runs, four at a time, about 50 minutes more.
 
 Message model
 -------------
@@ -283,13 +285,15 @@ also unsent, so the data seen flop tells a parked send from a held grant.
 
 One waiting entry is offered in each cycle. The RTL moves the offer round
 robin, so waiting entries leave in no fixed order, and the model lets any
-waiting entry be offered. The offer waits while the replay queue holds an
-entry, and it skips the entry in S1, whose flops change as it leaves. The
-offer is a register loaded from the flops of the cycle before, so it never
-holds the entry in S2, which has just become a waiting entry or stopped
-being one, and the model skips that entry too. An offered entry goes when the resources of its kind are free. S0
-takes, in this order: a new snoop, a replay, the offered entry, a line-data
-update, a header update and a new request.
+waiting entry be offered. The offered entry can go in any cycle in which no
+replay goes. A replay that can go still goes first, but a replay that waits
+for a place does not hold the offer back. The offer skips the entry in S1,
+whose flops change as it leaves. The offer is a register loaded from the
+flops of the cycle before, so it never holds the entry in S2, which has
+just become a waiting entry or stopped being one, and the model skips that
+entry too. An offered entry goes when the resources of its kind are free.
+S0 takes, in this order: a new snoop, a replay, the offered entry, a
+line-data update, a header update and a new request.
 
 The line unit has a line queue for each stream, reads to the mesh and the
 rest to the link. The port reads the low half of a stream's next line into
@@ -366,10 +370,18 @@ waiting entry is offered while it lasts. With ``WATCHDOG`` set to 1 the model
 may hold the offer on a parked read in any cycle in which it offers that
 read, since the wait limit itself is not modelled, and keeps it there until
 the read leaves the park. The offer is empty while the held read cannot be
-offered, for example while a stray response for it is in S1. The deadlock
-check then covers the held offer. The runs ``pipeline`` and
-``pipeline-read-chain`` set ``WATCHDOG``, and in the second a parked send
-can wait while the offer is held on a parked read.
+offered, for example while a stray response for it is in S1. While the offer
+is held, a replayed read does not take a read place, as the RTL's
+``replay_yields`` keeps it back, so the held read gets the next place that
+the link returns. Other replays still go ahead of it. The deadlock check
+then covers the held offer and the replays that yield to it. The runs
+``pipeline`` and ``pipeline-read-chain`` set ``WATCHDOG``, and in the second
+a parked send can wait while the offer is held on a parked read.
+
+The bank keeps the hold for two more cycles, while the read that it held is
+in S1 and S2. The model ends it in the cycle in which S0 takes the read.
+With one read place the two forms do the same, because the read in S1 or S2
+counts against the read place and no replayed read could take it.
 
 The model cannot show that a parked read is sent within a bound. The
 liveness check of rumur asks only that a state can be reached from every
@@ -378,7 +390,9 @@ and no check that a state is always reached. A counter of the cycles that a held
 would need an environment that returns HOM places within a bound, while the
 model's environment must be able to withhold them for as long as it likes to
 reach the read limit. The bound therefore rests on the assertion in the
-bank bench.
+bank bench. For the same reason the model cannot tell whether the offer
+waits behind a replay that cannot go, or whether a replayed read yields to
+the held offer (decision 22).
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +652,19 @@ decision before the bank RTL or the interface specification is written.
    sets the waiting flop of a released read and clears it as the replay
    leaves S1, as it does for a chained read. The bank RTL must do the same,
    or mark a released read in another flop, before that fix is complete.
+#. The offered entry does not wait for a replay that cannot go, and a
+   replayed read yields the read place while the offer is held. If the
+   offer waits while the replay queue holds anything, replayed reads from
+   open chains that each wait for the read place can hold off every
+   waiting entry, a held grant included. If replays always go first, they
+   can take every read place that returns ahead of the held read. Both
+   were found in simulation of the bank, with reads and grants that were
+   never sent. The model cannot find either, because a waiting entry that
+   is passed for good can still leave from every state, so neither rule
+   has a negative run. The model finds no error with both rules. Neither
+   breaks the order of a line. A parked read heads its chain and never
+   shares a line with a replayed read, and a replayed read that finds an
+   unsent writeback of its line is held again.
 
 Counterexamples
 ---------------

@@ -12,6 +12,8 @@ const
   FAULT_WRITEBACK_ANSWERS_CLEAN: 4;
   FAULT_READS_UNCHAINED: 5;
   FAULT_READ_NOT_HELD: 6;
+  FAULT_PARKED_SEND_SENT: 7;
+  FAULT_READ_PASSES_SEND: 8;
 
   -- Let a cache read between its writeback request and its data beats (1),
   -- which the mesh interface forbids
@@ -78,7 +80,7 @@ type
   end;
 
   EntryKind: enum { FREE, READ, WRITEBACK, SNOOP };
-  Phase: enum { CHAINED, SENT, DELIVERED, GRANTED, FORWARDED, HELD, ANSWERED };
+  Phase: enum { CHAINED, PARKED, SENT, DELIVERED, WAITING, GRANTED, FORWARDED, HELD, ANSWERED };
 
   TrackerEntry: record
     kind: EntryKind;
@@ -238,15 +240,26 @@ begin
   entry[e].phase := SENT;
 end;
 
+-- A writeback is unsent until its header leaves, whether it waits for its grant, its
+-- data or a send place
+function Unsent(w: Entry; read: boolean): boolean;
+begin
+  return entry[w].kind = WRITEBACK
+         & (entry[w].phase = WAITING | entry[w].phase = GRANTED
+            | (entry[w].phase = PARKED & FAULT != FAULT_PARKED_SEND_SENT
+               & !(read & FAULT = FAULT_READ_PASSES_SEND)));
+end;
+
 -- Note the writebacks of the line unsent at this moment
 procedure NoteUnsentWritebacks(e: Entry; hold: boolean);
 begin
   for w: Entry do
-    entry[e].heldBy[w] := hold & entry[w].kind = WRITEBACK & entry[w].phase = GRANTED;
+    entry[e].heldBy[w] := hold & Unsent(w, entry[e].kind = READ);
   end;
 end;
 
--- Send a read that heads its chain once the unsent writebacks of the line have gone
+-- Hold a read that heads its chain behind the unsent writebacks of the line, or park it
+-- until it finds a read place
 procedure StartRead(e: Entry);
 begin
   NoteUnsentWritebacks(e, FAULT != FAULT_READ_NOT_HELD);
@@ -254,7 +267,7 @@ begin
     entry[e].phase := HELD;
   else
     undefine entry[e].heldBy;
-    SendRead(e);
+    entry[e].phase := PARKED;
   end;
 end;
 
@@ -334,7 +347,7 @@ begin
       entry[r].heldBy[w] := false;
       if !(exists x: Entry do entry[r].heldBy[x] end) then
         undefine entry[r].heldBy;
-        SendRead(r);
+        entry[r].phase := PARKED;
       end;
     end;
   end;
@@ -835,7 +848,6 @@ ruleset e: Entry do
     request.count > 0 & entry[e].kind = FREE & FreeEntries() > SNOOP_RESERVE
   ==>
   var message: Message;
-  var grant: Message;
   begin
     message := request.item[0];
     Remove(request, 0);
@@ -844,11 +856,7 @@ ruleset e: Entry do
 
     if message.op = WB then
       entry[e].kind := WRITEBACK;
-      entry[e].phase := GRANTED;
-      undefine grant;
-      grant.op := WB_GRANT;
-      grant.id := e;
-      Send(responseDown[message.cache], RESPONSE_DOWN_DEPTH, grant);
+      entry[e].phase := WAITING;
     else
       entry[e].kind := READ;
       entry[e].phase := SENT;
@@ -865,6 +873,50 @@ ruleset e: Entry do
         StartRead(e);
       end;
     end;
+  end;
+
+  -- Hold a grant for any time, which covers every case of the grant limit
+  rule "proxy grants a writeback"
+    entry[e].kind = WRITEBACK & entry[e].phase = WAITING
+  ==>
+  var grant: Message;
+  begin
+    undefine grant;
+    grant.op := WB_GRANT;
+    grant.id := e;
+    Send(responseDown[entry[e].cache], RESPONSE_DOWN_DEPTH, grant);
+    entry[e].phase := GRANTED;
+  end;
+
+  -- A parked read looks for unsent writebacks again as it leaves
+  rule "proxy sends a parked read"
+    entry[e].kind = READ & entry[e].phase = PARKED
+  ==>
+  begin
+    NoteUnsentWritebacks(e, FAULT != FAULT_READ_NOT_HELD);
+    if exists w: Entry do entry[e].heldBy[w] end then
+      entry[e].phase := HELD;
+      cover true "parked read held again";
+    else
+      undefine entry[e].heldBy;
+      SendRead(e);
+    end;
+  end;
+
+  rule "proxy sends a parked writeback"
+    entry[e].kind = WRITEBACK & entry[e].phase = PARKED
+  ==>
+  var writeback: Message;
+  begin
+    undefine writeback;
+    writeback.op := WB;
+    writeback.cache := entry[e].cache;
+    writeback.id := e;
+    writeback.fresh := entry[e].fresh;
+    Send(toHome, HOME_DEPTH, writeback);
+    undefine entry[e].fresh;
+    entry[e].phase := SENT;
+    WritebackSendEvent(e);
   end;
 
   rule "proxy takes a snoop"
@@ -985,21 +1037,18 @@ ruleset c: Cache do
     dataUp[c].count > 0
   ==>
   var message: Message;
-  var writeback: Message;
   begin
     message := dataUp[c].item[0];
     Remove(dataUp[c], 0);
     alias target: entry[message.id] do
+      -- Park the data, and the writeback is still unsent
       if target.kind = WRITEBACK then
         assert target.cache = c & target.phase = GRANTED "data for no granted writeback";
-        undefine writeback;
-        writeback.op := WB;
-        writeback.cache := c;
-        writeback.id := message.id;
-        writeback.fresh := message.fresh;
-        Send(toHome, HOME_DEPTH, writeback);
-        target.phase := SENT;
-        WritebackSendEvent(message.id);
+        target.fresh := message.fresh;
+        target.phase := PARKED;
+        if FAULT = FAULT_PARKED_SEND_SENT then
+          WritebackSendEvent(message.id);
+        end;
       else
         assert target.kind = SNOOP & target.cache = c & target.phase = FORWARDED
                & isundefined(target.fresh)
@@ -1099,3 +1148,13 @@ cover "acknowledgement ahead of a request on the link"
   exists i: 0..HOME_DEPTH-2 do
     i + 1 < toHome.count & toHome.item[i].op = ACK
     & (toHome.item[i + 1].op = RD_SHARED | toHome.item[i + 1].op = RD_OWN) end;
+
+cover "writeback waits for its grant while its cache answers a snoop"
+  exists w: Entry do exists s: Entry do
+    entry[w].kind = WRITEBACK & entry[w].phase = WAITING
+    & entry[s].kind = SNOOP & entry[s].cache = entry[w].cache & entry[s].phase != CHAINED end end;
+
+cover "read held behind a parked writeback"
+  exists r: Entry do exists w: Entry do
+    entry[r].kind = READ & entry[r].phase = HELD
+    & entry[w].kind = WRITEBACK & entry[w].phase = PARKED end end;

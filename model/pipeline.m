@@ -2,6 +2,7 @@
 
 const
   ENTRIES: 3;
+  LINES: 2;
   SNOOP_RESERVE: 1;
 
   -- Select a broken mechanism for a negative run (0 keeps every one)
@@ -17,6 +18,19 @@ const
   FAULT_RELEASE_ONE: 9;
   FAULT_REPLAY_UNHELD: 10;
   FAULT_REPLAY_OWN_ROOM: 11;
+  FAULT_DATA_NO_PLACE: 12;
+  FAULT_PARKED_SEND_SENT: 13;
+  FAULT_PARKED_READ_UNHELD: 14;
+  FAULT_LINK_UNORDERED: 15;
+  FAULT_GRANT_KEEPS_PLACE: 16;
+  FAULT_OFFER_IN_S1: 17;
+  FAULT_SEND_BY_UNSENT: 18;
+  FAULT_PARKED_READ_UNMARKED: 19;
+  FAULT_DRS_FOR_UNSENT: 20;
+  FAULT_DATA_FOR_HELD_GRANT: 21;
+  FAULT_CANCEL_FOR_HELD_GRANT: 22;
+  FAULT_GRANT_COUNT_WRAPS: 23;
+  FAULT_RELEASED_READ_UNMARKED: 24;
 
   QUEUE_DEPTH: 3;
   SNOOP_QUEUE_DEPTH: 1;
@@ -26,25 +40,42 @@ const
   REPLAY_SLOTS: 2;
   SNOOP_SLOTS: 1;
   RESPONSE_SLOTS: 1;
-  HOME_SLOTS: 1;
+  HOME_SLOTS: 2;
   HOME_READ_SLOTS: 1;
+  OTHER_SLOTS: HOME_SLOTS - HOME_READ_SLOTS;
+  GRANT_LIMIT: HOME_SLOTS - HOME_READ_SLOTS;
   SNOOPS_PER_LINE: 2;
   SNOOPS_OPEN: 2;
+  READS_OPEN: 3;
+  WRITEBACKS_OPEN: 3;
 
   -- Output credits return together (1) or per queue (7)
   CREDIT_CHOICES: 1;
 
+  -- Let lines wait for their grant with the output credits (1), and let the offer pass over a
+  -- deferred entry that could go (1)
+  LINE_GRANT_WAIT: 0;
+  OFFER_SKIP: 0;
+
+  -- Let the home send a read's data, or a caching agent a writeback's data or cancel, that its
+  -- entry does not expect (1)
+  STRAY_RESPONSES: 0;
+
+  -- Let the offer stay on a parked read, from any cycle in which it is offered, until the read
+  -- leaves the park (1)
+  WATCHDOG: 0;
+
 type
-  EntryIndex: 0..ENTRIES-1;
+  EntryIndex: scalarset(ENTRIES);
   EntryCount: 0..ENTRIES;
-  Line: scalarset(2);
+  Line: scalarset(LINES);
   Half: 0..1;
 
   Kind: enum { READ, WRITEBACK, SNOOP };
 
   Phase: enum {
-    READ_CHAINED, READ_HELD, READ_SENT, READ_DELIVERED,
-    WB_GRANTED, WB_SENT,
+    READ_CHAINED, READ_HELD, READ_PARKED, READ_SENT, READ_DELIVERED,
+    WB_WAITING, WB_GRANTED, WB_PARKED, WB_SENT,
     SNOOP_CHAINED, SNOOP_FORWARDED, SNOOP_HELD
   };
 
@@ -67,12 +98,14 @@ type
     tail: boolean;
     kind: Kind;
     homeSeen: boolean;
-    wbUnsent: boolean;
+    unsent: boolean;
     holding: boolean;
     held: boolean;
+    waiting: boolean;
+    dataSeen: boolean;
   end;
 
-  Source: enum { NEW_SNOOP, REPLAY, UPDATE, NEW_REQUEST };
+  Source: enum { NEW_SNOOP, REPLAY, PARKED_READ, PARKED_SEND, HELD_GRANT, UPDATE, NEW_REQUEST };
 
   Resource: enum { ENTRY, SNOOP_SLOT, RESPONSE_SLOT, HOME_SLOT, READ_SLOT, REPLAY_PLACE };
 
@@ -85,6 +118,7 @@ type
     source: Source;
     update: UpdateKind;
     release: boolean;
+    park: boolean;
     kind: Kind;
     line: Line;
     entry: EntryIndex;
@@ -94,6 +128,7 @@ type
     claimHome: boolean;
     claimRead: boolean;
     claimReplay: 0..2;
+    flagged: boolean;
   end;
 
   Stage: record
@@ -135,11 +170,10 @@ type
     count: 0..QUEUE_DEPTH;
   end;
 
-  PortOp: enum { PORT_IDLE, PORT_WRITE_HIGH, PORT_READ_HIGH };
+  PortOp: enum { PORT_IDLE, PORT_WRITE_HIGH };
 
   Port: record
     op: PortOp;
-    entry: EntryIndex;
   end;
 
   EntryFlags: array [EntryIndex] of boolean;
@@ -150,9 +184,23 @@ type
     free: EntryCount;
     snoop: 0..QUEUE_DEPTH;
     response: 0..QUEUE_DEPTH;
-    home: 0..QUEUE_DEPTH;
+    home: 0..2*QUEUE_DEPTH;
     reads: 0..QUEUE_DEPTH;
     replay: 0..QUEUE_DEPTH;
+    sendWaiting: boolean;
+    linkLines: 0..QUEUE_DEPTH;
+    unsent: EntryCount;
+    grantedUnsent: EntryCount;
+  end;
+
+  -- What a cycle takes besides its arrivals: the offer, whether it is held on its read from
+  -- now on (mode 2), and a stray response
+  Choice: record
+    mode: 0..2;
+    offer: EntryIndex;
+    straying: boolean;
+    stray: EntryIndex;
+    strayUpdate: UpdateKind;
   end;
 
   Owed: enum {
@@ -185,11 +233,21 @@ var
   responseOut: Queue;
   homeOut: Queue;
 
-  -- Line-data port
+  -- Line-data port, with a line queue and a low-half buffer for each stream
   buffer: Queue;
-  readQueue: Queue;
+  meshLines: Queue;
+  linkLines: Queue;
+  meshReady: boolean;
+  linkReady: boolean;
   port: Port;
   readPending: array [EntryIndex] of boolean;
+
+  -- Granted writebacks that have not sent, counted as the grant limit sees them
+  grantCount: EntryCount;
+
+  -- Parked read on which the offer is held
+  watch: boolean;
+  watched: EntryIndex;
 
   -- Environment
   owes: array [EntryIndex] of Owed;
@@ -289,6 +347,89 @@ begin
   return count;
 end;
 
+function OthersOut(): 0..QUEUE_DEPTH;
+begin
+  return homeOut.count - ReadsOut();
+end;
+
+-- Count granted writebacks that have not sent, as the grant limit does
+function GrantedUnsent(): EntryCount;
+var count: EntryCount;
+begin
+  count := 0;
+  for e: EntryIndex do
+    if match[e].valid & match[e].kind = WRITEBACK & !isundefined(row[e].phase) then
+      if row[e].phase = WB_GRANTED | row[e].phase = WB_PARKED then count := count + 1; end;
+    end;
+  end;
+  return count;
+end;
+
+function GrantIssued(stage: Stage): 0..1;
+begin
+  if stage.valid & ((stage.event.source = NEW_REQUEST & stage.event.kind = WRITEBACK
+                     & !stage.event.park)
+                    | stage.event.source = HELD_GRANT) then
+    return 1;
+  end;
+  return 0;
+end;
+
+-- Count a grant up, or a writeback send or cancel down. The faulty count has one bit for three
+-- entries, as a 3-bit count has for 32.
+procedure CountGrant(up: boolean);
+begin
+  if up then
+    if FAULT = FAULT_GRANT_COUNT_WRAPS & grantCount = 1 then
+      grantCount := 0;
+    else
+      grantCount := grantCount + 1;
+    end;
+  else
+    if FAULT = FAULT_GRANT_COUNT_WRAPS & grantCount = 0 then
+      grantCount := 1;
+    else
+      grantCount := grantCount - 1;
+    end;
+  end;
+end;
+
+-- Judge a grant by the writebacks' phases, which the count must follow
+procedure CheckGrantLimit(counts: Counts);
+begin
+  assert (!counts.sendWaiting & counts.linkLines = 0)
+         | counts.grantedUnsent + GrantIssued(stage1) + GrantIssued(stage2) < GRANT_LIMIT
+         "writeback granted past the grant limit";
+end;
+
+function ReadRoom(counts: Counts): boolean;
+begin
+  return counts.reads + Claims(stage1, READ_SLOT) + Claims(stage2, READ_SLOT) < HOME_READ_SLOTS;
+end;
+
+function OtherRoom(counts: Counts): boolean;
+begin
+  return counts.home + Claims(stage1, HOME_SLOT) + Claims(stage2, HOME_SLOT) < OTHER_SLOTS;
+end;
+
+-- Grant at once unless a send is parked or a link line is queued, and GRANT_LIMIT granted
+-- writebacks are unsent
+function GrantRoom(counts: Counts): boolean;
+begin
+  if FAULT = FAULT_GRANT_KEEPS_PLACE then
+    return OtherRoom(counts);
+  end;
+  return (!counts.sendWaiting & counts.linkLines = 0)
+         | counts.unsent + GrantIssued(stage1) + GrantIssued(stage2) < GRANT_LIMIT;
+end;
+
+-- A writeback send needs a non-read place and two replay places
+function SendRoom(counts: Counts): boolean;
+begin
+  return (OtherRoom(counts) | FAULT = FAULT_GRANT_KEEPS_PLACE)
+         & counts.replay + Claims(stage1, REPLAY_PLACE) + Claims(stage2, REPLAY_PLACE) + 2 <= REPLAY_SLOTS;
+end;
+
 -- Return true when the event's entry and slots remain after S1 and S2
 function Fits(event: Event; counts: Counts): boolean;
 begin
@@ -307,13 +448,18 @@ begin
      & counts.response + Claims(stage1, RESPONSE_SLOT) + Claims(stage2, RESPONSE_SLOT) >= RESPONSE_SLOTS then
     return false;
   end;
-  if event.claimHome
-     & counts.home + Claims(stage1, HOME_SLOT) + Claims(stage2, HOME_SLOT) >= HOME_SLOTS then
+  if event.claimHome & !OtherRoom(counts) then
     return false;
   end;
-  -- Reads leave the other home slots to writebacks and snoop responses
-  if event.claimRead
-     & counts.reads + Claims(stage1, READ_SLOT) + Claims(stage2, READ_SLOT) >= HOME_READ_SLOTS then
+  if event.claimRead & !ReadRoom(counts) then
+    return false;
+  end;
+
+  -- Check only the bank's HOM total for the data event that completes a dirty snoop
+  if FAULT = FAULT_DATA_NO_PLACE & event.source = UPDATE & event.update = SNOOP_DATA_IN
+     & counts.home + counts.reads
+       + Claims(stage1, HOME_SLOT) + Claims(stage2, HOME_SLOT)
+       + Claims(stage1, READ_SLOT) + Claims(stage2, READ_SLOT) >= HOME_SLOTS then
     return false;
   end;
   -- A replay frees its own place as it leaves the queue
@@ -343,20 +489,30 @@ begin
          "snoop forwarded while an older snoop of its line has not answered";
 end;
 
+-- Judge by the row phase, since a fault may clear the unsent flop early
 procedure CheckReadHold(e: EntryIndex);
 begin
   assert !(exists x: EntryIndex do
-             match[x].valid & match[x].kind = WRITEBACK
-             & match[x].line = match[e].line & match[x].wbUnsent end)
+             match[x].valid & match[x].kind = WRITEBACK & match[x].line = match[e].line
+             & (isundefined(row[x].phase) | row[x].phase != WB_SENT) end)
          "read sent while a writeback of its line is unsent";
+end;
+
+procedure PushHome(op: OutputOp; e: EntryIndex);
+begin
+  if op = HOME_READ then
+    assert ReadsOut() < HOME_READ_SLOTS "read took a home slot kept for writebacks and responses";
+  else
+    assert OthersOut() < OTHER_SLOTS "HOM message found no place, an event was lost";
+  end;
+  PushOut(homeOut, HOME_SLOTS, op, e);
 end;
 
 procedure SendRead(e: EntryIndex);
 begin
   CheckReadOrder(e);
   CheckReadHold(e);
-  assert ReadsOut() < HOME_READ_SLOTS "read took a home slot kept for writebacks and responses";
-  PushOut(homeOut, HOME_SLOTS, HOME_READ, e);
+  PushHome(HOME_READ, e);
 end;
 
 -- S2 helpers
@@ -404,12 +560,17 @@ begin
   end;
 end;
 
+-- Queue a line read on the stream of its entry, reads to the mesh and the rest to the link
 procedure StartRead(e: EntryIndex);
 var item: Item;
 begin
   undefine item;
   item.entry := e;
-  Push(readQueue, QUEUE_DEPTH, item);
+  if match[e].kind = READ then
+    Push(meshLines, QUEUE_DEPTH, item);
+  else
+    Push(linkLines, QUEUE_DEPTH, item);
+  end;
   readPending[e] := true;
 end;
 
@@ -453,7 +614,7 @@ end;
 
 procedure SendSnoopResponse(e: EntryIndex; value: Row; var retiring: EntryFlags);
 begin
-  PushOut(homeOut, HOME_SLOTS, HOME_RESPONSE, e);
+  PushHome(HOME_RESPONSE, e);
   if value.dirty then
     StartRead(e);
   end;
@@ -490,8 +651,10 @@ begin
   end;
 end;
 
--- Send a read that heads its chain unless unsent writebacks of its line hold it
-procedure IssueRead(e: EntryIndex; mask: WriteMask; value: Row; unsentSeen: EntryFlags);
+-- Send a read that heads its chain unless unsent writebacks of its line hold it, or park
+-- it when it found no read place in S0
+procedure IssueRead(e: EntryIndex; mask: WriteMask; value: Row; unsentSeen: EntryFlags;
+                    park: boolean);
 var body: Row;
 begin
   body := value;
@@ -499,6 +662,9 @@ begin
     body.phase := READ_HELD;
     WriteRow(e, mask, body);
     Hold(e, unsentSeen);
+  elsif park then
+    body.phase := READ_PARKED;
+    WriteRow(e, mask, body);
   else
     body.phase := READ_SENT;
     WriteRow(e, mask, body);
@@ -521,6 +687,7 @@ begin
   for x: EntryIndex do
     if heldSeen[x] & match[x].kind = READ then
       match[x].held := false;
+      match[x].waiting := FAULT != FAULT_RELEASED_READ_UNMARKED;
       if FAULT != FAULT_RELEASE_ONE | pushes = 0 then
         QueueReplay(x, false);
         pushes := pushes + 1;
@@ -528,6 +695,20 @@ begin
     end;
   end;
   cover SNOOPS_OPEN = 0 | pushes = 2 "release queues a held response and a held read";
+end;
+
+-- Send a writeback's header, start its line and release what it holds
+procedure SendWriteback(e: EntryIndex; value: Row; heldSeen: EntryFlags);
+var body: Row;
+begin
+  body := value;
+  body.phase := WB_SENT;
+  WriteRow(e, MASK_BODY, body);
+  match[e].unsent := false;
+  CountGrant(false);
+  PushHome(HOME_WB, e);
+  StartRead(e);
+  ReleaseHeld(heldSeen);
 end;
 
 -- S2: execute and write
@@ -553,6 +734,11 @@ begin
   undefine lastWrite;
   lastWrite.valid := false;
 
+  -- Drop a flagged response
+  if stage2.event.flagged then
+    return;
+  end;
+
   switch stage2.event.source
   case NEW_SNOOP, NEW_REQUEST:
     undefine body;
@@ -560,9 +746,13 @@ begin
     body.responseIn := false;
     body.dirty := false;
     body.dataIn := false;
-    if stage2.event.kind = WRITEBACK then
+    if stage2.event.kind = WRITEBACK & stage2.event.park then
+      body.phase := WB_WAITING;
+      WriteRow(e, MASK_ALL, body);
+    elsif stage2.event.kind = WRITEBACK then
       body.phase := WB_GRANTED;
       WriteRow(e, MASK_ALL, body);
+      CountGrant(true);
       PushOut(responseOut, RESPONSE_SLOTS, GRANT, e);
     elsif stage2.joined then
       body.phase := (stage2.event.kind = READ ? READ_CHAINED : SNOOP_CHAINED);
@@ -571,7 +761,7 @@ begin
       join.tail := stage2.tail;
       join.entry := e;
     elsif stage2.event.kind = READ then
-      IssueRead(e, MASK_ALL, body, stage2.unsentSeen);
+      IssueRead(e, MASK_ALL, body, stage2.unsentSeen, stage2.event.park);
     else
       body.phase := SNOOP_FORWARDED;
       WriteRow(e, MASK_ALL, body);
@@ -589,7 +779,7 @@ begin
       cover ENTRIES - SNOOP_RESERVE < 3
             | (value.phase = READ_CHAINED & AnySet(stage2.unsentSeen))
             "chain successor held by a writeback";
-      IssueRead(e, MASK_BODY, value, stage2.unsentSeen);
+      IssueRead(e, MASK_BODY, value, stage2.unsentSeen, false);
     else
       assert value.phase = SNOOP_CHAINED "replay of an entry that is not chained";
       value.phase := SNOOP_FORWARDED;
@@ -597,6 +787,21 @@ begin
       CheckSnoopOrder(e);
       PushOut(snoopOut, SNOOP_SLOTS, MESH_SNP, e);
     end;
+
+  case PARKED_READ:
+    assert match[e].valid & value.phase = READ_PARKED "parked read not in its phase";
+    IssueRead(e, MASK_BODY, value, stage2.unsentSeen, false);
+
+  case PARKED_SEND:
+    assert match[e].valid & value.phase = WB_PARKED "parked send not in its phase";
+    SendWriteback(e, value, stage2.heldSeen);
+
+  case HELD_GRANT:
+    assert match[e].valid & value.phase = WB_WAITING "held grant not in its phase";
+    value.phase := WB_GRANTED;
+    WriteRow(e, MASK_BODY, value);
+    CountGrant(true);
+    PushOut(responseOut, RESPONSE_SLOTS, GRANT, e);
 
   case UPDATE:
     assert match[e].valid "update for a free entry";
@@ -611,20 +816,21 @@ begin
 
     case ACK:
       assert value.phase = READ_DELIVERED "acknowledgement for a read not delivered";
-      PushOut(homeOut, HOME_SLOTS, HOME_ACK, e);
+      PushHome(HOME_ACK, e);
       Retire(e, value, retiring);
 
     case WB_DATA_IN:
       assert value.phase = WB_GRANTED "writeback data without a grant";
-      value.phase := WB_SENT;
-      WriteRow(e, MASK_BODY, value);
-      match[e].wbUnsent := false;
-      PushOut(homeOut, HOME_SLOTS, HOME_WB, e);
-      StartRead(e);
-      ReleaseHeld(stage2.heldSeen);
+      if stage2.event.park then
+        value.phase := WB_PARKED;
+        WriteRow(e, MASK_BODY, value);
+      else
+        SendWriteback(e, value, stage2.heldSeen);
+      end;
 
     case WB_CANCEL:
       assert value.phase = WB_GRANTED "cancel without a grant";
+      CountGrant(false);
       Retire(e, value, retiring);
       ReleaseHeld(stage2.heldSeen);
 
@@ -674,6 +880,40 @@ begin
   return pick;
 end;
 
+-- A parked send keeps its unsent flop until it leaves
+function UnsentWriteback(flops: Match): boolean;
+begin
+  return flops.kind = WRITEBACK & flops.unsent
+         & !(FAULT = FAULT_PARKED_SEND_SENT & flops.dataSeen);
+end;
+
+function IsSendEvent(event: Event): boolean;
+begin
+  return event.source = PARKED_SEND
+         | (event.source = UPDATE & event.update = WB_CANCEL)
+         | (event.source = UPDATE & event.update = WB_DATA_IN
+            & !event.park);
+end;
+
+-- Decode a response from the flops as the RTL does. A chained or released read waits, a held
+-- read is held, a parked read is unsent, and a writeback whose grant is held waits.
+function Expected(flops: Match; update: UpdateKind): boolean;
+begin
+  switch update
+  case HOME_DATA_IN:
+    return flops.kind = READ & !flops.waiting & !flops.held & !flops.homeSeen
+           & (!flops.unsent | FAULT = FAULT_DRS_FOR_UNSENT);
+  case WB_DATA_IN:
+    return flops.kind = WRITEBACK & flops.unsent & !flops.dataSeen
+           & (!flops.waiting | FAULT = FAULT_DATA_FOR_HELD_GRANT);
+  case WB_CANCEL:
+    return flops.kind = WRITEBACK & flops.unsent & !flops.dataSeen
+           & (!flops.waiting | FAULT = FAULT_CANCEL_FOR_HELD_GRANT);
+  else
+    return true;
+  end;
+end;
+
 -- S1 matches the flops as S2 leaves them in the same cycle
 procedure StageOne(var next: Stage; flops: MatchTable; startRow: RowTable;
                    startFree: EntryFlags; retiring: EntryFlags);
@@ -718,8 +958,7 @@ begin
     if stage1.event.kind = READ & !next.joined then
       for x: EntryIndex do
         next.unsentSeen[x] := flops[x].valid & (!retiring[x] | FAULT = FAULT_NO_RETIRE_MASK)
-                              & flops[x].kind = WRITEBACK & flops[x].line = line
-                              & flops[x].wbUnsent;
+                              & flops[x].line = line & UnsentWriteback(flops[x]);
       end;
     end;
 
@@ -739,10 +978,17 @@ begin
     match[e].kind := stage1.event.kind;
     match[e].tail := stage1.event.kind != WRITEBACK;
     match[e].homeSeen := false;
-    match[e].wbUnsent := stage1.event.kind = WRITEBACK;
     match[e].holding := false;
     match[e].held := false;
+    match[e].dataSeen := false;
     free[e] := false;
+
+    -- Mark a parked read and a writeback held without its grant with the flops they wait by
+    match[e].unsent := stage1.event.kind = WRITEBACK
+                       | (stage1.event.kind = READ & stage1.event.park & !next.joined
+                          & !AnySet(next.unsentSeen) & FAULT != FAULT_PARKED_READ_UNMARKED);
+    match[e].waiting := (stage1.event.kind = WRITEBACK & stage1.event.park)
+                        | (stage1.event.kind = READ & next.joined);
 
     for x: EntryIndex do
       older[x][e] := x != e & match[x].valid & match[x].kind = match[e].kind
@@ -754,27 +1000,47 @@ begin
     if !isundefined(startRow[e].phase) then
       next.row := startRow[e];
     end;
-    if flops[e].valid then
+    if flops[e].valid & stage1.event.source = UPDATE & !Expected(flops[e], stage1.event.update) then
+      next.event.flagged := true;
+
+    elsif flops[e].valid then
       line := flops[e].line;
 
-      -- Snoop answers and replayed reads look for unsent writebacks of the line
+      -- Snoop answers and replayed or parked reads look for unsent writebacks of the line
       if (flops[e].kind = SNOOP & stage1.event.source = UPDATE)
          | (flops[e].kind = READ & stage1.event.source = REPLAY
-            & FAULT != FAULT_REPLAY_UNHELD) then
+            & FAULT != FAULT_REPLAY_UNHELD)
+         | (flops[e].kind = READ & stage1.event.source = PARKED_READ
+            & FAULT != FAULT_PARKED_READ_UNHELD) then
         for x: EntryIndex do
           next.unsentSeen[x] := flops[x].valid & (!retiring[x] | FAULT = FAULT_NO_RETIRE_MASK)
-                                & flops[x].kind = WRITEBACK & flops[x].line = line
-                                & flops[x].wbUnsent;
+                                & flops[x].line = line & UnsentWriteback(flops[x]);
+        end;
+      end;
+
+      -- Clear the flops of a deferred entry as it leaves S1, and mark parked writeback data
+      switch stage1.event.source
+      case REPLAY:
+        if flops[e].kind = READ then
+          match[e].waiting := false;
+        end;
+      case PARKED_READ:
+        match[e].unsent := false;
+      case HELD_GRANT:
+        match[e].waiting := false;
+      case UPDATE:
+        if stage1.event.update = WB_DATA_IN & stage1.event.park then
+          match[e].dataSeen := true;
         end;
       end;
 
       -- Writeback send events release the held entries of the line once no other
       -- unsent writeback holds them
-      if flops[e].kind = WRITEBACK
+      if flops[e].kind = WRITEBACK & IsSendEvent(stage1.event)
          & !(exists x: EntryIndex do
                x != e & flops[x].valid & (!retiring[x] | FAULT = FAULT_NO_RETIRE_MASK)
                & flops[x].kind = WRITEBACK & flops[x].line = line
-               & flops[x].wbUnsent & flops[x].holding end) then
+               & flops[x].unsent & flops[x].holding end) then
         for x: EntryIndex do
           next.heldSeen[x] := flops[x].valid & (!retiring[x] | FAULT = FAULT_NO_RETIRE_MASK)
                               & flops[x].kind != WRITEBACK & flops[x].line = line
@@ -787,7 +1053,67 @@ end;
 
 -- S0: select
 
-procedure Claim(var event: Event);
+-- Tell a deferred entry by the flops it already has: a parked read is unsent, a writeback
+-- held without its grant is waiting, and a parked send is unsent with its data seen
+function Deferred(flops: Match): boolean;
+begin
+  if !flops.valid then
+    return false;
+  end;
+  if FAULT = FAULT_SEND_BY_UNSENT then
+    return flops.unsent;
+  end;
+  return (flops.kind = READ & flops.unsent)
+         | (flops.kind = WRITEBACK & flops.waiting)
+         | (flops.kind = WRITEBACK & flops.unsent & flops.dataSeen);
+end;
+
+function DeferredSource(e: EntryIndex): Source;
+begin
+  if match[e].kind = READ then
+    return PARKED_READ;
+  elsif (FAULT = FAULT_SEND_BY_UNSENT & !match[e].waiting)
+        | (FAULT != FAULT_SEND_BY_UNSENT & match[e].dataSeen) then
+    return PARKED_SEND;
+  end;
+  return HELD_GRANT;
+end;
+
+-- Any deferred entry may be offered. The offer skips the entry in S1, whose flops change as
+-- it leaves. The offer is a register loaded from the flops of the cycle before, so it never
+-- holds the entry in S2, which became deferred or stopped being so as it left S1.
+function OfferableEntry(e: EntryIndex): boolean;
+begin
+  return Deferred(match[e])
+         & (FAULT = FAULT_OFFER_IN_S1
+            | !(stage1.valid & !isundefined(stage1.event.entry) & stage1.event.entry = e))
+         & !(stage2.valid & stage2.event.entry = e);
+end;
+
+-- Without OFFER_SKIP the offer is empty only while no entry can be offered
+-- A held offer stays on its read, and is empty only while the read cannot be offered
+function Unoffered(): boolean;
+begin
+  if watch then
+    return !OfferableEntry(watched);
+  end;
+  return OFFER_SKIP = 1 | !(exists e: EntryIndex do OfferableEntry(e) end);
+end;
+
+-- Mode 2 offers a parked read and holds the offer on it
+function Offerable(mode: 1..2; offer: EntryIndex): boolean;
+begin
+  if !match[offer].valid then
+    return false;
+  end;
+  if watch then
+    return mode = 1 & offer = watched & OfferableEntry(offer);
+  end;
+  return OfferableEntry(offer) & (mode = 1 | (WATCHDOG = 1 & match[offer].kind = READ));
+end;
+
+-- Decide the claims of an event, or park it where it claims nothing
+procedure Claim(var event: Event; counts: Counts);
 begin
   event.claimEntry := event.source = NEW_SNOOP | event.source = NEW_REQUEST;
   event.claimSnoop := false;
@@ -795,26 +1121,36 @@ begin
   event.claimHome := false;
   event.claimRead := false;
   event.claimReplay := 0;
+  event.park := false;
+  event.flagged := false;
   switch event.source
   case NEW_SNOOP:
     event.claimSnoop := true;
   case NEW_REQUEST:
     if event.kind = WRITEBACK then
-      event.claimResponse := true;
+      event.claimResponse := GrantRoom(counts);
+      event.claimHome := event.claimResponse & FAULT = FAULT_GRANT_KEEPS_PLACE;
     else
-      event.claimHome := true;
-      event.claimRead := true;
+      event.claimRead := ReadRoom(counts);
     end;
+    event.park := !event.claimResponse & !event.claimRead;
   case REPLAY:
-    if event.release | match[event.entry].kind = READ then
+    if event.release then
       event.claimHome := true;
-      event.claimRead := !event.release;
+      event.claimReplay := 1;
+    elsif match[event.entry].kind = READ then
+      event.claimRead := true;
     else
       event.claimSnoop := true;
     end;
-    if event.release then
-      event.claimReplay := 1;
-    end;
+  case PARKED_READ:
+    event.claimRead := true;
+  case PARKED_SEND:
+    event.claimHome := FAULT != FAULT_GRANT_KEEPS_PLACE;
+    event.claimReplay := 2;
+  case HELD_GRANT:
+    event.claimResponse := true;
+    event.claimHome := FAULT = FAULT_GRANT_KEEPS_PLACE;
   case UPDATE:
     switch event.update
     case HOME_DATA_IN:
@@ -824,16 +1160,22 @@ begin
     case WB_CANCEL:
       event.claimReplay := 2;
     case WB_DATA_IN:
-      event.claimHome := true;
-      event.claimReplay := 2;
+      if SendRoom(counts) then
+        event.claimHome := FAULT != FAULT_GRANT_KEEPS_PLACE;
+        event.claimReplay := 2;
+      else
+        event.park := true;
+      end;
     else
-      event.claimHome := true;
+      event.claimHome := FAULT != FAULT_DATA_NO_PLACE | event.update != SNOOP_DATA_IN;
       event.claimReplay := 1;
     end;
   end;
 end;
 
-procedure StageZero(var next: Stage; counts: Counts);
+procedure StageZero(var next: Stage; counts: Counts; offering: boolean; offer: EntryIndex;
+                    offered: Source; straying: boolean; stray: EntryIndex;
+                    strayUpdate: UpdateKind);
 var event: Event;
 var chosen: boolean;
 begin
@@ -847,23 +1189,38 @@ begin
     event.source := NEW_SNOOP;
     event.kind := SNOOP;
     event.line := snoopQueue.item[0].line;
-    Claim(event);
+    Claim(event, counts);
     if Fits(event, counts) then
       Pop(snoopQueue);
       chosen := true;
     end;
   end;
 
-  -- Replay
+  -- Replay. A replayed read yields the read place to a held offer, or a stream of replays
+  -- could pass the held read for good.
   if !chosen & replayQueue.count > 0 then
     undefine event;
     event.source := REPLAY;
     event.entry := replayQueue.item[0].entry;
     event.release := replayQueue.item[0].release;
-    Claim(event);
-    if Fits(event, counts) then
+    Claim(event, counts);
+    if Fits(event, counts) & !(watch & event.claimRead) then
       Pop(replayQueue);
       chosen := true;
+    end;
+  end;
+
+  -- The offered deferred entry, when no replay goes
+  if !chosen & offering then
+    undefine event;
+    event.source := offered;
+    event.entry := offer;
+    Claim(event, counts);
+    if Fits(event, counts) & (event.source != HELD_GRANT | GrantRoom(counts)) then
+      chosen := true;
+      if event.source = HELD_GRANT then
+        CheckGrantLimit(counts);
+      end;
     end;
   end;
 
@@ -873,14 +1230,11 @@ begin
     event.source := UPDATE;
     event.entry := dataInQueue.item[0].entry;
     event.update := dataInQueue.item[0].update;
-    Claim(event);
+    Claim(event, counts);
     if Fits(event, counts) then
       Pop(dataInQueue);
       chosen := true;
-    else
-      cover event.update = WB_DATA_IN
-            & counts.replay + Claims(stage1, REPLAY_PLACE) + Claims(stage2, REPLAY_PLACE) + 2 > REPLAY_SLOTS
-            "writeback data waits for replay room";
+      cover event.park "writeback data parked";
     end;
   end;
   if !chosen & updateQueue.count > 0 then
@@ -888,7 +1242,7 @@ begin
     event.source := UPDATE;
     event.entry := updateQueue.item[0].entry;
     event.update := updateQueue.item[0].update;
-    Claim(event);
+    Claim(event, counts);
     if Fits(event, counts) then
       Pop(updateQueue);
       chosen := true;
@@ -901,9 +1255,28 @@ begin
     event.source := NEW_REQUEST;
     event.kind := requestQueue.item[0].kind;
     event.line := requestQueue.item[0].line;
-    Claim(event);
+    Claim(event, counts);
     if Fits(event, counts) then
       Pop(requestQueue);
+      chosen := true;
+      if event.kind = WRITEBACK & !event.park then
+        CheckGrantLimit(counts);
+      end;
+      -- Three writebacks open to local requests let a queued link line alone hold a grant
+      cover ENTRIES - SNOOP_RESERVE < 3 | WRITEBACKS_OPEN < 3
+            | (event.kind = WRITEBACK & event.park & !counts.sendWaiting)
+            "writeback held by a queued link line alone";
+    end;
+  end;
+
+  -- A stray response goes only where nothing else does, and is lost otherwise
+  if !chosen & straying then
+    undefine event;
+    event.source := UPDATE;
+    event.entry := stray;
+    event.update := strayUpdate;
+    Claim(event, counts);
+    if Fits(event, counts) then
       chosen := true;
     end;
   end;
@@ -916,12 +1289,41 @@ end;
 
 -- Line-data port: a line is two consecutive beats, writes first
 
-procedure PortCycle();
+-- Read the high half of a granted line and free its entry if it has retired
+procedure ReadHigh(var lines: Queue; var ready: boolean);
+var e: EntryIndex;
+begin
+  e := lines.item[0].entry;
+  assert lineData[e][1] "line data read after its entry was freed";
+  readPending[e] := false;
+  readDone[e] := true;
+  Pop(lines);
+  ready := false;
+  if !match[e].valid & !free[e] then
+    FreeEntry(e);
+  end;
+end;
+
+-- Read the low half of a stream's next line into its empty buffer
+procedure ReadLow(lines: Queue; var ready: boolean);
+var e: EntryIndex;
+begin
+  e := lines.item[0].entry;
+  assert lineData[e][0] "line data read after its entry was freed";
+  ready := true;
+end;
+
+procedure PortCycle(linkGrant: boolean; meshGrant: boolean);
 var item: Item;
 var e: EntryIndex;
 begin
-  switch port.op
-  case PORT_WRITE_HIGH:
+  -- The high half of a granted line goes first, and the crossbar grants one stream a cycle
+  if linkGrant & linkReady then
+    ReadHigh(linkLines, linkReady);
+  elsif meshGrant & meshReady then
+    ReadHigh(meshLines, meshReady);
+
+  elsif port.op = PORT_WRITE_HIGH then
     e := buffer.item[0].entry;
     lineData[e][1] := true;
     undefine item;
@@ -932,37 +1334,37 @@ begin
     undefine port;
     port.op := PORT_IDLE;
 
-  case PORT_READ_HIGH:
-    e := port.entry;
-    assert lineData[e][1] "line data read after its entry was freed";
-    readPending[e] := false;
-    readDone[e] := true;
-    if !match[e].valid & !free[e] then
-      FreeEntry(e);
-    end;
-    undefine port;
-    port.op := PORT_IDLE;
+  elsif buffer.count > 0 & dataInQueue.count < DATA_IN_DEPTH then
+    e := buffer.item[0].entry;
+    assert !readPending[e] "line data overwritten before it was read";
+    lineData[e][0] := true;
+    port.op := PORT_WRITE_HIGH;
 
-  case PORT_IDLE:
-    if buffer.count > 0 & dataInQueue.count < DATA_IN_DEPTH then
-      e := buffer.item[0].entry;
-      assert !readPending[e] "line data overwritten before it was read";
-      lineData[e][0] := true;
-      port.op := PORT_WRITE_HIGH;
-    elsif readQueue.count > 0 then
-      e := readQueue.item[0].entry;
-      assert lineData[e][0] "line data read after its entry was freed";
-      port.op := PORT_READ_HIGH;
-      port.entry := e;
-      Pop(readQueue);
-    end;
+  elsif linkLines.count > 0 & !linkReady then
+    ReadLow(linkLines, linkReady);
+  elsif meshLines.count > 0 & !meshReady then
+    ReadLow(meshLines, meshReady);
   end;
 end;
 
 -- Environment: take output messages
 
-function TotalSnoopsOpen(): 0..2*SNOOPS_PER_LINE;
-var count: 0..2*SNOOPS_PER_LINE;
+-- Count the open entries of a kind, and the request waiting to enter
+function Open(kind: Kind): 0..ENTRIES+1;
+var count: 0..ENTRIES+1;
+begin
+  count := 0;
+  for e: EntryIndex do
+    if match[e].valid & match[e].kind = kind then count := count + 1; end;
+  end;
+  if stage1.valid & stage1.event.claimEntry & stage1.event.kind = kind then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function TotalSnoopsOpen(): 0..LINES*SNOOPS_PER_LINE;
+var count: 0..LINES*SNOOPS_PER_LINE;
 begin
   count := 0;
   for l: Line do count := count + snoopsOpen[l]; end;
@@ -985,11 +1387,87 @@ end;
 function Useful(drains: 0..CREDIT_CHOICES): boolean;
 begin
   if CREDIT_CHOICES = 1 then
-    return drains = 0 | snoopOut.count + responseOut.count + homeOut.count > 0;
+    return drains = 0 | snoopOut.count + responseOut.count + homeOut.count > 0
+           | (LINE_GRANT_WAIT = 1 & (meshReady | linkReady));
   end;
   return (!Returned(drains, 0) | snoopOut.count > 0)
-         & (!Returned(drains, 1) | responseOut.count > 0)
-         & (!Returned(drains, 2) | homeOut.count > 0);
+         & (!Returned(drains, 1) | responseOut.count > 0 | (LINE_GRANT_WAIT = 1 & meshReady))
+         & (!Returned(drains, 2) | homeOut.count > 0 | (LINE_GRANT_WAIT = 1 & linkReady));
+end;
+
+procedure Remove(var queue: Queue; position: 0..QUEUE_DEPTH-1);
+begin
+  for i: 0..QUEUE_DEPTH-2 do
+    if i >= position & i + 1 < queue.count then
+      queue.item[i] := queue.item[i + 1];
+    end;
+  end;
+  queue.count := queue.count - 1;
+  undefine queue.item[queue.count];
+end;
+
+function IsRead(item: Item): boolean;
+begin
+  return item.op = HOME_READ;
+end;
+
+-- Return true when no older message of the item's line is still queued
+function FirstOfLine(position: 0..QUEUE_DEPTH-1): boolean;
+begin
+  return !(exists i: 0..QUEUE_DEPTH-1 do
+             i < position & homeOut.item[i].line = homeOut.item[position].line end);
+end;
+
+procedure HomeTakes(position: 0..QUEUE_DEPTH-1);
+var item: Item;
+begin
+  assert FirstOfLine(position) "HOM message reached the home ahead of an older one of its line";
+  item := homeOut.item[position];
+  Remove(homeOut, position);
+  switch item.op
+  case HOME_READ: owes[item.entry] := HOME_DATA;
+  case HOME_WB: owes[item.entry] := CMP_AFTER_DATA;
+  case HOME_RESPONSE: snoopsOpen[item.line] := snoopsOpen[item.line] - 1;
+  case HOME_ACK: window[item.line] := false;
+  end;
+end;
+
+-- The link takes the oldest read and the oldest other message, each once no older message
+-- of its line is queued. Both places are returned together.
+procedure DrainHome();
+var read: 0..QUEUE_DEPTH;
+var other: 0..QUEUE_DEPTH;
+var readFirst: boolean;
+begin
+  read := QUEUE_DEPTH;
+  other := QUEUE_DEPTH;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < homeOut.count then
+      if IsRead(homeOut.item[i]) & read = QUEUE_DEPTH then read := i; end;
+      if !IsRead(homeOut.item[i]) & other = QUEUE_DEPTH then other := i; end;
+    end;
+  end;
+
+  if read < QUEUE_DEPTH & FAULT != FAULT_LINK_UNORDERED & !FirstOfLine(read) then
+    read := QUEUE_DEPTH;
+  end;
+  if other < QUEUE_DEPTH & !FirstOfLine(other) then
+    other := QUEUE_DEPTH;
+  end;
+
+  -- Take the older first, so the later position is still right
+  readFirst := read < other | FAULT = FAULT_LINK_UNORDERED;
+  if readFirst & read < QUEUE_DEPTH then
+    HomeTakes(read);
+    if other < QUEUE_DEPTH & other > read then other := other - 1; end;
+  end;
+  if other < QUEUE_DEPTH then
+    HomeTakes(other);
+    if read < QUEUE_DEPTH & read > other then read := read - 1; end;
+  end;
+  if !readFirst & read < QUEUE_DEPTH then
+    HomeTakes(read);
+  end;
 end;
 
 procedure Drain(drains: 0..CREDIT_CHOICES);
@@ -1010,22 +1488,17 @@ begin
     end;
   end;
 
-  if Returned(drains, 2) & homeOut.count > 0 then
-    item := homeOut.item[0];
-    Pop(homeOut);
-    switch item.op
-    case HOME_READ: owes[item.entry] := HOME_DATA;
-    case HOME_WB: owes[item.entry] := CMP_AFTER_DATA;
-    case HOME_RESPONSE: snoopsOpen[item.line] := snoopsOpen[item.line] - 1;
-    case HOME_ACK: window[item.line] := false;
-    end;
+  if Returned(drains, 2) then
+    DrainHome();
   end;
 end;
 
 -- One clock cycle
 
-procedure Cycle(drains: 0..CREDIT_CHOICES);
+procedure Cycle(drains: 0..CREDIT_CHOICES; choice: Choice);
 var startMatch: MatchTable;
+var offering: boolean;
+var offered: Source;
 var startRow: RowTable;
 var startFree: EntryFlags;
 var retiring: EntryFlags;
@@ -1038,15 +1511,38 @@ var counts: Counts;
 begin
   Drain(drains);
 
+  -- Decode the offer from the flops at the start of the cycle
+  if choice.mode = 2 then
+    watch := true;
+    watched := choice.offer;
+  end;
+  offering := choice.mode != 0;
+  if offering then
+    offered := DeferredSource(choice.offer);
+  else
+    undefine offered;
+  end;
+
   startMatch := match;
   startRow := row;
   startFree := free;
   counts.free := FreeCount();
   counts.snoop := snoopOut.count;
   counts.response := responseOut.count;
-  counts.home := homeOut.count;
+  counts.home := OthersOut();
+  if FAULT = FAULT_GRANT_KEEPS_PLACE then
+    counts.home := counts.home + GrantedUnsent();
+  end;
   counts.reads := ReadsOut();
   counts.replay := replayQueue.count;
+  counts.sendWaiting := exists e: EntryIndex do
+                         match[e].valid & match[e].kind = WRITEBACK
+                         & match[e].unsent & match[e].dataSeen
+                         & !(stage2.valid & stage2.event.source = PARKED_SEND
+                             & stage2.event.entry = e) end;
+  counts.linkLines := linkLines.count;
+  counts.unsent := grantCount;
+  counts.grantedUnsent := GrantedUnsent();
   for e: EntryIndex do retiring[e] := false; end;
 
   -- S2, or the second cycle of a join
@@ -1093,15 +1589,42 @@ begin
 
   -- S0 issues into an empty S1
   if !hold & !nextStage1.valid then
-    StageZero(nextStage1, counts);
+    StageZero(nextStage1, counts, offering, choice.offer, offered, choice.straying, choice.stray,
+              choice.strayUpdate);
   end;
 
-  PortCycle();
+  -- Release the held offer once its read leaves the park
+  if watch & nextStage1.valid & nextStage1.event.source = PARKED_READ
+     & nextStage1.event.entry = watched then
+    watch := false;
+    undefine watched;
+  end;
+
+  PortCycle(LINE_GRANT_WAIT = 0 | Returned(drains, 2), LINE_GRANT_WAIT = 0 | Returned(drains, 1));
 
   stage1 := nextStage1;
   stage2 := nextStage2;
   if !stage1.valid then undefine stage1; stage1.valid := false; end;
   if !stage2.valid then undefine stage2; stage2.valid := false; end;
+end;
+
+-- A response that its entry does not expect, sent only while the entry is in none of S1 and
+-- S2, so that its phase is still the same when the response reaches S2
+function StrayFits(e: EntryIndex; update: UpdateKind): boolean;
+begin
+  if !match[e].valid | isundefined(row[e].phase)
+     | (stage1.valid & !isundefined(stage1.event.entry) & stage1.event.entry = e)
+     | (stage2.valid & stage2.event.entry = e) then
+    return false;
+  end;
+  switch update
+  case HOME_DATA_IN:
+    return row[e].phase = READ_CHAINED | row[e].phase = READ_HELD | row[e].phase = READ_PARKED;
+  case WB_DATA_IN, WB_CANCEL:
+    return row[e].phase = WB_WAITING;
+  else
+    return false;
+  end;
 end;
 
 -- Initial state
@@ -1136,7 +1659,13 @@ begin
   Empty(responseOut);
   Empty(homeOut);
   Empty(buffer);
-  Empty(readQueue);
+  Empty(meshLines);
+  Empty(linkLines);
+  grantCount := 0;
+  watch := false;
+  undefine watched;
+  meshReady := false;
+  linkReady := false;
   undefine port;
   port.op := PORT_IDLE;
   for l: Line do
@@ -1147,123 +1676,306 @@ end;
 
 -- Cycles with what arrives in them
 
+function NoOffer(): Choice;
+var choice: Choice;
+begin
+  undefine choice;
+  choice.mode := 0;
+  choice.straying := false;
+  return choice;
+end;
+
+function OfferTo(mode: 1..2; offer: EntryIndex): Choice;
+var choice: Choice;
+begin
+  undefine choice;
+  choice.mode := mode;
+  choice.offer := offer;
+  choice.straying := false;
+  return choice;
+end;
+
+function SnoopCanArrive(l: Line): boolean;
+begin
+  return snoopQueue.count < SNOOP_QUEUE_DEPTH & !window[l]
+         & snoopsOpen[l] < SNOOPS_PER_LINE & TotalSnoopsOpen() < SNOOPS_OPEN;
+end;
+
+procedure SnoopArrives(drains: 0..CREDIT_CHOICES; choice: Choice; l: Line);
+var item: Item;
+begin
+  Cycle(drains, choice);
+  undefine item;
+  item.line := l;
+  Push(snoopQueue, SNOOP_QUEUE_DEPTH, item);
+  snoopsOpen[l] := snoopsOpen[l] + 1;
+end;
+
+function RequestCanArrive(k: Kind): boolean;
+begin
+  return k != SNOOP & requestQueue.count < REQUEST_QUEUE_DEPTH
+         & (k != WRITEBACK | Open(WRITEBACK) < WRITEBACKS_OPEN)
+         & (k != READ | Open(READ) < READS_OPEN);
+end;
+
+procedure RequestArrives(drains: 0..CREDIT_CHOICES; choice: Choice; k: Kind; l: Line);
+var item: Item;
+begin
+  Cycle(drains, choice);
+  undefine item;
+  item.kind := k;
+  item.line := l;
+  Push(requestQueue, REQUEST_QUEUE_DEPTH, item);
+end;
+
+-- Arrivals by kind: line data, header updates and stray responses
+function DataKind(d: 0..2): UpdateKind;
+begin
+  switch d
+  case 0: return HOME_DATA_IN;
+  case 1: return WB_DATA_IN;
+  else return SNOOP_DATA_IN;
+  end;
+end;
+
+function UpdateKindOf(v: 0..4): UpdateKind;
+begin
+  switch v
+  case 0: return WB_CANCEL;
+  case 1: return SNOOP_CLEAN;
+  case 2: return SNOOP_DIRTY;
+  case 3: return ACK;
+  else return WB_CMP;
+  end;
+end;
+
+function StrayKind(v: 0..2): UpdateKind;
+begin
+  switch v
+  case 0: return HOME_DATA_IN;
+  case 1: return WB_DATA_IN;
+  else return WB_CANCEL;
+  end;
+end;
+
+function DataCanArrive(e: EntryIndex; update: UpdateKind): boolean;
+begin
+  if buffer.count > 0 then
+    return false;
+  end;
+  switch update
+  case HOME_DATA_IN:
+    return owes[e] = HOME_DATA & snoopsOpen[match[e].line] = 0;
+  case WB_DATA_IN:
+    return owes[e] = WB_DATA_OR_CANCEL;
+  case SNOOP_DATA_IN:
+    return owes[e] = SNOOP_ANSWER | owes[e] = SNOOP_DATA_OWED;
+  else
+    return false;
+  end;
+end;
+
+procedure DataArrives(drains: 0..CREDIT_CHOICES; choice: Choice; e: EntryIndex;
+                      update: UpdateKind);
+var item: Item;
+begin
+  switch update
+  case HOME_DATA_IN:
+    window[match[e].line] := true;
+    owes[e] := OWES_NOTHING;
+  case WB_DATA_IN:
+    owes[e] := OWES_NOTHING;
+  else
+    owes[e] := (owes[e] = SNOOP_ANSWER ? SNOOP_HEADER_OWED : OWES_NOTHING);
+  end;
+  undefine item;
+  item.entry := e;
+  item.update := update;
+  Cycle(drains, choice);
+  Push(buffer, 1, item);
+end;
+
+function UpdateCanArrive(e: EntryIndex; u: UpdateKind): boolean;
+begin
+  return updateQueue.count < UPDATE_QUEUE_DEPTH
+         & ((u = WB_CANCEL & owes[e] = WB_DATA_OR_CANCEL)
+            | (u = SNOOP_CLEAN & owes[e] = SNOOP_ANSWER)
+            | (u = SNOOP_DIRTY & (owes[e] = SNOOP_ANSWER | owes[e] = SNOOP_HEADER_OWED))
+            | (u = ACK & owes[e] = ACK_AFTER_DATA & readDone[e])
+            | (u = WB_CMP & owes[e] = CMP_AFTER_DATA & readDone[e]));
+end;
+
+procedure UpdateArrives(drains: 0..CREDIT_CHOICES; choice: Choice; e: EntryIndex;
+                        u: UpdateKind);
+var item: Item;
+begin
+  if u = SNOOP_DIRTY & owes[e] = SNOOP_ANSWER then
+    owes[e] := SNOOP_DATA_OWED;
+  else
+    owes[e] := OWES_NOTHING;
+  end;
+  undefine item;
+  item.entry := e;
+  item.update := u;
+  Cycle(drains, choice);
+  Push(updateQueue, UPDATE_QUEUE_DEPTH, item);
+end;
+
+-- The stray response is taken by S0 in this cycle or not at all
+procedure StrayArrives(drains: 0..CREDIT_CHOICES; choice: Choice; e: EntryIndex;
+                       u: UpdateKind);
+var stray: Choice;
+begin
+  stray := choice;
+  stray.straying := true;
+  stray.stray := e;
+  stray.strayUpdate := u;
+  Cycle(drains, stray);
+end;
+
+-- The same arrivals follow twice, for a cycle without an offer and for each offer, so that a
+-- cycle without an offer is not repeated for every entry
+
 ruleset drains: 0..CREDIT_CHOICES do
   alias
-    drainable: Useful(drains)
+    unoffered: Useful(drains) & Unoffered()
   do
 
   rule "cycle"
-    drainable
+    unoffered
   ==>
   begin
-    Cycle(drains);
+    Cycle(drains, NoOffer());
   end;
 
   ruleset l: Line do
-
     rule "cycle, snoop arrives"
-      drainable
-      & snoopQueue.count < SNOOP_QUEUE_DEPTH & !window[l]
-      & snoopsOpen[l] < SNOOPS_PER_LINE & TotalSnoopsOpen() < SNOOPS_OPEN
+      unoffered & SnoopCanArrive(l)
     ==>
-    var item: Item;
     begin
-      Cycle(drains);
-      undefine item;
-      item.line := l;
-      Push(snoopQueue, SNOOP_QUEUE_DEPTH, item);
-      snoopsOpen[l] := snoopsOpen[l] + 1;
+      SnoopArrives(drains, NoOffer(), l);
     end;
 
     ruleset k: Kind do
       rule "cycle, local request arrives"
-        drainable & k != SNOOP & requestQueue.count < REQUEST_QUEUE_DEPTH
+        unoffered & RequestCanArrive(k)
       ==>
-      var item: Item;
       begin
-        Cycle(drains);
-        undefine item;
-        item.kind := k;
-        item.line := l;
-        Push(requestQueue, REQUEST_QUEUE_DEPTH, item);
+        RequestArrives(drains, NoOffer(), k, l);
       end;
     end;
-
   end;
 
   ruleset e: EntryIndex do
-
-    rule "cycle, home data arrives"
-      drainable & owes[e] = HOME_DATA & buffer.count = 0 & snoopsOpen[match[e].line] = 0
-    ==>
-    var item: Item;
-    begin
-      window[match[e].line] := true;
-      owes[e] := OWES_NOTHING;
-      undefine item;
-      item.entry := e;
-      item.update := HOME_DATA_IN;
-      Cycle(drains);
-      Push(buffer, 1, item);
-    end;
-
-    rule "cycle, writeback data arrives"
-      drainable & owes[e] = WB_DATA_OR_CANCEL & buffer.count = 0
-    ==>
-    var item: Item;
-    begin
-      owes[e] := OWES_NOTHING;
-      undefine item;
-      item.entry := e;
-      item.update := WB_DATA_IN;
-      Cycle(drains);
-      Push(buffer, 1, item);
-    end;
-
-    rule "cycle, snoop data arrives"
-      drainable & (owes[e] = SNOOP_ANSWER | owes[e] = SNOOP_DATA_OWED) & buffer.count = 0
-    ==>
-    var item: Item;
-    begin
-      owes[e] := (owes[e] = SNOOP_ANSWER ? SNOOP_HEADER_OWED : OWES_NOTHING);
-      undefine item;
-      item.entry := e;
-      item.update := SNOOP_DATA_IN;
-      Cycle(drains);
-      Push(buffer, 1, item);
-    end;
-
-    ruleset u: UpdateKind do
-      rule "cycle, update arrives"
-        drainable & updateQueue.count < UPDATE_QUEUE_DEPTH
-        & ((u = WB_CANCEL & owes[e] = WB_DATA_OR_CANCEL)
-           | (u = SNOOP_CLEAN & owes[e] = SNOOP_ANSWER)
-           | (u = SNOOP_DIRTY & (owes[e] = SNOOP_ANSWER | owes[e] = SNOOP_HEADER_OWED))
-           | (u = ACK & owes[e] = ACK_AFTER_DATA & readDone[e])
-           | (u = WB_CMP & owes[e] = CMP_AFTER_DATA & readDone[e]))
+    ruleset d: 0..2 do
+      rule "cycle, line data arrives"
+        unoffered & DataCanArrive(e, DataKind(d))
       ==>
-      var item: Item;
       begin
-        if u = SNOOP_DIRTY & owes[e] = SNOOP_ANSWER then
-          owes[e] := SNOOP_DATA_OWED;
-        else
-          owes[e] := OWES_NOTHING;
-        end;
-        undefine item;
-        item.entry := e;
-        item.update := u;
-        Cycle(drains);
-        Push(updateQueue, UPDATE_QUEUE_DEPTH, item);
+        DataArrives(drains, NoOffer(), e, DataKind(d));
       end;
     end;
 
+    ruleset v: 0..4 do
+      rule "cycle, update arrives"
+        unoffered & UpdateCanArrive(e, UpdateKindOf(v))
+      ==>
+      begin
+        UpdateArrives(drains, NoOffer(), e, UpdateKindOf(v));
+      end;
+    end;
+
+    ruleset v: 0..2 do
+      rule "cycle, stray response arrives"
+        unoffered & STRAY_RESPONSES = 1 & StrayFits(e, StrayKind(v))
+      ==>
+      begin
+        StrayArrives(drains, NoOffer(), e, StrayKind(v));
+      end;
+    end;
   end;
 
+  end;
 end;
 
+ruleset drains: 0..CREDIT_CHOICES do
+ruleset mode: 1..1+WATCHDOG do
+ruleset offer: EntryIndex do
+  alias
+    offered: Useful(drains) & Offerable(mode, offer)
+  do
+
+  rule "cycle"
+    offered
+  ==>
+  begin
+    Cycle(drains, OfferTo(mode, offer));
+  end;
+
+  ruleset l: Line do
+    rule "cycle, snoop arrives"
+      offered & SnoopCanArrive(l)
+    ==>
+    begin
+      SnoopArrives(drains, OfferTo(mode, offer), l);
+    end;
+
+    ruleset k: Kind do
+      rule "cycle, local request arrives"
+        offered & RequestCanArrive(k)
+      ==>
+      begin
+        RequestArrives(drains, OfferTo(mode, offer), k, l);
+      end;
+    end;
+  end;
+
+  ruleset e: EntryIndex do
+    ruleset d: 0..2 do
+      rule "cycle, line data arrives"
+        offered & DataCanArrive(e, DataKind(d))
+      ==>
+      begin
+        DataArrives(drains, OfferTo(mode, offer), e, DataKind(d));
+      end;
+    end;
+
+    ruleset v: 0..4 do
+      rule "cycle, update arrives"
+        offered & UpdateCanArrive(e, UpdateKindOf(v))
+      ==>
+      begin
+        UpdateArrives(drains, OfferTo(mode, offer), e, UpdateKindOf(v));
+      end;
+    end;
+
+    ruleset v: 0..2 do
+      rule "cycle, stray response arrives"
+        offered & STRAY_RESPONSES = 1 & StrayFits(e, StrayKind(v))
+      ==>
+      begin
+        StrayArrives(drains, OfferTo(mode, offer), e, StrayKind(v));
+      end;
+    end;
+  end;
+
+  end;
+end;
+end;
 end;
 
 -- Chains
+
+function PhaseIs(e: EntryIndex; phase: Phase): boolean;
+begin
+  return match[e].valid & !isundefined(row[e].phase) & row[e].phase = phase;
+end;
+
+function Waits(e: EntryIndex; source: Source): boolean;
+begin
+  return (stage1.valid & stage1.event.source = source & stage1.event.entry = e)
+         | (stage2.valid & stage2.event.source = source & stage2.event.entry = e);
+end;
 
 invariant "one sent read per line"
   forall l: Line do
@@ -1300,10 +2012,17 @@ invariant "no held entry is orphaned"
     ((match[e].held
       & exists w: EntryIndex do
           match[w].valid & match[w].kind = WRITEBACK & match[w].line = match[e].line
-          & match[w].wbUnsent & match[w].holding end)
+          & match[w].unsent & match[w].holding end)
      | InQueue(replayQueue, e)
      | (stage1.valid & stage1.event.source = REPLAY & stage1.event.entry = e)
      | (stage2.valid & stage2.event.source = REPLAY & stage2.event.entry = e))
+  end;
+
+invariant "no deferred entry is orphaned"
+  forall e: EntryIndex do
+    (PhaseIs(e, READ_PARKED) -> match[e].unsent | Waits(e, PARKED_READ))
+    & (PhaseIs(e, WB_PARKED) -> (match[e].unsent & match[e].dataSeen) | Waits(e, PARKED_SEND))
+    & (PhaseIs(e, WB_WAITING) -> match[e].waiting | Waits(e, HELD_GRANT))
   end;
 
 invariant "a free entry has no line-data read outstanding"
@@ -1319,8 +2038,10 @@ liveness "the bank drains"
 
 -- Cases that must be reached
 
+-- A join needs two reads or two snoops of one line
 cover "join followed at once by an update to the old tail"
-  join.valid & stage1.valid & stage1.event.source = UPDATE
+  (READS_OPEN < 2 & SNOOPS_PER_LINE < 2)
+  | join.valid & stage1.valid & stage1.event.source = UPDATE
   & stage1.event.entry = join.tail;
 
 cover "held read"
@@ -1348,7 +2069,7 @@ cover "held read and held snoop response of one line"
       & match[r].line = match[s].line end end;
 
 cover "snoop takes the reserve behind two reads of its line"
-  SNOOPS_OPEN = 0
+  SNOOPS_OPEN = 0 | READS_OPEN < 2
   | exists s: EntryIndex do
       match[s].valid & match[s].kind = SNOOP
       & forall x: EntryIndex do x = s | (match[x].valid & match[x].kind = READ
@@ -1357,12 +2078,68 @@ cover "snoop takes the reserve behind two reads of its line"
 
 -- The read limit binds only with more home slots than read slots, so a run
 -- with HOME_SLOTS at HOME_READ_SLOTS counts these two as reached
-cover "read waits at the read limit with a home slot free"
-  HOME_SLOTS <= HOME_READ_SLOTS
-  | (homeOut.count < HOME_SLOTS & ReadsOut() = HOME_READ_SLOTS
-     & requestQueue.count > 0 & requestQueue.item[0].kind = READ);
+-- A read parks only behind a read of another line
+cover "read parked while a non-read place is free"
+  LINES = 1 | READS_OPEN < 2
+  | OthersOut() < OTHER_SLOTS
+  & exists e: EntryIndex do match[e].valid & PhaseIs(e, READ_PARKED) end;
 
 cover "writeback or snoop response sent behind a read"
   HOME_SLOTS <= HOME_READ_SLOTS
   | (homeOut.count > 1 & homeOut.item[0].op = HOME_READ
      & (homeOut.item[1].op = HOME_WB | homeOut.item[1].op = HOME_RESPONSE));
+
+-- A writeback is held only behind another one
+cover "writeback held without a grant"
+  WRITEBACKS_OPEN < 2
+  | exists e: EntryIndex do PhaseIs(e, WB_WAITING) end;
+
+-- The link line is a dirty snoop response's, since two open entries are taken by writebacks
+cover "writeback held while a link line waits and no send is parked"
+  SNOOPS_OPEN = 0 | WRITEBACKS_OPEN < 2
+  | (linkLines.count > 0
+     & !(exists w: EntryIndex do PhaseIs(w, WB_PARKED) end)
+     & exists e: EntryIndex do PhaseIs(e, WB_WAITING) end);
+
+cover "deferred entry leaves while another waits"
+  WRITEBACKS_OPEN < 2
+  | stage1.valid
+  & (stage1.event.source = PARKED_READ | stage1.event.source = PARKED_SEND
+     | stage1.event.source = HELD_GRANT)
+  & exists e: EntryIndex do e != stage1.event.entry & Deferred(match[e]) end;
+
+cover "read held by a parked writeback"
+  exists r: EntryIndex do exists w: EntryIndex do
+    PhaseIs(r, READ_HELD) & PhaseIs(w, WB_PARKED) & match[r].line = match[w].line end end;
+
+-- A parked read needs two lines and two reads, and a held grant two open writebacks
+cover "read data flagged for a parked read"
+  STRAY_RESPONSES = 0 | LINES = 1 | READS_OPEN < 2
+  | (stage2.valid & stage2.event.flagged & stage2.event.update = HOME_DATA_IN
+     & PhaseIs(stage2.event.entry, READ_PARKED));
+
+cover "read data flagged for a released read"
+  STRAY_RESPONSES = 0
+  | (stage2.valid & stage2.event.flagged & stage2.event.update = HOME_DATA_IN
+     & PhaseIs(stage2.event.entry, READ_HELD) & !match[stage2.event.entry].held);
+
+cover "writeback data or cancel flagged for a held grant"
+  STRAY_RESPONSES = 0 | WRITEBACKS_OPEN < 2
+  | (stage2.valid & stage2.event.flagged & PhaseIs(stage2.event.entry, WB_WAITING));
+
+-- Three reads of one line need three entries open to local requests
+cover "chain of three reads"
+  READS_OPEN < 3 | ENTRIES - SNOOP_RESERVE < 3
+  | exists a: EntryIndex do exists b: EntryIndex do exists c: EntryIndex do
+      a != b & b != c & a != c
+      & match[a].valid & match[a].kind = READ
+      & match[b].valid & match[b].kind = READ & match[b].line = match[a].line
+      & match[c].valid & match[c].kind = READ & match[c].line = match[a].line end end end;
+
+cover "offer held on a parked read"
+  WATCHDOG = 0 | LINES = 1 | READS_OPEN < 2 | watch;
+
+-- Another entry can wait beside a parked read only with three entries open to local requests
+cover "offer held on a parked read while another entry waits"
+  WATCHDOG = 0 | LINES = 1 | READS_OPEN < 2 | ENTRIES - SNOOP_RESERVE < 3
+  | (watch & exists e: EntryIndex do e != watched & Deferred(match[e]) end);

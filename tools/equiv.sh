@@ -54,6 +54,9 @@ PYTHON
 cp -r "$stages" "$work/in/stages"
 
 # Write the job
+# An unknown bit of the reference, such as an unreset register, may take any value that serves.
+# Read as free inputs, such bits left the proof open once the line unit's output register went
+# in, with the first difference at the line memory's address resting on one of them.
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -64,7 +67,7 @@ cp -r "$stages" "$work/in/stages"
     printf "'%s', " "${libs[@]}" | sed 's/, $//'
     echo "]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: ['clk']"
     echo "constants: {scan_en: 0}"

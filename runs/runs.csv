@@ -40,3 +40,8 @@ throughput-7,2026-12-21,cpa_bank,global_route,0.0613,0.000,0.0087,43,,3103,17074
 throughput-7,2026-12-21,cpa_top,synthesis,,,,,,,51118,,a5a0ac7,prototype P2 synthesized against its bank's global-route view: 51118 cells against 45255 and the size check's 48000; not adopted
 route-overflow-3,2026-12-21,cpa_bank,global_route,0.0276,0.000,0.0085,1,,,,,a5a0ac7,B5 read from the final congestion tables; seeds 1 2 3 4: 1 0 0 1; the earlier record's 1 1 1 1 read the router's last iteration line; not adopted
 route-overflow-3,2026-12-21,cpa_bank,global_route,0.0048,0.000,0.0079,1,,,,,a5a0ac7,K3: early line-SRAM clock through an isolation buffer off the trunk; seeds 1 2 3 4: 1 1 0 0; skew 25 to 42 ps against B5's 40 to 52; not adopted
+throughput-9,2026-12-21,cpa_bank,synthesis,,,,,,1984,11838,,b3aaff8,V21: V17 with the rule fixes a watch for parked reads and a sliced output select; all six workload goals on seeds 1 to 8; 72 um2 over the floorplan check; not adopted
+throughput-9,2026-12-22,cpa_bank,synthesis,,,,,,1888,11201,55.3,b3aaff8,V22: V21 with an output register and seven area changes that keep every port's behaviour; figures unchanged
+throughput-9,2026-12-22,cpa_top,synthesis,,,,,,,47094,,3a3fe0f,adopted line-rate design with the review's offer fix (R5-1 R5-2); 47094 cells against the size check's 48000
+signoff-4,2026-12-22,cpa_bank,global_route,0.0419,0.000,0.0073,20,,,13851,,3a3fe0f,make gds at eight threads (four gave the same); before the offer fix 29 tracks
+signoff-4,2026-12-22,cpa_bank,final,0.0483,0.000,0.0052,20,0,2432,13851,55.4,ddadcfa,whole sign-off with --record: SIGNOFF PASS (third run; the first two failed on the bench reaching inside the design and on mutants 25 of 30); hold cells 4.36%; IR 0.37/0.35%

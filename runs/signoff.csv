@@ -1,16 +1,16 @@
 name,figure,value
-cpa_bank,cell_area_um2,2428.4
+cpa_bank,cell_area_um2,2432.09
 cpa_bank,core_area_um2,5262.8
 cpa_bank,die_area_um2,5582.86
 cpa_bank,excepted_endpoints,2
 cpa_bank,exceptions,3
-cpa_bank,hold_slack_ns,0.008184
+cpa_bank,hold_slack_ns,0.005195
 cpa_bank,period_ns,1.111
-cpa_bank,power_mw,15.1182
-cpa_bank,setup_slack_ns,0.029259
-cpa_bank,synth_cells,11342
-cpa_bank,timed_endpoints,16474
-cpa_bank,wire_length_um,102651
+cpa_bank,power_mw,15.9951
+cpa_bank,setup_slack_ns,0.048309
+cpa_bank,synth_cells,11199
+cpa_bank,timed_endpoints,16278
+cpa_bank,wire_length_um,105018
 cpa_top,bench_cycles_per_1000_txn,780
 cpa_top,bench_cycles_per_1000_txn_stride,780
 cpa_top,bench_link_rx_cycles_per_100_lines,313

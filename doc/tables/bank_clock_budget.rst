@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/release-1.0/cpa_bank_clock_budget.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_bank_clock_budget.csv. Run make doc-tables to refresh.
 
-.. list-table:: Clock budget of every ``cpa_bank`` instance (release-1.0)
+.. list-table:: Clock budget of every ``cpa_bank`` instance (signoff-4)
    :header-rows: 1
 
    * - corner

@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/release-1.0/cpa_bank_port_budget.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_bank_port_budget.csv. Run make doc-tables to refresh.
 
-.. list-table:: Port budgets of ``cpa_bank`` (release-1.0)
+.. list-table:: Port budgets of ``cpa_bank`` (signoff-4)
    :header-rows: 1
    :widths: 8 8 50 6 8 10 10
 
@@ -11,6 +11,13 @@
      - layers
      - max delay (ps)
      - min delay (ps)
+   * - hom
+     - input
+     - ``hom_read_credit``
+     - 1
+     - M5
+     - 778
+     - 0
    * - msg
      - input
      - ``msg_credit[3:0]``
@@ -22,7 +29,7 @@
      - input
      - ``rdat_grant[1:0]``
      - 2
-     - M3
+     - M3 M5
      - 778
      - 0
    * - req
@@ -106,7 +113,7 @@
      - output
      - ``snp_credit``
      - 1
-     - M3
+     - M5
      - 778
      - 0
    * - upd
@@ -120,7 +127,7 @@
      - output
      - ``wdat_credit``
      - 1
-     - M5
+     - M3
      - 778
      - 0
    * - clk

@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/release-1.0/cpa_top_boundary_timing.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_top_boundary_timing.csv. Run make doc-tables to refresh.
 
-.. list-table:: Worst slack across each bank boundary, func mode (release-1.0)
+.. list-table:: Worst slack across each bank boundary, func mode (signoff-4)
    :header-rows: 1
 
    * - instance
@@ -11,102 +11,102 @@
      - hold FF (ps)
    * - ``u_bank0``
      - top to bank
-     - +122.1
-     - +114.9
-     - +271.7
-     - +50.6
+     - +114.1
+     - +153.6
+     - +281.1
+     - +68.5
    * - ``u_bank0``
      - bank to top
-     - +95.4
+     - +67.1
+     - +101.0
+     - +300.5
+     - +49.2
+   * - ``u_bank1``
+     - top to bank
+     - +115.0
      - +109.0
-     - +359.5
-     - +54.1
-   * - ``u_bank1``
-     - top to bank
-     - +135.2
-     - +126.5
-     - +284.8
-     - +53.6
+     - +304.3
+     - +50.8
    * - ``u_bank1``
      - bank to top
-     - +129.1
-     - +79.7
-     - +336.9
-     - +35.3
+     - +74.6
+     - +65.4
+     - +304.3
+     - +27.3
    * - ``u_bank2``
      - top to bank
-     - +158.8
-     - +115.9
-     - +309.9
-     - +54.8
+     - +154.2
+     - +123.2
+     - +285.8
+     - +64.6
    * - ``u_bank2``
      - bank to top
-     - +82.0
-     - +75.1
-     - +330.1
-     - +40.6
+     - +73.9
+     - +63.7
+     - +298.2
+     - +26.4
    * - ``u_bank3``
      - top to bank
-     - +135.4
-     - +151.8
-     - +277.3
-     - +73.0
+     - +123.0
+     - +135.0
+     - +287.5
+     - +69.3
    * - ``u_bank3``
      - bank to top
-     - +100.6
-     - +117.1
-     - +321.1
-     - +61.2
+     - +80.8
+     - +92.3
+     - +303.0
+     - +45.0
    * - ``u_bank4``
      - top to bank
-     - +117.7
-     - +126.5
-     - +265.0
-     - +51.0
-   * - ``u_bank4``
-     - bank to top
-     - +160.9
-     - +68.8
-     - +330.2
-     - +32.0
-   * - ``u_bank5``
-     - top to bank
-     - +117.8
-     - +130.4
-     - +308.1
-     - +59.0
-   * - ``u_bank5``
-     - bank to top
-     - +161.7
-     - +61.9
-     - +345.0
-     - +25.6
-   * - ``u_bank6``
-     - top to bank
-     - +115.1
-     - +45.1
-     - +354.9
-     - +18.3
-   * - ``u_bank6``
-     - bank to top
-     - +155.9
+     - +88.7
+     - +147.1
+     - +279.1
      - +65.1
-     - +354.9
-     - +32.8
+   * - ``u_bank4``
+     - bank to top
+     - +113.2
+     - +56.2
+     - +294.3
+     - +24.7
+   * - ``u_bank5``
+     - top to bank
+     - +99.1
+     - +62.0
+     - +303.7
+     - +28.6
+   * - ``u_bank5``
+     - bank to top
+     - +129.6
+     - +56.6
+     - +303.7
+     - +22.1
+   * - ``u_bank6``
+     - top to bank
+     - +116.3
+     - +126.4
+     - +303.8
+     - +53.0
+   * - ``u_bank6``
+     - bank to top
+     - +96.3
+     - +62.6
+     - +303.8
+     - +26.3
    * - ``u_bank7``
      - top to bank
-     - +101.1
-     - +142.6
-     - +284.7
-     - +83.4
+     - +93.4
+     - +149.6
+     - +266.9
+     - +64.6
    * - ``u_bank7``
      - bank to top
-     - +147.8
-     - +65.9
-     - +354.4
-     - +27.9
+     - +120.3
+     - +81.2
+     - +305.9
+     - +38.4
 
-.. list-table:: Worst slack across each bank boundary, shift mode (release-1.0)
+.. list-table:: Worst slack across each bank boundary, shift mode (signoff-4)
    :header-rows: 1
 
    * - instance
@@ -117,97 +117,97 @@
      - hold FF (ps)
    * - ``u_bank0``
      - top to bank
-     - +4672.2
-     - +114.9
-     - +4804.0
-     - +50.6
+     - +4593.5
+     - +153.6
+     - +4745.0
+     - +68.5
    * - ``u_bank0``
      - bank to top
-     - +4672.2
+     - +4593.5
+     - +101.0
+     - +4745.0
+     - +49.2
+   * - ``u_bank1``
+     - top to bank
+     - +4599.0
      - +109.0
-     - +4804.0
-     - +54.1
-   * - ``u_bank1``
-     - top to bank
-     - +4668.0
-     - +126.5
-     - +4800.9
-     - +53.6
+     - +4748.8
+     - +50.8
    * - ``u_bank1``
      - bank to top
-     - +4644.2
-     - +79.7
-     - +4781.4
-     - +35.3
+     - +4599.0
+     - +65.4
+     - +4748.8
+     - +27.3
    * - ``u_bank2``
      - top to bank
-     - +4669.1
-     - +115.9
-     - +4801.0
-     - +54.8
+     - +4598.7
+     - +123.2
+     - +4742.7
+     - +64.6
    * - ``u_bank2``
      - bank to top
-     - +4638.6
-     - +75.1
-     - +4774.6
-     - +40.6
+     - +4598.7
+     - +63.7
+     - +4742.7
+     - +26.4
    * - ``u_bank3``
      - top to bank
-     - +4670.7
-     - +151.8
-     - +4803.0
-     - +73.0
+     - +4608.6
+     - +135.0
+     - +4756.2
+     - +69.3
    * - ``u_bank3``
      - bank to top
-     - +4623.3
-     - +117.1
-     - +4765.6
-     - +61.2
+     - +4608.6
+     - +92.3
+     - +4747.5
+     - +45.0
    * - ``u_bank4``
      - top to bank
-     - +4670.6
-     - +126.5
-     - +4803.1
-     - +51.0
-   * - ``u_bank4``
-     - bank to top
-     - +4645.4
-     - +68.8
-     - +4774.7
-     - +32.0
-   * - ``u_bank5``
-     - top to bank
-     - +4670.9
-     - +130.4
-     - +4802.8
-     - +59.0
-   * - ``u_bank5``
-     - bank to top
-     - +4649.7
-     - +61.9
-     - +4789.5
-     - +25.6
-   * - ``u_bank6``
-     - top to bank
-     - +4666.0
-     - +45.1
-     - +4799.4
-     - +18.3
-   * - ``u_bank6``
-     - bank to top
-     - +4658.1
+     - +4585.7
+     - +147.1
+     - +4738.8
      - +65.1
-     - +4799.4
-     - +32.8
+   * - ``u_bank4``
+     - bank to top
+     - +4585.7
+     - +56.2
+     - +4738.8
+     - +24.7
+   * - ``u_bank5``
+     - top to bank
+     - +4596.4
+     - +62.0
+     - +4748.3
+     - +28.6
+   * - ``u_bank5``
+     - bank to top
+     - +4596.4
+     - +56.6
+     - +4748.3
+     - +22.1
+   * - ``u_bank6``
+     - top to bank
+     - +4598.5
+     - +126.4
+     - +4748.3
+     - +53.0
+   * - ``u_bank6``
+     - bank to top
+     - +4598.5
+     - +62.6
+     - +4748.3
+     - +26.3
    * - ``u_bank7``
      - top to bank
-     - +4664.2
-     - +142.6
-     - +4798.9
-     - +83.4
+     - +4601.2
+     - +149.6
+     - +4750.4
+     - +64.6
    * - ``u_bank7``
      - bank to top
-     - +4664.2
-     - +65.9
-     - +4798.9
-     - +27.9
+     - +4601.2
+     - +81.2
+     - +4750.4
+     - +38.4

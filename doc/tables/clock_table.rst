@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/release-1.0/cpa_top_clock_table.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_top_clock_table.csv. Run make doc-tables to refresh.
 
-.. list-table:: Clock insertion and skew by instance (release-1.0)
+.. list-table:: Clock insertion and skew by instance (signoff-4)
    :header-rows: 1
 
    * - instance
@@ -13,92 +13,92 @@
      - skew FF (ps)
      - pin to sink FF (ps)
    * - ``u_bank0``
-     - 351.4 to 363.5
-     - 356.1
-     - 12.1
-     - 142.9
-     - 212.2 to 223.7
-     - 216.6
-     - 11.5
-     - 85.8
+     - 324.3 to 335.6
+     - 329.3
+     - 11.3
+     - 132.9
+     - 198.3 to 207.7
+     - 203.0
+     - 9.4
+     - 81.7
    * - ``u_bank1``
-     - 350.1 to 362.2
-     - 354.8
-     - 12.1
-     - 142.9
-     - 211.8 to 223.3
-     - 216.2
-     - 11.5
-     - 85.8
+     - 324.6 to 335.9
+     - 329.6
+     - 11.3
+     - 133.0
+     - 198.2 to 207.6
+     - 202.9
+     - 9.4
+     - 81.7
    * - ``u_bank2``
-     - 357.5 to 369.6
-     - 362.2
-     - 12.1
-     - 143.0
-     - 213.8 to 225.3
-     - 218.2
-     - 11.5
-     - 85.8
+     - 329.9 to 341.2
+     - 334.9
+     - 11.3
+     - 133.1
+     - 200.5 to 209.9
+     - 205.2
+     - 9.4
+     - 81.7
    * - ``u_bank3``
-     - 352.1 to 364.2
-     - 356.8
-     - 12.1
-     - 142.9
-     - 212.6 to 224.1
-     - 217.0
-     - 11.5
-     - 85.8
+     - 320.7 to 332.0
+     - 325.7
+     - 11.3
+     - 134.4
+     - 198.1 to 207.5
+     - 202.7
+     - 9.4
+     - 83.1
    * - ``u_bank4``
-     - 352.1 to 364.2
-     - 356.8
-     - 12.1
-     - 142.9
-     - 212.7 to 224.2
-     - 217.1
-     - 11.5
-     - 85.8
+     - 324.2 to 335.5
+     - 329.1
+     - 11.3
+     - 132.9
+     - 198.2 to 207.6
+     - 202.8
+     - 9.4
+     - 81.6
    * - ``u_bank5``
-     - 349.6 to 361.7
-     - 354.3
-     - 12.1
-     - 142.9
-     - 211.1 to 222.5
-     - 215.4
-     - 11.5
-     - 85.7
+     - 325.4 to 336.7
+     - 330.4
+     - 11.3
+     - 133.0
+     - 199.0 to 208.4
+     - 203.6
+     - 9.4
+     - 81.7
    * - ``u_bank6``
-     - 360.0 to 372.1
-     - 364.7
-     - 12.1
-     - 142.9
-     - 216.4 to 227.8
-     - 220.8
-     - 11.5
-     - 85.9
+     - 330.2 to 341.5
+     - 335.2
+     - 11.3
+     - 133.1
+     - 200.8 to 210.2
+     - 205.5
+     - 9.4
+     - 81.8
    * - ``u_bank7``
-     - 350.8 to 362.9
-     - 355.5
-     - 12.1
-     - 142.8
-     - 210.8 to 222.2
-     - 215.1
-     - 11.5
-     - 85.7
+     - 322.3 to 333.7
+     - 327.3
+     - 11.3
+     - 134.1
+     - 199.5 to 208.9
+     - 204.1
+     - 9.4
+     - 83.1
    * - top
-     - 337.8 to 359.5
-     - 345.3
-     - 21.7
+     - 320.3 to 350.4
+     - 332.2
+     - 30.1
      - -
-     - 200.4 to 220.2
-     - 208.5
-     - 19.8
+     - 191.8 to 209.6
+     - 201.3
+     - 17.8
      - -
    * - all sinks
-     - 337.8 to 372.1
-     - 353.4
-     - 34.3
+     - 320.3 to 350.4
+     - 330.9
+     - 30.1
      - -
-     - 200.4 to 227.8
-     - 214.1
-     - 27.4
+     - 191.8 to 210.2
+     - 202.9
+     - 18.4
      - -

@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/release-1.0/cpa_top_flat_timing.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_top_flat_timing.csv. Run make doc-tables to refresh.
 
-.. list-table:: Flat timing over both levels (release-1.0)
+.. list-table:: Flat timing over both levels (signoff-4)
    :header-rows: 1
 
    * - mode
@@ -13,33 +13,33 @@
      - result
    * - func
      - SS
-     - +48.5
-     - +24.5
-     - +82.0
-     - +45.1
+     - +28.7
+     - +24.7
+     - +67.1
+     - +56.2
      - 99.7%
      - pass
    * - func
      - FF
-     - +188.8
-     - +8.6
-     - +265.0
-     - +18.3
+     - +206.4
+     - +6.6
+     - +266.9
+     - +22.1
      - 99.7%
      - pass
    * - shift
      - SS
-     - +4195.2
-     - +24.5
-     - +4623.3
-     - +45.1
+     - +4206.0
+     - +24.7
+     - +4585.7
+     - +56.2
      - 99.7%
      - pass
    * - shift
      - FF
-     - +4263.0
-     - +8.6
-     - +4765.6
-     - +18.3
+     - +4262.2
+     - +6.6
+     - +4738.8
+     - +22.1
      - 99.7%
      - pass

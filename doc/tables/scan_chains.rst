@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/release-1.0/cpa_bank_scan_chains.csv runs/release-1.0/cpa_top_scan_chains.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_bank_scan_chains.csv runs/signoff-4/cpa_top_scan_chains.csv. Run make doc-tables to refresh.
 
-.. list-table:: Scan chains (release-1.0)
+.. list-table:: Scan chains (signoff-4)
    :header-rows: 1
 
    * - level
@@ -12,71 +12,71 @@
      - bank chains
    * - cpa_bank
      - 0
-     - 1853
+     - 1835
      - 1
-     - 1853
+     - 1835
      - yes
      - -
    * - cpa_bank
      - 1
-     - 1854
+     - 1836
      - 1
-     - 1854
+     - 1836
      - no
      - -
    * - cpa_top
      - 0
-     - 5671
+     - 5635
      - 3
-     - 5679
+     - 5637
      - yes
      - u_bank0 chain 0 u_bank0 chain 1
    * - cpa_top
      - 1
-     - 5672
+     - 5635
      - 3
-     - 5680
-     - no
+     - 5637
+     - yes
      - u_bank1 chain 0 u_bank1 chain 1
    * - cpa_top
      - 2
-     - 5672
+     - 5635
      - 3
-     - 5676
-     - no
+     - 5637
+     - yes
      - u_bank2 chain 0 u_bank2 chain 1
    * - cpa_top
      - 3
-     - 5672
+     - 5636
      - 3
-     - 5676
+     - 5642
      - no
      - u_bank3 chain 0 u_bank3 chain 1
    * - cpa_top
      - 4
-     - 5672
+     - 5635
      - 3
-     - 5678
-     - no
+     - 5637
+     - yes
      - u_bank4 chain 0 u_bank4 chain 1
    * - cpa_top
      - 5
-     - 5672
+     - 5635
      - 3
-     - 5680
-     - no
+     - 5635
+     - yes
      - u_bank5 chain 0 u_bank5 chain 1
    * - cpa_top
      - 6
-     - 5672
+     - 5635
      - 3
-     - 5674
-     - no
+     - 5637
+     - yes
      - u_bank6 chain 0 u_bank6 chain 1
    * - cpa_top
      - 7
-     - 5672
+     - 5636
      - 3
-     - 5672
+     - 5638
      - no
      - u_bank7 chain 0 u_bank7 chain 1

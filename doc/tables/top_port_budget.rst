@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/release-1.0/cpa_top_port_budget.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_top_port_budget.csv. Run make doc-tables to refresh.
 
-.. list-table:: Port budgets of ``cpa_top`` (release-1.0)
+.. list-table:: Port budgets of ``cpa_top`` (signoff-4)
    :header-rows: 1
    :widths: 8 8 50 6 8 10 10
 

@@ -243,12 +243,12 @@ is not in the repository.
      - The bank's line outputs passed a two-way select after their registers, estimated by synthesis 100 ps over the bank's port budget, against the rule that every bank port is registered at its pin.
      - medium
      - One output register drives the data pins, with a side buffer for a second waiting line. When the side buffer's line is granted first it moves to the output register, and the line it displaces is read again from the SRAM. The beat cycles are unchanged.
-     - bank synthesis: worst port path +2.3 ps at ``rdat_data``; timing after layout to be measured
+     - bank synthesis: worst port path +2.3 ps at ``rdat_data``; bank sign-off +48.3 ps setup (``runs/signoff-4.rst``)
    * - R4-14
      - The bank's standard-cell area. V17's 1,942.0 um2 gives 56.9% of the outline's 3,415 um2 of rows against the floorplan check's 56% at most (1,912 um2).
      - high
      - The area was found in the bank: one read of the match flip-flops, forwarding from three flags, a shared ``held`` and ``holding`` flip-flop, one status clock gate for eight entries, and inverted storage behind the pins. The bank comes to 1,888.3 um2, 55.3%.
-     - bank synthesis (1,888.3 um2); the floorplan check on the rebuilt layout to be measured
+     - bank synthesis (1,888.3 um2); the floorplan check, 55.4% at the floorplan (``runs/signoff-4.rst``)
    * - R4-15
      - The changed order and replay rules were not model-checked before their RTL, which the order of work requires.
      - high

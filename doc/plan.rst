@@ -47,8 +47,7 @@ streams are registered at each slice.
 
 These counts are those of the release RTL. The line-rate design ("Line rate"
 below) has since been synthesized at both levels (``runs/throughput-9.rst``).
-Its layout, its flat timing and its sign-off come from the rebuild
-of the whole design and are to be measured. The SRAMs have only an
+Its layout, flat timing and sign-off are recorded in ``runs/signoff-4.rst``. The SRAMs have only an
 abstract, typical timing view, so every timing figure is an estimate.
 
 .. list-table:: Synthesis of the line-rate design
@@ -795,8 +794,7 @@ These figures are those of the top testbench's workload run
 changes (the per-line mesh wait, the fold and the grant assertions) were
 measured on the previous bank, where they kept every figure within its goal
 on all eight seeds, moved mesh in and mesh out on one seed and the snoop
-latency on two (``runs/throughput-9.rst``). The workload run and the bench lists of the
-whole design as adopted come with the rebuild and are to be measured.
+latency on two (``runs/throughput-9.rst``). On the whole design as adopted, the workload run gives at most 300 on seeds 1 to 8 and every run of both bench lists passes (``runs/throughput-9.rst``).
 ``test=ordering`` ran in 29,847 of its 30,000 cycles with the adopted bank
 and in 27,639 with the top's changes on the previous bank. That margin is
 small, and a change that slows its read-after-writeback sweeps by a few
@@ -851,7 +849,7 @@ and the worst path between registers, from the S1 event register through
 the pick of the match flip-flop read into the S1 line register, 8.1 ps
 early. The SRAM has only a typical timing view, so the path from its read
 data to the output register is an estimate until it is timed against the
-slow corner, and the bank's placed and routed timing is to be measured.
+slow corner, and the bank's routed timing met with +48.3 ps of setup at sign-off (``runs/signoff-4.rst``).
 
 Hold margins
 ~~~~~~~~~~~~
@@ -954,8 +952,7 @@ the floorplan is 53.5%.
 The floorplan check divides the bank's standard-cell area by the 3,415 um2
 of rows in the outline and allows 54% within 2 points, that is 1,912 um2
 at most. The line-rate design's 1,888.3 um2 at synthesis gives 55.3%,
-against the release's 55.0%. Its utilization at the floorplan and when
-routed is to be measured.
+against the release's 55.0%. Its utilization at the floorplan is 55.4%, and 71.2% when routed (``runs/signoff-4.rst``).
 
 Band height
 ~~~~~~~~~~~

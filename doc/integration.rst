@@ -142,9 +142,9 @@ draws 3 mW and each state SRAM 1 mW on top of its Liberty power.
      - ``runs/signoff-4.rst``
    * - top alone, fed at the bumps, each bank drawing at its pins
      - 2.5%
-     - 1.06%
-     - 1.26%
-     - ``runs/release-1.0.rst``
+     - 1.12%
+     - 1.33%
+     - ``runs/signoff-4.rst``
    * - bumps to the cells of ``u_bank0`` and ``u_bank4`` in one piece
      - 3%
      - 0.68%
@@ -357,5 +357,5 @@ Results
      - ``runs/throughput-9.rst``
    * - sign-off verdict
      - PASS
-     - bank PASS; the top's run had passed every check it had finished when this was written
+     - bank PASS, top PASS
      - ``runs/signoff-4.rst``

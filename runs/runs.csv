@@ -45,4 +45,4 @@ throughput-9,2026-12-22,cpa_bank,synthesis,,,,,,1888,11201,55.3,b3aaff8,V22: V21
 throughput-9,2026-12-22,cpa_top,synthesis,,,,,,,47094,,3a3fe0f,adopted line-rate design with the review's offer fix (R5-1 R5-2); 47094 cells against the size check's 48000
 signoff-4,2026-12-22,cpa_bank,global_route,0.0419,0.000,0.0073,20,,,13851,,3a3fe0f,make gds at eight threads (four gave the same); before the offer fix 29 tracks
 signoff-4,2026-12-22,cpa_bank,final,0.0483,0.000,0.0052,20,0,2432,13851,55.4,ddadcfa,whole sign-off with --record: SIGNOFF PASS (third run; the first two failed on the bench reaching inside the design and on mutants 25 of 30); hold cells 4.36%; IR 0.37/0.35%
-signoff-4,2026-12-22,cpa_top,final,0.0344,0.000,0.0090,142,0,10750,62700,18.3,ddadcfa,whole sign-off with --record: 21 checks passed (bench coverage mutants equiv rtl gatesim drc lvs power electrical slack and more) when the session ended; the constraint audit and the static drop still running; no verdict; flat setup +28.7 hold +24.7/+6.6 ps; flat IR 0.68/0.87%
+signoff-4,2026-12-22,cpa_top,final,0.0344,0.000,0.0090,142,0,10750,62700,18.3,ddadcfa,whole sign-off with --record: SIGNOFF PASS with the four line-rate goals (300 300 265 300); flat setup +28.7 hold +24.7/+6.6 ps; IR 1.12/1.33%; flat IR 0.68/0.87%; hold cells 1.75%

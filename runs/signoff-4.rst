@@ -101,27 +101,49 @@ The top
 -------
 
 The top's whole run with ``--record`` started at 01:32 and shared the
-machine with the bank's third run, the mutant cases and a CI run. When this
-record was written it had passed every check that it had finished:
+machine with the bank's third run, the mutant cases and a CI run; its
+constraint audit took 41 minutes of the 120 that ``patience = 2`` allows.
 
 .. code-block:: text
 
-   PASS  size         2 of 2 items passed, 105 s
-   PASS  design       14 of 14 items passed, 120 s
-   PASS  coverage     3 of 3 items passed, 177 s
    PASS  bench        15 of 15 items passed, 304 s
-   PASS  equiv        6 of 6 items passed, 370 s
-   PASS  gatesim      24 of 24 items passed, 1024 s
    PASS  mutants      2 of 2 items passed, 1241 s
-   PASS  rtl          7 of 7 items passed, 1452 s
-   PASS  lvs          7 of 7 items passed, 1539 s
    PASS  drc          3 of 3 items passed, 2929 s
-   PASS  power        3 of 3 items passed, 3222 s
-   PASS  electrical   13 of 13 items passed, 3363 s
    PASS  slack        36 of 36 items passed, 3367 s
+   PASS  sdc          20 of 20 items passed, 5838 s
+   PASS  ir           2 of 2 items passed, 5973 s
+   PASS  routing      6 of 6 items passed, 6690 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cpa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its timing reports give +34.4 ps setup (``func`` at SS) and +9.0 ps hold
-(FF, both modes). The static drop, the constraint audit, routing, the
-levels, the goals and the record had not been judged, so the top has no
-verdict in this record, and the line-rate goals are judged here only by the
-same testbench's workload run (300, 300, 265 and 300).
+.. list-table:: Top sign-off, against release 1.0
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - this run
+   * - setup (``func`` at SS), hold (FF)
+     - +61.4 ps, +8.3 ps
+     - +34.4 ps, +9.0 ps
+   * - IR drop, VDD and VSS, fed at the bumps
+     - 1.06%, 1.26%
+     - 1.12%, 1.33%
+   * - new transactions, cycles per 1,000
+     - 780
+     - 780
+   * - link transmit, link receive, mesh in, mesh out, cycles per 100 lines
+     - 313, 313, 300, 325
+     - 300, 300, 265, 300
+   * - snoop latency, cycles
+     - 8
+     - 9
+   * - mutants caught, all and control
+     - above 85% and 70%
+     - 93% (28 of 30), 70% (14 of 20)
+
+Both levels give SIGNOFF PASS. The top's control mutants are caught exactly
+at the bar. Its survivors include the offer's search, the shared ``held``
+flop's clear for writebacks and a reset term of a match-flop gate enable,
+all in the banks, and have no test yet.

@@ -13,20 +13,24 @@ cpa_bank,timed_endpoints,16278
 cpa_bank,wire_length_um,105018
 cpa_top,bench_cycles_per_1000_txn,780
 cpa_top,bench_cycles_per_1000_txn_stride,780
-cpa_top,bench_link_rx_cycles_per_100_lines,313
-cpa_top,bench_link_tx_cycles_per_100_lines,313
-cpa_top,bench_mesh_in_cycles_per_100_lines,300
-cpa_top,bench_mesh_out_cycles_per_100_lines,325
-cpa_top,bench_snoop_latency_cycles,8
-cpa_top,cell_area_um2,10644.4
+cpa_top,bench_link_rx_cycles_per_100_lines,300
+cpa_top,bench_link_rx_cycles_per_100_lines_stride,300
+cpa_top,bench_link_tx_cycles_per_100_lines,300
+cpa_top,bench_link_tx_cycles_per_100_lines_stride,300
+cpa_top,bench_mesh_in_cycles_per_100_lines,265
+cpa_top,bench_mesh_in_cycles_per_100_lines_stride,271
+cpa_top,bench_mesh_out_cycles_per_100_lines,300
+cpa_top,bench_mesh_out_cycles_per_100_lines_stride,300
+cpa_top,bench_snoop_latency_cycles,9
+cpa_top,cell_area_um2,10749.7
 cpa_top,core_area_um2,43161.5
 cpa_top,die_area_um2,92601
 cpa_top,excepted_endpoints,8
 cpa_top,exceptions,3
-cpa_top,hold_slack_ns,0.008255
+cpa_top,hold_slack_ns,0.008961
 cpa_top,period_ns,1.111
-cpa_top,power_mw,139.205
-cpa_top,setup_slack_ns,0.061416
-cpa_top,synth_cells,45247
-cpa_top,timed_endpoints,71176
-cpa_top,wire_length_um,1.48674e+06
+cpa_top,power_mw,145.881
+cpa_top,setup_slack_ns,0.034432
+cpa_top,synth_cells,47275
+cpa_top,timed_endpoints,71172
+cpa_top,wire_length_um,1.49083e+06

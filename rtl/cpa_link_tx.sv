@@ -6,6 +6,7 @@ module cpa_link_tx
   input  logic clk,
   input  logic rst_n,
   input  logic port_rst_n,
+  input  logic credit_rst_n,
   input  logic scan_en,
 
   // Headers from the banks
@@ -353,7 +354,7 @@ module cpa_link_tx
     end
   end
 
-  // Count HOM credits from the first cycle after the port reset
+  // Count HOM credits from the first cycle after the pin reset
   logic hom_credit_in;
   logic [7:0] hom_credits;
   logic [1:0] hom_sent;
@@ -366,7 +367,7 @@ module cpa_link_tx
   assign credit_pulses = link_tx_credit;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!credit_rst_n) begin
       hom_credit_in <= 1'b0;
       hom_credits <= '0;
     end else begin

@@ -6,6 +6,7 @@ module cpa_mesh_channel
   input  logic clk,
   input  logic rst_n,
   input  logic port_rst_n,
+  input  logic credit_rst_n,
   input  logic scan_en,
 
   // Headers from the banks
@@ -63,13 +64,13 @@ module cpa_mesh_channel
     assign queue_push[bank] = arrive_valid[bank] & !(pick[bank] & !queue_valid[bank]);
   end
 
-  // Count mesh credits from the first cycle after the port reset
+  // Count mesh credits from the first cycle after the pin reset
   logic credit_in;
   logic [7:0] credits;
   logic send;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!credit_rst_n) begin
       credit_in <= 1'b0;
       credits <= '0;
     end else begin
@@ -91,7 +92,9 @@ module cpa_mesh_channel
     .grant(turn_grant)
   );
 
-  assign pick = credits != '0 ? turn_grant : '0;
+  // Send nothing while in reset, so that a header a bank sent before the reset cannot take a
+  // credit counted after it
+  assign pick = rst_n && credits != '0 ? turn_grant : '0;
   assign send = pick != '0;
 
   // Build the header, restoring the tracker ID's bank

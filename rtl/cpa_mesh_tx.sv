@@ -6,6 +6,7 @@ module cpa_mesh_tx
   input  logic clk,
   input  logic rst_n,
   input  logic port_rst_n,
+  input  logic credit_rst_n,
   input  logic scan_en,
 
   // Headers from the banks
@@ -56,6 +57,7 @@ module cpa_mesh_tx
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
+    .credit_rst_n(credit_rst_n),
     .scan_en(scan_en),
     .arrive_valid(snp_arrive),
     .arrive_opcode(msg_opcode),
@@ -73,6 +75,7 @@ module cpa_mesh_tx
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
+    .credit_rst_n(credit_rst_n),
     .scan_en(scan_en),
     .arrive_valid(rsp_arrive),
     .arrive_opcode(msg_opcode),
@@ -87,20 +90,59 @@ module cpa_mesh_tx
   );
 
   // Data credits, two taken for each line the crossbar grants
+  // With a single credit left and no line on its way, a line is granted on that one credit.
+  // Its second beat then waits in the port register until the mesh stop returns a credit, and
+  // no other line is granted until it has left, so no beat of another line comes between.
   logic dat_credit_in;
   logic [7:0] dat_credits;
+  logic [2:0] lines_coming;
+  logic short_line;
+  logic parked;
+  logic short_reserve;
+  logic second_arrives;
+  logic second_sent;
+  logic beat_sent;
+
+  assign short_reserve = dat_reserve && dat_credits < 8'd2;
+  assign second_arrives = stream_valid && stream_half && short_line;
+  assign second_sent = (second_arrives || parked) && dat_credits != '0;
+  assign beat_sent = stream_valid && !second_arrives || second_sent;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!credit_rst_n) begin
       dat_credit_in <= 1'b0;
       dat_credits <= '0;
     end else begin
       dat_credit_in <= mesh_out_dat_credit;
-      dat_credits <= dat_credits + 8'(dat_credit_in) - (dat_reserve ? 8'd2 : 8'd0);
+      dat_credits <= dat_credits + 8'(dat_credit_in) - (dat_reserve ? (short_reserve ? 8'd1 : 8'd2) : 8'd0)
+                     - 8'(second_sent);
     end
   end
 
-  assign dat_room = dat_credits >= 8'd2;
+  // Count the granted lines whose second beat has not yet arrived
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lines_coming <= '0;
+    end else begin
+      lines_coming <= lines_coming + 3'(dat_reserve) - 3'(stream_valid && stream_half);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      short_line <= 1'b0;
+      parked <= 1'b0;
+    end else begin
+      if (dat_reserve && short_reserve) begin
+        short_line <= 1'b1;
+      end else if (second_sent) begin
+        short_line <= 1'b0;
+      end
+      parked <= (second_arrives || parked) && !second_sent;
+    end
+  end
+
+  assign dat_room = !short_line && (dat_credits >= 8'd2 || (dat_credits == 8'd1 && lines_coming == '0));
 
   // Data port register, loaded straight from the stream
   logic dat_clock;
@@ -109,7 +151,7 @@ module cpa_mesh_tx
     if (!port_rst_n) begin
       mesh_out_dat_valid <= 1'b0;
     end else begin
-      mesh_out_dat_valid <= stream_valid;
+      mesh_out_dat_valid <= beat_sent;
     end
   end
 
@@ -124,5 +166,11 @@ module cpa_mesh_tx
     mesh_out_dat_data <= stream_data;
     mesh_out_dat_tag <= {stream_half, stream_node, stream_txn};
   end
+
+  // Check the parked beat
+  // The stream brings nothing while a beat waits in the port register, because no line is
+  // granted until the parked beat has left.
+  no_beat_while_parked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    parked |-> !stream_valid);
 
 endmodule

@@ -5,6 +5,7 @@ module cpa_regs
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic status_rst_n,
 
   // AHB-Lite slave
   input  logic ahb_hsel,
@@ -91,6 +92,8 @@ module cpa_regs
   assign ahb_hresp = error_first | error_second;
 
   // Register the bank and unit inputs after their band crossing
+  // These, the counters and the errors are reset with the port registers, not with the pin,
+  // so that events of units that run on for a few cycles after a short reset are not kept.
   logic [BANKS-1:0][5:0] occupancy;
   logic [BANKS-1:0] request_accepted;
   logic [BANKS-1:0] snoop_accepted;
@@ -103,7 +106,7 @@ module cpa_regs
   logic line_received;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!status_rst_n) begin
       occupancy <= '0;
       request_accepted <= '0;
       snoop_accepted <= '0;
@@ -147,7 +150,7 @@ module cpa_regs
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!status_rst_n) begin
       requests <= '0;
       snoops <= '0;
       tx_lines <= '0;
@@ -165,7 +168,7 @@ module cpa_regs
   logic idle;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!status_rst_n) begin
       open_entries <= '0;
       idle <= 1'b1;
     end else begin
@@ -235,7 +238,7 @@ module cpa_regs
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!status_rst_n) begin
       error <= '0;
       info_valid <= 1'b0;
       info_bit <= '0;

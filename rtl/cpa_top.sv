@@ -59,6 +59,7 @@ module cpa_top
   localparam int LINK_UPDATE_DEPTH = 4;
 
   // Resets
+  logic port_rst_n;
   logic [BANKS-1:0] bank_rst_n;
   logic ingress_rst_n;
   logic link_rx_rst_n;
@@ -69,6 +70,7 @@ module cpa_top
   cpa_reset u_reset (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .bank_rst_n(bank_rst_n),
     .ingress_rst_n(ingress_rst_n),
     .link_rx_rst_n(link_rx_rst_n),
@@ -177,7 +179,7 @@ module cpa_top
   ) u_ingress (
     .clk(clk),
     .rst_n(ingress_rst_n),
-    .port_rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .enable(enable),
     .mesh_in_req_valid(mesh_in_req_valid),
@@ -225,7 +227,7 @@ module cpa_top
   ) u_link_rx (
     .clk(clk),
     .rst_n(link_rx_rst_n),
-    .port_rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .enable(enable),
     .link_rx_valid(link_rx_valid),
@@ -305,7 +307,8 @@ module cpa_top
   cpa_mesh_tx u_mesh_tx (
     .clk(clk),
     .rst_n(mesh_tx_rst_n),
-    .port_rst_n(rst_n),
+    .port_rst_n(port_rst_n),
+    .credit_rst_n(rst_n),
     .scan_en(scan_en),
     .msg_valid(msg_valid),
     .msg_dest(msg_dest),
@@ -339,7 +342,8 @@ module cpa_top
   cpa_link_tx u_link_tx (
     .clk(clk),
     .rst_n(link_tx_rst_n),
-    .port_rst_n(rst_n),
+    .port_rst_n(port_rst_n),
+    .credit_rst_n(rst_n),
     .scan_en(scan_en),
     .msg_valid(msg_valid),
     .msg_dest(msg_dest),
@@ -364,10 +368,11 @@ module cpa_top
     .tx_line(tx_line)
   );
 
-  // Register port, on the port reset so that it takes an access in the first cycle after reset
+  // Register port, on the pin so that it takes an access in the first cycle after reset
   cpa_regs u_regs (
     .clk(clk),
     .rst_n(rst_n),
+    .status_rst_n(port_rst_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

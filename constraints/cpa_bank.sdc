@@ -16,10 +16,10 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan enable
-# Scan enable is held at its mode's value: 0 in func so that the scan muxes pass data, 1 in shift so that only the chains are timed.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-} else {
+# Hold scan_en at 0 in func, because the scan muxes then pass only functional data and the
+# enable never switches in operation. Shift leaves it free, so that its paths to every scan
+# flip-flop and clock gate are timed against the port budget, together with the chains.
+if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -44,12 +44,13 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: build/$(1)/final_$(2).sdc
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
 
-# Port budget from the written constraints and the abstract's pins
+# Port budget from the written constraints and the abstract's pins, with the modes that time each port
 define handoff_port_budget
 $(1)_handoff_files += $(1)_port_budget.csv
-$(HANDOFF_DIR)/$(1)/$(1)_port_budget.csv: $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1).lef \
-    scripts/handoff_tables.py
-	$(HANDOFF_TABLES) port-budget --level $(1) --sdc $$< --lef $(HANDOFF_DIR)/$(1)/$(1).lef --out $$@
+$(HANDOFF_DIR)/$(1)/$(1)_port_budget.csv: $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc \
+    $(HANDOFF_DIR)/$(1)/$(1).lef scripts/handoff_tables.py
+	$(HANDOFF_TABLES) port-budget --level $(1) --sdc func=$(HANDOFF_DIR)/$(1)/$(1)_func.sdc \
+	  shift=$(HANDOFF_DIR)/$(1)/$(1)_shift.sdc --lef $(HANDOFF_DIR)/$(1)/$(1).lef --out $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_port_budget,$(level))))
 

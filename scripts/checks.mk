@@ -216,7 +216,10 @@ own-checks-selftest:
 	$(call expect_failure,handoff_gds,$(PYTHON_EXE) scripts/handoff_gds.py --level cpa_bank \
 	  --gds $(CASES)/handoff/cpa_bank/cpa_bank.gds --lef $(CASES)/handoff/cpa_bank/cpa_bank.lef)
 	$(call expect_failure,port_budget,$(PYTHON_EXE) scripts/handoff_tables.py port-budget --level cpa_bank \
-	  --sdc $(CASES)/port_budget.sdc --lef $(CASES)/handoff/cpa_bank/cpa_bank.lef --out $(SELFTEST_DIR)/port_budget.csv)
+	  --sdc func=$(CASES)/port_budget.sdc --lef $(CASES)/handoff/cpa_bank/cpa_bank.lef --out $(SELFTEST_DIR)/port_budget.csv)
+	$(call expect_failure,port_budget_held,$(PYTHON_EXE) scripts/handoff_tables.py port-budget --level cpa_bank \
+	  --sdc func=$(CASES)/port_budget_held.sdc shift=$(CASES)/port_budget_held.sdc \
+	  --lef $(CASES)/handoff/cpa_bank/cpa_bank.lef --out $(SELFTEST_DIR)/port_budget_held.csv)
 	$(call expect_failure,manifest,$(PYTHON_EXE) scripts/handoff_tables.py manifest --dir $(CASES)/handoff/cpa_bank \
 	  --expect cpa_bank.gds cpa_bank.odb --out $(SELFTEST_DIR)/manifest.csv)
 	$(call expect_failure,cell_mix,MIX_LEVEL=cpa_bank MIX_STAGE=final MIX_DB=$(CASES)/mix_bank.def MIX_OUT=$(SELFTEST_DIR) $(PNR_RUN) scripts/cell_mix.tcl)

@@ -110,9 +110,13 @@ DELAY = re.compile(r"^set_(input|output)_delay\s+(-?[\d.]+)\s+-clock\s+\[get_clo
                    r"(?:\s+-reference_pin\s+\[get_pins \{(.+?)\}\])?\s+\[get_ports \{(\S+)\}\]$")
 
 
+CASE = re.compile(r"^set_case_analysis\s+\S+\s+\[get_ports \{?([^}\]]+?)\}?\]$")
+
+
 def read_port_delays(path):
     text = read_text(path, "constraints").replace("\\\n", " ")
     delays = {}
+    held = set()
     unread = []
     period = None
     for line in text.splitlines():
@@ -120,6 +124,25 @@ def read_port_delays(path):
         clock = re.match(r"^create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", line)
         if clock:
             period = float(clock.group(2))
+        if line.startswith("set_case_analysis"):
+            case = CASE.match(line)
+            if case:
+                held.update(case.group(1).split())
+            else:
+                unread.append(line)
+            continue
+        # Only a false path to ports alone is read; any other exception stops the table
+        if line.startswith("set_false_path"):
+            ports = re.findall(r"\[get_ports \{([^}]+)\}\]", line)
+            if re.match(r"^set_false_path\s+-to\s+\[(list\s+)?\[get_ports", line) and ports and "-from" not in line \
+                    and "-through" not in line:
+                held.update(ports)
+            else:
+                unread.append(line)
+            continue
+        if line.startswith(("set_multicycle_path", "set_max_delay", "set_min_delay", "set_disable_timing")):
+            unread.append(line)
+            continue
         if not line.startswith(("set_input_delay", "set_output_delay")):
             continue
         match = DELAY.match(line)
@@ -128,33 +151,52 @@ def read_port_delays(path):
             continue
         kind, value, clock_name, bound, reference, port = match.groups()
         delays.setdefault(port, {})[bound] = (kind, float(value), clock_name, reference or "")
-    return period, delays, unread
+    return period, delays, held, unread
 
 
 def port_budget(args):
-    print(f"check: port budget of {args.level} from {args.sdc} and {args.lef}")
+    # The first mode's constraints give the budgets, and every mode tells where each port is timed
+    modes = OrderedDict()
+    for entry in args.sdc:
+        mode, path = entry.split("=", 1) if "=" in entry else ("func", entry)
+        modes[mode] = path
+    print(f"check: port budget of {args.level} from {', '.join(modes.values())} and {args.lef}")
     width, height, pins = read_lef_pins(args.lef, args.level)
-    period, delays, unread = read_port_delays(args.sdc)
-    judge(not unread, "every port delay line read" + (f", not: {unread[0][:100]}" if unread else ""))
+    timed = {}
+    for index, (mode, path) in enumerate(modes.items()):
+        mode_period, mode_delays, held, unread = read_port_delays(path)
+        judge(not unread, f"{mode}: every port delay, case analysis and exception line read"
+              + (f", not: {unread[0][:100]}" if unread else ""))
+        if index == 0:
+            period, delays = mode_period, mode_delays
+        for port, found in mode_delays.items():
+            if set(found) == {"min", "max"} and port not in held:
+                timed.setdefault(port, []).append(mode)
     judge(period is not None, f"clock period {period} ps")
 
     # Collect each bus, and require both bounds on every signal pin but the clock
     buses = OrderedDict()
     unconstrained = []
+    untimed = []
     for pin, facts in pins.items():
         if facts["use"] in ("power", "ground"):
             continue
         if pin in args.clock:
             buses[pin] = {"pins": [pin], "direction": facts["direction"], "edges": facts["edges"],
-                          "layers": facts["layers"], "max": set(), "min": set(), "reference": {"clock"}}
+                          "layers": facts["layers"], "max": set(), "min": set(), "reference": {"clock"},
+                          "modes": {" ".join(modes)}}
             continue
         found = delays.get(pin, {})
         if set(found) != {"min", "max"}:
             unconstrained.append(pin)
             continue
+        if pin not in timed:
+            untimed.append(pin)
         bus = buses.setdefault(bus_name(pin), {"pins": [], "direction": facts["direction"], "edges": set(),
-                                                "layers": [], "max": set(), "min": set(), "reference": set()})
+                                                "layers": [], "max": set(), "min": set(), "reference": set(),
+                                                "modes": set()})
         bus["pins"].append(pin)
+        bus["modes"].add(" ".join(timed.get(pin, [])) or "none")
         bus["edges"] |= facts["edges"]
         bus["layers"] += [layer for layer in facts["layers"] if layer not in bus["layers"]]
         for bound in ("max", "min"):
@@ -163,6 +205,8 @@ def port_budget(args):
             bus["reference"].add(reference)
     judge(not unconstrained, f"{sum(len(bus['pins']) for bus in buses.values())} pins with both bounds or a clock"
           + (f", {len(unconstrained)} without, such as {unconstrained[0]}" if unconstrained else ""))
+    judge(not untimed, "every constrained pin timed in some mode"
+          + (f", not {untimed[0]}, held by case analysis or a false path in every mode" if untimed else ""))
     extra = [port for port in delays if port not in pins]
     judge(not extra, "every constrained port is a pin of the abstract" + (f", not {extra[0]}" if extra else ""))
 
@@ -175,9 +219,10 @@ def port_budget(args):
         rows.append([args.level, label, bus["direction"], len(bus["pins"]), " ".join(sorted(bus["edges"])),
                      " ".join(sorted(bus["layers"], key=layer_number)),
                      " ".join(f"{value:g}" for value in sorted(bus["max"])) or "-",
-                     " ".join(f"{value:g}" for value in sorted(bus["min"])) or "-", " ".join(sorted(bus["reference"]))])
+                     " ".join(f"{value:g}" for value in sorted(bus["min"])) or "-", " ".join(sorted(bus["reference"])),
+                     " / ".join(sorted(bus["modes"]))])
     write_rows(args.out, ["level", "port", "direction", "width", "edge", "layers", "max_delay_ps", "min_delay_ps",
-                          "reference_pin"], rows)
+                          "reference_pin", "timed_modes"], rows)
     print(f"check: {len(rows)} ports, {faults} failed")
     return 1 if faults else 0
 
@@ -321,10 +366,11 @@ def fragment_port_budget(rows, run, group):
     for row in sorted(rows, key=lambda row: (order.get(row["edge"], 4), row["reference_pin"] == "clock",
                                              row["direction"], row["port"])):
         direction = "clock" if row["reference_pin"] == "clock" else row["direction"]
+        modes = row.get("timed_modes") or stop(f"port budget table has no timed_modes for {row['port']}")
         if group == "channel":
-            key = (row["port"].split("_")[0], direction)
+            key = (row["port"].split("_")[0], direction, modes)
         else:
-            key = (row["edge"], direction)
+            key = (row["edge"], direction, modes)
         entry = groups.setdefault(key, {"ports": [], "layers": [], "max": set(), "min": set(), "pins": 0})
         entry["ports"].append(f"``{row['port']}``")
         entry["layers"] = sorted(set(entry["layers"]) | set(row["layers"].split()), key=layer_number)
@@ -332,13 +378,13 @@ def fragment_port_budget(rows, run, group):
         entry["min"].add(row["min_delay_ps"])
         entry["pins"] += int(row["width"])
     body = []
-    for (first, direction), entry in groups.items():
+    for (first, direction, modes), entry in groups.items():
         body.append([first, direction, ", ".join(entry["ports"]), entry["pins"], " ".join(entry["layers"]),
-                     " ".join(sorted(entry["max"])), " ".join(sorted(entry["min"]))])
+                     " ".join(sorted(entry["max"])), " ".join(sorted(entry["min"])), modes])
     header = ["channel" if group == "channel" else "edge", "direction", "ports", "pins", "layers",
-              "max delay (ps)", "min delay (ps)"]
+              "max delay (ps)", "min delay (ps)", "timed in"]
     level = rows[0]["level"]
-    return list_table(f"Port budgets of ``{level}`` ({run})", header, body, [8, 8, 50, 6, 8, 10, 10])
+    return list_table(f"Port budgets of ``{level}`` ({run})", header, body, [8, 8, 44, 6, 8, 9, 9, 8])
 
 
 def fragment_clock_budget(rows, run):
@@ -384,7 +430,7 @@ def main():
 
     command = commands.add_parser("port-budget", help="port budgets from a written SDC and the abstract")
     command.add_argument("--level", required=True)
-    command.add_argument("--sdc", required=True)
+    command.add_argument("--sdc", required=True, nargs="+", help="MODE=PATH for each mode, the budgets' mode first")
     command.add_argument("--lef", required=True)
     command.add_argument("--clock", nargs="+", default=["clk"])
     command.add_argument("--out", required=True)

@@ -76,7 +76,9 @@
       "+test=ordering",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model"
+      "+test=model",
+      "+test=short_reset",
+      "+test=one_dat_credit"
     ],
     "timescale": "1ns/1ps"
   },

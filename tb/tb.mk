@@ -8,7 +8,8 @@ TOP_TB_BUILD = build/tb_top
 TOP_TB_TOP = cpa_tb
 TOP_TB_PERIOD = +period_ns=1.111
 TOP_TB_RUNS = test=workload test=stride test=chains test=reserve test=credits test=errors \
-	test=registers test=reset test=ordering test=model test=random,seed=1 test=random,seed=2
+	test=registers test=reset test=ordering test=model test=random,seed=1 test=random,seed=2 \
+	test=short_reset test=one_dat_credit
 VERILATOR ?= verilator
 
 # The bank and top lists both start with the package, so keep the first copy of each file

@@ -2325,6 +2325,423 @@ module cpa_tb;
     finish_run();
   endtask
 
+  // Credits the peers have back from the agent since the reset, none used
+  function automatic void expect_reset_credits(string where);
+    int request_expected;
+    int snoop_expected;
+    request_expected = enabled ? MESH_REQ_CREDITS : 0;
+    snoop_expected = enabled ? LINK_SNP_CREDITS : 0;
+    if (env.mesh.request_credits != request_expected || env.mesh.response_credits != MESH_RSP_CREDITS ||
+        env.mesh.data_credits != MESH_DAT_CREDITS || env.link.credits[CLASS_SNP] != snoop_expected ||
+        env.link.credits[CLASS_NDR] != LINK_NDR_CREDITS || env.link.credits[CLASS_DRS] != LINK_DRS_CREDITS) begin
+      env.log.error($sformatf("%s: credits returned mesh REQ %0d RSP %0d DAT %0d, link SNP %0d NDR %0d DRS %0d, expected %0d %0d %0d, %0d %0d %0d",
+                              where, env.mesh.request_credits, env.mesh.response_credits, env.mesh.data_credits,
+                              env.link.credits[CLASS_SNP], env.link.credits[CLASS_NDR], env.link.credits[CLASS_DRS],
+                              request_expected, MESH_RSP_CREDITS, MESH_DAT_CREDITS,
+                              snoop_expected, LINK_NDR_CREDITS, LINK_DRS_CREDITS));
+    end
+  endfunction
+
+  task automatic expect_cleared_registers(string where);
+    expect_register(REG_CTRL, 32'h1, 32'h0, {where, ": CTRL"});
+    expect_register(REG_STATUS, 32'h1ff01, 32'h1, {where, ": STATUS"});
+    expect_register(REG_ERROR, 32'hf, 32'h0, {where, ": ERROR"});
+    expect_register(REG_ERROR_INFO, 32'hffffffff, 32'h0, {where, ": ERROR_INFO"});
+    expect_register(REG_REQUESTS, 32'hffffffff, 32'h0, {where, ": REQUESTS"});
+    expect_register(REG_SNOOPS, 32'hffffffff, 32'h0, {where, ": SNOOPS"});
+    expect_register(REG_TX_LINES, 32'hffffffff, 32'h0, {where, ": TX_LINES"});
+    expect_register(REG_RX_LINES, 32'hffffffff, 32'h0, {where, ": RX_LINES"});
+    for (int bank = 0; bank < BANKS; bank++) begin
+      expect_register(REG_OCCUPANCY + 12'(4 * bank), 32'h3f, 32'h0, $sformatf("%s: OCCUPANCY[%0d]", where, bank));
+    end
+  endtask
+
+  function automatic string cycles_text(int count);
+    if (count == 1) begin
+      return "1 cycle";
+    end
+    return $sformatf("%0d cycles", count);
+  endfunction
+
+  function automatic string reset_text(int length, int offset);
+    if (offset == 0) begin
+      return {"a reset of ", cycles_text(length), " at the same edge"};
+    end
+    return {"a reset of ", cycles_text(length), " ", cycles_text(offset), " after it"};
+  endfunction
+
+  // Reset the agent and its peers at the next edge and wait until rst_n has risen again
+  task automatic short_reset(int length, string where);
+    env.quiet_where = where;
+    env.reset_at_next_edge(length);
+    enabled = 0;
+    while (env.reset_cycles > 0 || env.reset_previous) begin
+      @(cycle_done);
+    end
+  endtask
+
+  // With nothing sent, nothing may leave, and the credits come back exactly; then enable again
+  task automatic check_quiet_reset(string where);
+    env.quiet_expected = 1;
+    wait_cycles(40);
+    expect_reset_credits(where);
+    expect_cleared_registers(where);
+    set_enable(1);
+    wait_cycles(20);
+    expect_reset_credits({where, ", after CTRL.ENABLE"});
+    env.quiet_expected = 0;
+  endtask
+
+  // A one-cycle reset offset cycles after a snoop header flit reaches link_rx
+  task automatic reset_after_snoop(int offset);
+    longint sent;
+    string where;
+    where = {"SNP_INV header flit, then ", reset_text(1, offset)};
+    $display("short reset: %s", where);
+    env.home.inject_snoop(env.fresh_line(), SNP_INV);
+    sent = env.log.cycle + 1;
+    wait_cycles(offset);
+    short_reset(1, where);
+    if (env.link.slot_cycle[CLASS_SNP] != sent) begin
+      env.log.error($sformatf("bench: the snoop was driven in cycle %0d, not %0d", env.link.slot_cycle[CLASS_SNP], sent));
+    end
+    check_quiet_reset(where);
+  endtask
+
+  // A reset offset cycles after the NDR_WB_DONE of a sent writeback reaches link_rx, with a snoop
+  // in the other slot of its header flit when beside is set
+  task automatic reset_after_done(int length, int offset, bit beside);
+    longint sent;
+    line_t line;
+    string where;
+    string message;
+    message = "NDR_WB_DONE";
+    if (beside) begin
+      message = "NDR_WB_DONE beside a snoop";
+    end
+    where = {message, ", then ", reset_text(length, offset)};
+    $display("short reset: %s", where);
+    line = env.fresh_line();
+    env.mesh.preload(0, line, env.store.fresh_value());
+    env.home.delay_min = 1000000;
+    env.home.delay_max = 1000000;
+    env.mesh.issue_writeback(0, line);
+    `TOP_WAIT(env.link.done_queue.size() == 1, 300, "the writeback's NDR_WB_DONE was not queued")
+    env.home.delay_min = 0;
+    env.home.delay_max = 0;
+    wait_cycles(20);
+    env.link.release_done();
+    if (beside) begin
+      env.home.inject_snoop(env.fresh_line(), SNP_INV);
+    end
+    sent = env.log.cycle + 1;
+    wait_cycles(offset);
+    short_reset(length, where);
+    if (env.link.slot_cycle[CLASS_NDR] != sent || (beside && env.link.slot_cycle[CLASS_SNP] != sent)) begin
+      env.log.error($sformatf("bench: NDR driven in cycle %0d and snoop in cycle %0d, not both in %0d",
+                              env.link.slot_cycle[CLASS_NDR], env.link.slot_cycle[CLASS_SNP], sent));
+    end
+    check_quiet_reset(where);
+  endtask
+
+  // Steady reads, writebacks and snoops on fresh lines
+  task automatic start_steady_traffic();
+    env.mesh.traffic_lines.delete();
+    for (int index = 0; index < 40; index++) begin
+      env.mesh.traffic_lines.push_back(env.fresh_line());
+    end
+    env.mesh.traffic_percent = 40;
+    env.mesh.writeback_percent = 30;
+    env.mesh.own_percent = 50;
+    env.mesh.agent_limit = 12;
+    env.mesh.snoop_delay_max = 4;
+    env.mesh.ack_delay_max = 3;
+    env.mesh.writeback_delay_max = 3;
+    env.mesh.data_first_percent = 30;
+    env.home.remote_lines = env.mesh.traffic_lines;
+    env.home.remote_percent = 150;
+    env.home.remote_limit = 8;
+    env.home.delay_max = 6;
+  endtask
+
+  function automatic bit read_opcode(logic [3:0] opcode);
+    return opcode == HOM_RD_SHARED || opcode == HOM_RD_OWN;
+  endfunction
+
+  // Wait for a cycle with a reset point of the given kind; found stays 0 if none comes within limit
+  // cycles. With one DAT place, a first beat counts only when it took the agent's last DAT credit.
+  task automatic wait_reset_point(int kind, bit one_place, int limit, output bit found);
+    longint start;
+    start = env.log.cycle;
+    found = 0;
+    while (env.log.cycle - start < limit) begin
+      dut_outputs_t outputs;
+      slot_t slots[2];
+      @(cycle_done);
+      outputs = env.last_outputs;
+      slots[0] = outputs.link_tx_flit[SLOT_BITS-1:0];
+      slots[1] = outputs.link_tx_flit[FLIT_BITS-1:SLOT_BITS];
+      case (kind)
+        0: found = outputs.link_tx_valid && env.link.expect_data == 2 && slots[0][SLOT_VALID_BIT] && slots[1][SLOT_VALID_BIT] &&
+                   opcode_of(slots[0][HDR_BITS-1:0]) == HOM_WB && read_opcode(opcode_of(slots[1][HDR_BITS-1:0]));
+        1: found = env.link.slot_cycle[CLASS_DRS] == env.log.cycle;
+        2: found = outputs.mesh_out_dat_valid && !outputs.mesh_out_dat_tag[MESH_OUT_TAG_BITS-1] &&
+                   (!one_place || env.mesh.held_credits(CHANNEL_DAT) == 0);
+        3: found = outputs.mesh_out_snp_valid;
+        default: found = $urandom_range(39) == 0;
+      endcase
+      if (found) begin
+        return;
+      end
+    end
+  endtask
+
+  // After a reset in traffic, set ENABLE in the first cycle and use every port's first credit: a stale
+  // response, stale data beats, a stale NDR and a stale DRS, each of which sets ERROR.STALE, and a new
+  // read and snoop. The mesh stop and the link layer hold their own credits back for a while, so
+  // nothing may leave until they come.
+  task automatic first_cycle_after_reset(string where);
+    line_t read_line;
+    logic [TID_BITS-1:0] tid;
+    env.mesh.set_withhold(CHANNEL_SNP, 1);
+    env.mesh.set_withhold(CHANNEL_RSP, 1);
+    env.mesh.set_withhold(CHANNEL_DAT, 1);
+    env.link.hom.withhold = 1;
+    void'(env.registers.request(1, REG_CTRL, 32'h1));
+    enabled = 1;
+    tid = {3'd4, 5'($urandom_range(env.reference.entries - 1))};
+    env.mesh.inject_response(noise_header(RSP_I, tid));
+    tid = {3'd5, 5'($urandom_range(env.reference.entries - 1))};
+    env.mesh.inject_beat({1'b0, tid}, {8{$urandom}});
+    env.mesh.inject_beat({1'b1, tid}, {8{$urandom}});
+    env.link.inject(CLASS_NDR, noise_header(NDR_WB_DONE, {3'd6, 5'($urandom_range(env.reference.entries - 1))}), 0, '0);
+    env.link.inject(CLASS_DRS, noise_header(DRS_DATA_S, {3'd7, 5'($urandom_range(env.reference.entries - 1))}), 1,
+                    env.store.fresh_value());
+
+    // RX_LINES counts a DRS whatever its tid
+    env.reference.rx_lines++;
+    read_line = env.fresh_line_in_bank(0);
+    env.mesh.issue_read(0, read_line, REQ_RD_OWN);
+    env.home.inject_snoop(env.fresh_line_in_bank(1), SNP_DATA);
+    while (env.reset_cycles > 0 || env.reset_previous) begin
+      @(cycle_done);
+    end
+    env.quiet_expected = 1;
+    wait_cycles(30);
+    env.quiet_expected = 0;
+    env.mesh.set_withhold(CHANNEL_SNP, 0);
+    env.mesh.set_withhold(CHANNEL_RSP, 0);
+    env.mesh.set_withhold(CHANNEL_DAT, 0);
+    env.link.hom.withhold = 0;
+    wait_idle({where, ": read and snoop sent in the first cycles after the reset"}, 600);
+    if (!env.mesh.completed(0, read_line)) begin
+      env.log.error($sformatf("%s: the first read after the reset did not complete", where));
+    end
+    wait_cycles(10);
+    expect_reset_credits(where);
+    expect_error(4'b0001, ERROR_STALE, -1, -1, {where, ": responses to free entries in the first cycles after the reset"});
+  endtask
+
+  // Resets of 1, 2 and 3 cycles at points in steady traffic: a header flit with HOM_WB in slot 0 and a
+  // read in slot 1, a DRS header flit into the agent, a first mesh DAT beat, a mesh snoop, and a random
+  // cycle. Points 0 to 4 and 10 to 14 are checked with nothing sent afterwards, points 5 to 9 with
+  // every port used in the first cycles after the reset. In points 15 to 17 the mesh stop has one DAT
+  // place, so the reset comes while the line's second beat waits for its credit.
+  task automatic resets_in_traffic();
+    string kinds[5];
+    int missed;
+    int only;
+    kinds = '{"HOM_WB in slot 0 and a read in slot 1", "DRS header flit into the agent", "first mesh DAT beat",
+              "mesh snoop", "random cycle"};
+    missed = 0;
+    if (!$value$plusargs("point=%d", only)) begin
+      only = -1;
+    end
+    for (int index = 0; index < 18; index++) begin
+      int kind;
+      int length;
+      int delay;
+      bit found;
+      bit quiet;
+      bit one_place;
+      string where;
+      if (only >= 0 && index != only) begin
+        continue;
+      end
+      one_place = index >= 15;
+      if (one_place) begin
+        kind = 2;
+        length = index - 14;
+        quiet = 1;
+        delay = 0;
+      end else begin
+        kind = index % 5;
+        length = index % 3 + 1;
+        quiet = (index / 5) != 1;
+        delay = (kind <= 1 || kind == 3) ? index / 5 % 2 : 0;
+      end
+      start_steady_traffic();
+      if (one_place) begin
+        env.mesh.limit_places(CHANNEL_DAT, 1, 1);
+      end
+      wait_cycles(200);
+      wait_reset_point(kind, one_place, 3000, found);
+
+      // The agent may always send a writeback and a read in separate header flits
+      if (!found && kind == 0) begin
+        missed++;
+        env.log.note($sformatf("no %s within 3,000 cycles, so the reset comes at once", kinds[kind]));
+      end else if (!found) begin
+        env.log.error($sformatf("traffic point %0d: no %s within 3,000 cycles of steady traffic", index, kinds[kind]));
+      end
+      wait_cycles(delay);
+      where = $sformatf("traffic point %0d, %s, then %s", index, kinds[kind], reset_text(length, delay + 1));
+      if (one_place) begin
+        where = {where, ", one DAT place"};
+      end else if (!quiet) begin
+        where = {where, ", ports used at once"};
+      end
+      $display("short reset: %s", where);
+      env.mesh.traffic_percent = 0;
+      env.home.remote_percent = 0;
+      env.quiet_where = where;
+      env.reset_at_next_edge(length);
+      enabled = 0;
+      @(cycle_done);
+      if (quiet) begin
+        while (env.reset_cycles > 0 || env.reset_previous) begin
+          @(cycle_done);
+        end
+        check_quiet_reset(where);
+      end else begin
+        first_cycle_after_reset(where);
+      end
+      env.mesh.limit_places(CHANNEL_DAT, 0, 0);
+      quiet_models();
+    end
+    if (missed > 0) begin
+      $display("short reset: %0d header flits with HOM_WB in slot 0 and a read in slot 1 were not seen", missed);
+    end
+  endtask
+
+  task automatic run_short_reset();
+    string part;
+    cycle_limit = 60000;
+    if (!$value$plusargs("case=%s", part)) begin
+      part = "all";
+    end
+    start_run(4);
+    quiet_models();
+
+    if (part == "all" || part == "snoop") begin
+      for (int offset = 0; offset <= 4; offset++) begin
+        reset_after_snoop(offset);
+      end
+    end
+    if (part == "all" || part == "done") begin
+      for (int offset = 0; offset <= 4; offset++) begin
+        reset_after_done(1, offset, 0);
+      end
+    end
+    if (part == "all" || part == "counters") begin
+      for (int length = 1; length <= 3; length++) begin
+        for (int offset = 0; offset <= 4; offset++) begin
+          reset_after_done(length, offset, 1);
+        end
+      end
+    end
+    if (part == "all" || part == "traffic") begin
+      resets_in_traffic();
+    end
+
+    $display("short reset: fresh traffic after the last reset");
+    mixed_traffic(32, 600, 150);
+    finish_run();
+  endtask
+
+  // Reads still waiting for a mesh DAT beat although their home data is in
+  function automatic int reads_short_of_beats();
+    int count;
+    count = 0;
+    foreach (env.reference.live[tid]) begin
+      tracked_transaction transaction;
+      transaction = env.reference.live[tid];
+      if (transaction.kind == KIND_READ && transaction.data_in && transaction.beats_out < 2) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_lines_delivered(string what, int limit);
+    longint start;
+    start = env.log.cycle;
+    while (!env.idle()) begin
+      if (env.log.cycle - start > limit) begin
+        env.log.error($sformatf("%s did not complete within %0d cycles: %0d mesh DAT beats sent, %0d reads with their home data still short of a beat",
+                                what, limit, env.mesh.beats_out, reads_short_of_beats()));
+        env.report_state();
+        $display("BENCH FAIL");
+        $finish;
+        return;
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  // The mesh stop gives one credit on each output channel and the link layer one HOM credit, each
+  // returned in the cycle after its transfer
+  task automatic run_one_dat_credit();
+    line_t lines[$];
+    line_t line;
+    longint start;
+    cycle_limit = 20000;
+    new_environment(4);
+    for (int channel = 0; channel < 3; channel++) begin
+      env.mesh.capacity[channel] = 1;
+    end
+    env.mesh.set_credit_latency(1);
+    env.link.hom_capacity = 1;
+    env.link.hom.latency = 1;
+    reset_agent(6, 0);
+    read_parameters();
+    set_enable(1);
+    wait_cycles(12);
+
+    $display("one DAT credit: 32 reads answered with DRS_DATA_S and DRS_DATA_E");
+    start = env.log.cycle;
+    env.home.exclusive_percent = 0;
+    for (int index = 0; index < 32; index++) begin
+      env.mesh.issue_read(index % 4, env.fresh_line(), (index % 2 == 1) ? REQ_RD_OWN : REQ_RD_SHARED);
+    end
+    wait_lines_delivered("32 reads with one mesh DAT credit", 2000);
+    $display("one DAT credit: %0d beats in %0d cycles", env.mesh.beats_out, env.log.cycle - start);
+
+    $display("one DAT credit: reads of lines held on this socket, writebacks and dirty snoops");
+    for (int index = 0; index < 8; index++) begin
+      line = env.fresh_line();
+      env.mesh.preload(index % 4, line, env.store.fresh_value());
+      env.home.mark_held(line);
+      lines.push_back(line);
+    end
+    for (int index = 0; index < 8; index++) begin
+      if (index % 2 == 0) begin
+        env.mesh.issue_writeback(index % 4, lines[index]);
+      end else begin
+        env.home.remote_request(lines[index], HOM_RD_OWN);
+      end
+      line = env.fresh_line();
+      env.home.mark_held(line);
+      env.mesh.issue_read((index + 1) % 4, line, REQ_RD_SHARED);
+    end
+    wait_lines_delivered("writebacks, dirty snoops and snooped reads with one credit a channel", 2000);
+
+    $display("one DAT credit: mixed traffic");
+    env.home.exclusive_percent = 30;
+    mixed_traffic(32, 1000, 150);
+    finish_run();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2348,6 +2765,8 @@ module cpa_tb;
       "ordering": run_ordering();
       "random": run_random();
       "model": run_model();
+      "short_reset": run_short_reset();
+      "one_dat_credit": run_one_dat_credit();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;

@@ -8,10 +8,14 @@ class credit_return;
   longint due[$];
   int held;
   bit withhold;
+  int places;
+  int latency;
   int delay_max;
 
   function new();
     withhold = 0;
+    places = 0;
+    latency = 0;
     delay_max = 0;
     clear();
   endfunction
@@ -21,11 +25,23 @@ class credit_return;
     held = 0;
   endfunction
 
+  // Shrink the receiver to that many places (0 for no limit). Credits over the limit are dropped
+  // instead of returned.
+  function void set_places(int count);
+    places = count;
+    while (places > 0 && due.size() > 0 && held + due.size() > places) begin
+      void'(due.pop_back());
+    end
+  endfunction
+
   function void schedule(longint cycle);
+    if (places > 0 && held + due.size() >= places) begin
+      return;
+    end
     if (delay_max > 0) begin
-      due.push_back(cycle + longint'($urandom_range(delay_max)));
+      due.push_back(cycle + latency + longint'($urandom_range(delay_max)));
     end else begin
-      due.push_back(cycle);
+      due.push_back(cycle + latency);
     end
   endfunction
 

@@ -17,6 +17,13 @@ class environment;
   int reset_cycles;
   bit reset_previous;
   bit started;
+  bit reset_with_traffic;
+  bit first_flit_pending;
+
+  // Outputs of the last cycle, and whether any transfer out of the agent is an error
+  dut_outputs_t last_outputs;
+  bit quiet_expected;
+  string quiet_where;
 
   // Scan inputs
   bit scan_enable;
@@ -37,6 +44,10 @@ class environment;
     reset_cycles = 0;
     reset_previous = 0;
     started = 0;
+    reset_with_traffic = 0;
+    first_flit_pending = 0;
+    quiet_expected = 0;
+    quiet_where = "";
     scan_enable = 0;
     next_line = {8'h5a, 32'h0};
   endfunction
@@ -77,6 +88,13 @@ class environment;
       registers.clear();
       store.clear();
     end
+  endfunction
+
+  // Reset the agent and its peers at the next edge. The peers see rst_n low only at that edge, so
+  // they still drive the transfers they had for it, and then drop them with everything else.
+  function void reset_at_next_edge(int cycles);
+    reset_cycles = cycles;
+    reset_with_traffic = 1;
   endfunction
 
   // Forget the transactions left over from before a reset of the agent alone
@@ -124,6 +142,35 @@ class environment;
     end
   endfunction
 
+  // No transfer out of the agent while the run expects none
+  function void check_silent(dut_outputs_t outputs);
+    if (outputs.mesh_out_snp_valid) begin
+      log.error($sformatf("%s: mesh SNP %024h", quiet_where, outputs.mesh_out_snp_hdr));
+    end
+    if (outputs.mesh_out_rsp_valid) begin
+      log.error($sformatf("%s: mesh RSP %024h", quiet_where, outputs.mesh_out_rsp_hdr));
+    end
+    if (outputs.mesh_out_dat_valid) begin
+      log.error($sformatf("%s: mesh DAT beat with tag %06h", quiet_where, outputs.mesh_out_dat_tag));
+    end
+    if (outputs.link_tx_valid) begin
+      log.error($sformatf("%s: link flit %064h", quiet_where, outputs.link_tx_flit));
+    end
+  endfunction
+
+  // A data flit left over from before a reset shows itself by set reserved slot bits or a slot of
+  // another class than HOM
+  function void check_header_flit(flit_t flit);
+    for (int position = 0; position < 2; position++) begin
+      slot_t slot;
+      slot = flit[position*SLOT_BITS +: SLOT_BITS];
+      if (slot[SLOT_ACK_TID_LSB-1:HDR_BITS] != '0 || (slot[SLOT_VALID_BIT] && slot[SLOT_CLASS_LSB +: 2] != CLASS_HOM)) begin
+        log.error($sformatf("the first link flit after the reset is not a header flit: %064h", flit));
+        return;
+      end
+    end
+  endfunction
+
   // No control output is unknown once reset has acted
   function void check_known(dut_outputs_t outputs);
     if ($isunknown({outputs.mesh_in_req_credit, outputs.mesh_in_rsp_credit, outputs.mesh_in_dat_credit,
@@ -158,6 +205,7 @@ class environment;
   // One clock cycle: check the outputs, run the models, choose the inputs
   function void step(dut_outputs_t outputs, output dut_inputs_t inputs);
     log.cycle++;
+    last_outputs = outputs;
     inputs = '0;
     inputs.rst_n = 1;
     inputs.ahb_hready = 1;
@@ -172,6 +220,13 @@ class environment;
 
     // Hold the reset, with the peers' credit counters cleared
     if (reset_cycles > 0) begin
+      if (reset_with_traffic) begin
+        reset_with_traffic = 0;
+        mesh.drive(inputs);
+        link.drive(inputs);
+        start_reset(reset_cycles, 0);
+        first_flit_pending = 1;
+      end
       reset_cycles--;
       inputs.rst_n = 0;
       mesh.clear_credits();
@@ -191,6 +246,13 @@ class environment;
 
     if (log.verbose) begin
       trace(outputs);
+    end
+    if (quiet_expected) begin
+      check_silent(outputs);
+    end
+    if (first_flit_pending && outputs.link_tx_valid) begin
+      first_flit_pending = 0;
+      check_header_flit(outputs.link_tx_flit);
     end
     mesh.observe(outputs);
     link.observe(outputs);

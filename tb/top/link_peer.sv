@@ -45,6 +45,9 @@ class link_peer;
   longint tx_line_cycles[$];
   longint rx_line_cycles[$];
 
+  // Last cycle in which a slot of each class was driven
+  longint slot_cycle[4];
+
   function new(bench_log log, reference_model reference);
     this.log = log;
     this.reference = reference;
@@ -62,6 +65,9 @@ class link_peer;
     hom = new();
     seq = 0;
     record_lines = 0;
+    foreach (slot_cycle[link_class]) begin
+      slot_cycle[link_class] = -1;
+    end
     clear_queues();
     clear_credits();
   endfunction
@@ -152,6 +158,13 @@ class link_peer;
     message.ready = ready;
     message.raw = 0;
     queue_push(message);
+  endfunction
+
+  // Send the NDR messages held back by a slow home in the next cycle
+  function void release_done();
+    foreach (done_queue[index]) begin
+      done_queue[index].ready = log.cycle;
+    end
   endfunction
 
   function void inject(link_class_t link_class, header_t header, bit has_data, line_data_t data);
@@ -327,6 +340,7 @@ class link_peer;
     link_message_t message;
     header_t header;
     message = queue_pop(link_class);
+    slot_cycle[link_class] = log.cycle;
     if (link_class != CLASS_HOM) begin
       credits[link_class]--;
     end

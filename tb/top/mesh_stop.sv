@@ -185,6 +185,30 @@ class mesh_stop;
     end
   endfunction
 
+  // Return each credit that many cycles after its transfer at the earliest
+  function void set_credit_latency(int latency);
+    for (int channel = 0; channel < 3; channel++) begin
+      credit_return channel_credits;
+      channel_credits = credits[channel];
+      channel_credits.latency = latency;
+    end
+  endfunction
+
+  // Let the agent hold at most that many credits of a channel (0 for no limit), each returned that
+  // many cycles after its transfer
+  function void limit_places(int channel, int places, int latency);
+    credit_return channel_credits;
+    channel_credits = credits[channel];
+    channel_credits.set_places(places);
+    channel_credits.latency = latency;
+  endfunction
+
+  function int held_credits(int channel);
+    credit_return channel_credits;
+    channel_credits = credits[channel];
+    return channel_credits.held;
+  endfunction
+
   function void add_credits(int channel, int count);
     credit_return channel_credits;
     channel_credits = credits[channel];

@@ -5,8 +5,9 @@ Seabreeze-CPA is delivered as one hard block, ``cpa_top``, which you place
 between the die's mesh stop and one link layer. It holds eight copies of the
 hard tracker bank ``cpa_bank`` (``u_bank0`` to ``u_bank7``) in two rows, with
 the top logic in a band between them. Everything runs on ``clk``. What the
-block does at its ports and registers is specified in ``doc/interface.rst``,
-and its structure and budgets are derived in ``doc/plan.rst``.
+block does at its ports and registers is specified in the interface
+specification, and its structure and budgets are derived in the
+implementation plan.
 
 The tables that name a run in their title are written from that run's tables
 under ``runs/`` by ``make doc-tables DOC_RUN=RUN``, so a later run refreshes
@@ -213,8 +214,13 @@ and gives it to the other two.
 
 .. include:: tables/top_port_budget.rst
 
-The scan outputs are not timed in func mode, where they feed only scan
-inputs that ``scan_en`` shuts. In shift mode the chains are timed at 100 MHz.
+The tables give in which modes each port is timed. ``scan_en`` is held at 0
+in func mode and timed in shift mode, against its budget, to every scan
+flip-flop and clock gate, so its 600 ps at the top and 778 ps at the banks
+hold at the shift clock of 100 MHz, at which the chains are timed too. A
+scan enable that must switch between capture cycles at 900 MHz is not
+covered. The scan outputs are not timed in func mode, where they feed only
+scan inputs that ``scan_en`` shuts.
 
 Inside the block one budget holds for all eight banks. It leaves the top
 70% of the period between its register and the bank pin, which covers the
@@ -246,18 +252,27 @@ Reset and bring-up
 ------------------
 
 ``rst_n`` is synchronous and active low, and ``clk`` must run while it is
-low. The register port takes it directly. The other units get it through a
-registered pipeline, so they enter and leave reset a few cycles after the
-pin. Bring the block up as follows:
+low. A reset may be a single cycle long. The register port takes it
+directly. The other units get it through a registered pipeline that holds
+them in reset for a few cycles after the pin rises, and the valid and credit
+outputs, the counters and the error registers stay clear until then. Bring
+the block up as follows:
 
 #. Drive ``rst_n`` low. In the same cycle in which they see it low, the mesh
    stop and the link layer must clear their credit counters for this block.
-   While the block is in reset each ``valid`` and ``credit`` output is 0 and
-   ``ahb_hreadyout`` is 1.
+   From the first rising edge of ``clk`` at which ``rst_n`` is low, each
+   ``valid`` and ``credit`` output is 0 and ``ahb_hreadyout`` is 1. What the
+   outputs carry at that edge belongs to the time before the reset, so the
+   mesh stop and the link layer must ignore a credit pulse there as they clear
+   their counters, and drop a message whose rest the reset cut off (a header
+   flit whose data flits, or a first beat whose second beat, had not yet
+   come).
 #. Release ``rst_n``. The register port takes an access in the first cycle
-   after ``rst_n`` rises. A few cycles later the block returns its mesh RSP
-   and DAT credits and its link NDR and DRS credits, one a cycle for each
-   channel. It does not return link HOM credits.
+   after ``rst_n`` rises. From the seventh cycle after ``rst_n`` rises the
+   block returns its mesh RSP and DAT credits and its link NDR and DRS
+   credits, one a cycle for each channel. It does not return link HOM
+   credits. The mesh stop and the link layer may return their credits to the
+   block from the first cycle after ``rst_n`` rises.
 #. Read ``PARAMS`` (0x040) to confirm the configuration: 32 entries, a snoop
    reserve of 2 and 8 banks.
 #. Write 1 to ``CTRL.ENABLE`` (0x000, bit 0). The block then returns its
@@ -312,7 +327,7 @@ Known limits
   are listed in the same record.
 * A writeback's held grant and a parked send have no bound of the bank's
   own on their wait, and a read released by rule 4 accepts a stray DRS until
-  its replay commits (``doc/plan.rst``). A home that follows the protocol
+  its replay commits (implementation plan). A home that follows the protocol
   sends no such DRS.
 * The kit has one set of extraction rules, so the SS and FF parasitics are
   the same file, and the TT timing models were written with them.
@@ -322,8 +337,8 @@ Known limits
 * Hold repair at the top repairs the input ports with their minimum input
   delay 10 ps earlier than the constraints give, in the ECO on extracted wires
   alone, because flat timing counts the input budgets from a register that can
-  be clocked up to 8.6 ps earlier than the top's own (``doc/plan.rst``, hold
-  margins). A chip clock that arrives still earlier needs its own check.
+  be clocked up to 8.6 ps earlier than the top's own (implementation plan,
+  "Hold margins"). A chip clock that arrives still earlier needs its own check.
 
 Results
 -------

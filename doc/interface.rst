@@ -219,7 +219,8 @@ Mesh stop
 Each mesh channel carries at most one transfer a cycle, marked by its
 ``valid``. A transfer needs one credit of its channel (one header or one data
 beat). The receiver returns a credit by pulsing its ``credit`` signal for one
-cycle for each freed buffer place, at most one a cycle.
+cycle for each freed buffer place, at most one a cycle. The mesh stop gives
+the agent at most 255 credits of a channel.
 
 .. list-table:: Mesh messages into the agent
    :header-rows: 1
@@ -316,7 +317,9 @@ announces them.
 
 ``mesh_out_dat_tag`` is ``{half, node[7:0], txn[11:0]}`` of the requester. The
 agent sends the two beats of a line in order, with no beat of another line
-between them. The DAT beats and the RSP header of a completion travel on
+between them. They need not come in consecutive cycles: with a single DAT
+credit the agent sends the first beat, and the second once the credit is
+returned. The DAT beats and the RSP header of a completion travel on
 different channels, so either can arrive first.
 
 Link layer
@@ -360,13 +363,15 @@ message are the next two flits, low half first, and the agent sends them in
 the two cycles right after the header flit. The agent puts a HOM read
 (``HOM_RD_SHARED``, ``HOM_RD_OWN``) in either slot and every other HOM message
 in slot 0 only, so a header flit it sends carries at most one HOM message that
-is not a read. On receive, the agent also
-accepts idle cycles between them. An acknowledgement field can be used in a
+is not a read. On receive, the agent also accepts idle cycles between them. An acknowledgement field can be used in a
 slot whose ``valid`` is 0, and a header flit may carry acknowledgements alone.
+The agent ignores the acknowledgement fields of the flits it receives, and
+header flits without a valid slot.
 
 Each class is delivered in order and has its own credits, one credit a
 message (a data message's two data flits need no credit of their own).
 ``link_tx_credit[c]`` and ``link_rx_credit[c]`` are pulses for class ``c``.
+The link layer gives the agent at most 255 credits of a class.
 
 .. list-table:: Link messages
    :header-rows: 1
@@ -546,6 +551,10 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
    in a link acknowledgement field. The home must send no snoop for that line
    to this socket between its DRS and that acknowledgement. A snoop that
    arrives in that window is processed normally and sets ``ERROR.SNOOP_WINDOW``.
+   The bank judges the window when it takes the snoop. The bit is set when a
+   read of the snoop's line has had its DRS taken and has not yet retired, so
+   a snoop that reached ``link_rx`` shortly before the DRS but waited in the
+   agent can set it too.
 6. A new read or writeback never takes one of the last ``SNOOP_RESERVE`` free
    entries of its bank. It waits in the bank's request queue instead. A snoop
    may take any free entry, so a snoop always finds one once earlier snoops
@@ -642,8 +651,8 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
      - the read is checked when it is replayed, and held if the writeback is still unsent then
    * - a parked read, and a new writeback of its line
      - the read is checked when it is sent, so a writeback that has its entry by then reaches the home first; otherwise the order at the home is free
-   * - a read already sent, or a writeback already sent and waiting for ``NDR_WB_DONE``, and a new read or writeback of one line
-     - both proceed; the order at the home is free
+   * - a read or a writeback already sent, and a new writeback of its line, or a writeback already sent and a new read of its line
+     - both proceed, and the home sees them in the order in which the bank sent them (rule 11)
    * - a held read and a held snoop response of one line, released by one send event
      - the snoop response leaves first, then the read
    * - a read and a snoop of one line
@@ -665,7 +674,7 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
    * - lines from different banks for one data stream
      - a line's two beats are never split; the order among banks is free
    * - a request while only ``SNOOP_RESERVE`` entries are free
-     - it waits in its bank's request queue, and later requests to that bank wait behind it
+     - it waits in its bank's request queue, and later requests to that bank wait behind it. Requests for other banks pass it, until every place of the top's request queue (``MESH_REQ_CREDITS``, 8) holds a request for a bank without room.
    * - a new read while its bank's reads hold ``BANK_HOM_READ_SLOTS`` link HOM places
      - it takes its entry and is parked, and the requests behind it are taken; parked reads are sent in any order, since no two of them share a line, each within ``W_park`` ("Waits and their bounds")
    * - a replayed read while its bank's reads hold ``BANK_HOM_READ_SLOTS`` link HOM places
@@ -678,17 +687,20 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
      - the link beat is written first, unless the mesh beat's line has waited ``MESH_WAIT_LIMIT`` (8) cycles, counted over both its beats; the order of the two lines is free
    * - a write of 1 to an ``ERROR`` bit in the cycle that sets that bit
      - the bit stays set
+   * - a write that clears every set bit of ``ERROR`` in the cycle in which a new error arrives
+     - counts as ``ERROR`` becoming zero, so ``ERROR_INFO`` takes the new error
    * - a counter read in the cycle it counts
      - the value before or after the count; the choice is free
 
 Flow control and reset
 ----------------------
 
-The agent's transmit credit counters are zero after reset. Its receivers
-return their credits one a cycle per channel after reset, so that no transfer
-can arrive while the logic behind a port is in reset. The mesh stop and the
-link layer must clear their credit counters for this block in the same cycle
-in which they see ``rst_n`` low.
+The agent's transmit credit counters are zero after reset. The mesh stop and
+the link layer may return credits to the agent from the first cycle after
+``rst_n`` rises. The agent's receivers return their credits one a cycle per
+channel after reset, so that no transfer can arrive while the logic behind a
+port is in reset. The mesh stop and the link layer must clear their credit
+counters for this block in the same cycle in which they see ``rst_n`` low.
 
 .. list-table:: Credits the agent returns after reset
    :header-rows: 1
@@ -726,11 +738,20 @@ homes sink HOM messages. Held snoop responses and reads wait for HOM places
 can stall the agent for good.
 
 A reset drops every transaction in flight and clears every entry, queue,
-counter and register. While ``rst_n`` is low every ``valid`` and ``credit``
-output is 0 and ``ahb_hreadyout`` is 1. The reset reaches the units through a
-registered reset pipeline, so the agent starts returning credits a few
-cycles after ``rst_n`` rises. The register port is the exception: it accepts
-an address phase in the first cycle after ``rst_n`` rises.
+counter and register. From the first rising edge of ``clk`` at which ``rst_n``
+is low, every ``valid`` and ``credit`` output is 0 and ``ahb_hreadyout`` is 1.
+What the outputs carry at that edge belongs to the time before the reset. The
+mesh stop and the link layer must ignore a credit pulse there as they clear
+their counters, and must drop a message whose rest the reset cut off (a header
+flit whose data flits, or a first beat whose second beat, had not yet come). A
+reset may be a single cycle long. However short it is, the agent holds its
+units in reset for a few cycles after ``rst_n`` rises and starts returning
+credits in the seventh cycle after it rises (the first cycle with ``rst_n``
+high is the first). Until then every ``valid`` and ``credit`` output stays 0,
+the counters, ``OCCUPANCY``, ``ERROR`` and ``ERROR_INFO`` read 0, and
+``STATUS`` reads an idle agent. The register port is the exception to the
+delay: it accepts an address phase in the first cycle after ``rst_n`` rises,
+and a write to ``CTRL`` then takes effect.
 
 A reset of this block alone, while the mesh stop, the on-die agents and the
 remote homes go on, leaves their transactions without an agent. Responses
@@ -754,7 +775,9 @@ address ``haddr[11:2]``, whatever ``hsize``. A transfer with ``htrans`` IDLE or
 BUSY, or with ``hsel`` or ``hready`` low, is ignored. Reads and writes have no
 wait state. An access to an address that the table does not list gets an
 ERROR response (two cycles, ``hreadyout`` low in the first), and a write to a
-read-only register is ignored with an OKAY response.
+read-only register is ignored with an OKAY response. Bits that the table does
+not list read as 0 and ignore writes. A read in the data phase right after a
+write returns the written value.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -768,7 +791,7 @@ read-only register is ignored with an OKAY response.
      - ``CTRL``
      - read and write
      - 0
-     - ``[0]`` ENABLE: return mesh REQ and link SNP credits
+     - ``[0]`` ENABLE: return mesh REQ and link SNP credits. Clearing ENABLE stops only the return of REQ and SNP credits, and requests and snoops sent on credits already returned are served. After a write that clears it, a REQ or SNP credit can still come in the cycle after the write's data phase, and none later.
    * - 0x004
      - ``STATUS``
      - read
@@ -803,7 +826,7 @@ read-only register is ignored with an OKAY response.
      - ``RX_LINES``
      - read
      - 0
-     - data messages received on the link
+     - DRS messages with a listed opcode received on the link, whatever their tid. A slot dropped for ``BAD_OPCODE`` is not counted.
    * - 0x020 + 4b
      - ``OCCUPANCY[b]``
      - read
@@ -837,11 +860,26 @@ credit is available, and that no other snoop is in the agent except the other
 slot of its own flit. Other traffic in the banks does not count as a
 conflict.
 
-With reads and writebacks flowing together, the agent sustains one new
-transaction a cycle across the banks, and one line with its header every
-three cycles in each of the four data directions (mesh in, mesh out, link
-receive, link transmit), when the mesh stop and the link layer return credits
-without delay.
+With reads and writebacks flowing together, the agent carries one line with
+its header every three cycles in each of the four data directions (mesh in,
+mesh out, link receive, link transmit), when the mesh stop and the link layer
+return credits without delay. The figures are mean rates over long runs of
+steady traffic. The time at which a single line reaches a port varies by a few
+cycles, so a count over 100 lines can read a few cycles over 300.
+
+While no line moves, the banks together accept one new request or snoop a
+cycle. This is measured on traffic of half writebacks, each answered with
+``RSP_WB_CANCEL``, and half remote ``SNP_DATA`` snoops of lines that no
+caching agent holds, each answered with ``RSP_I``. The agent then sends
+1,000 writeback grants and snoops to the mesh within 1,000 cycles of the
+first request and snoop offered. A caching agent sends ``RSP_WB_CANCEL`` only
+for a line already given to a snoop, so in this traffic the cancel without a
+snoop stands in for the caching agent. Traffic that moves lines gives fewer
+new transactions a cycle. Each read brings a line over link receive and each
+writeback sends one over link transmit, at most one line every three cycles
+each, so reads and writebacks alone sustain at most two transactions in three
+cycles. With reads and clean snoops, each clean snoop response takes a header
+flit of its own, so the agent takes about one new transaction a cycle at best.
 
 Scan
 ----

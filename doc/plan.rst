@@ -539,7 +539,7 @@ Top units
      - AHB-Lite slave: control, counters, occupancy, error log
    * - reset pipeline
      - ``cpa_reset``
-     - registered ``rst_n`` for each unit and each bank
+     - ``rst_n`` held four cycles past the pin, registered for each unit and each bank; the port reset
 
 Local requests and remote snoops travel to the banks on separate buses, so
 two new transactions a cycle can enter. Each crossbar slice serves one column
@@ -642,6 +642,55 @@ data never entered. With a count for each beat, as in the first form, the
 count started again for the second beat, so a line could lose up to twice
 ``MESH_WAIT_LIMIT`` cycles. The value 8 is the only one tried
 (``runs/throughput-7.rst``).
+
+Outbound mesh data
+~~~~~~~~~~~~~~~~~~
+
+The mesh egress counts the mesh stop's DAT credits, and the crossbar grants
+a line to the mesh stream only while the egress reports room. A line
+normally takes two credits at its grant, and its beats go straight from the
+stream into the port register in consecutive cycles. With one credit left
+and no granted line still on its way, a line is granted on that one credit.
+Its first beat leaves at once, and its second beat waits in the port
+register, with ``mesh_out_dat_valid`` low, until the mesh stop returns a
+credit. No line is granted while it waits, so no beat of another line comes
+between the two, and an assertion in the egress checks that the stream
+brings nothing while a beat waits. A mesh stop with one DAT place therefore
+gets one beat per credit round trip, and a mesh stop that gives two or more
+credits sees no change. ``test=one_dat_credit`` gives the mesh stop's output
+channels and the link's HOM class one place each.
+
+Reset
+~~~~~
+
+``rst_n`` may be low for a single cycle, while the top's units see it two
+cycles after the pin and the banks three. The reset pipeline therefore
+holds its first stage low until four cycles after the pin rises, so that
+every unit is reset for at least four cycles and after all that was under
+way at the pin has reached it. Three kinds of register take other resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - reset
+     - reason
+   * - valid and credit outputs, the parked mesh beat, and the counters, occupancy and error registers of the register port
+     - the pin, and the pipeline's first stage
+     - clear from the first edge that sees the pin low, and stay clear until the units behind them are reset
+   * - credit counters of the mesh stop's and the link layer's credits
+     - the pin
+     - count the credits returned from the first cycle after the pin rises
+   * - the register port's address and data phase, ``CTRL``
+     - the pin
+     - take an access in the first cycle after the pin rises
+
+A unit in reset sends nothing, so no header that a bank sent before the
+reset takes a credit counted after it. The agent returns its first credit
+in the seventh cycle after ``rst_n`` rises. ``test=short_reset`` resets the
+agent for one to three cycles at several points of a transaction and of
+steady traffic, and checks the credit counts, the counters and that nothing
+from before the reset leaves.
 
 Snoop latency
 -------------

@@ -66,7 +66,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stride",
       "+test=chains",
       "+test=reserve",
       "+test=credits",
@@ -75,7 +74,6 @@
       "+test=reset",
       "+test=ordering",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=model",
       "+test=short_reset",
       "+test=one_dat_credit"

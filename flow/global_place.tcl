@@ -55,6 +55,22 @@ foreach port [get_ports -filter "direction == input"] {
 puts "flow: $late_buffers input ports buffered after buffer_ports"
 global_connect
 
+# Hold each input's own buffer
+# Timing-driven placement repairs the port nets too, and took out the buffer of rst_n, whose
+# first load at the top is a gate, so that the port met logic directly. Each net from an input
+# port to its buffer is kept as it is from here on. The scan inputs stay free, because the
+# chains are stitched again along the clock tree's leaves.
+set held_ports 0
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || [string match scan_in* $name]} { continue }
+    set net [get_nets -quiet $name]
+    if {$net eq ""} { continue }
+    set_dont_touch $net
+    incr held_ports
+}
+puts "flow: $held_ports input port nets held with their buffers"
+
 # Place again from where the cells stand, so that the latches find their places
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 

@@ -4,7 +4,8 @@ Layout pictures
 The pictures are generated files. ``make pictures`` draws them with
 ``flow/picture.py`` into ``build/pictures/``, from the DEF files of a layout
 run, and they are copied here by hand after such a run. The pictures here
-come from the layout of commit 3a3fe0f, the build of the adopted line-rate design (``runs/signoff-4.rst``).
+come from the layout of commit 0a5b8df, the build with the reset and scan
+enable mends (``runs/signoff-5.rst``).
 
 .. list-table::
    :header-rows: 1

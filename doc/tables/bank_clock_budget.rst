@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_bank_clock_budget.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-5/cpa_bank_clock_budget.csv. Run make doc-tables to refresh.
 
-.. list-table:: Clock budget of every ``cpa_bank`` instance (signoff-4)
+.. list-table:: Clock budget of every ``cpa_bank`` instance (signoff-5)
    :header-rows: 1
 
    * - corner

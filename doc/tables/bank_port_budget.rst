@@ -1,8 +1,8 @@
-.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_bank_port_budget.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-5/cpa_bank_port_budget.csv. Run make doc-tables to refresh.
 
-.. list-table:: Port budgets of ``cpa_bank`` (signoff-4)
+.. list-table:: Port budgets of ``cpa_bank`` (signoff-5)
    :header-rows: 1
-   :widths: 8 8 50 6 8 10 10
+   :widths: 8 8 44 6 8 9 9 8
 
    * - channel
      - direction
@@ -11,6 +11,7 @@
      - layers
      - max delay (ps)
      - min delay (ps)
+     - timed in
    * - hom
      - input
      - ``hom_read_credit``
@@ -18,6 +19,7 @@
      - M5
      - 778
      - 0
+     - func shift
    * - msg
      - input
      - ``msg_credit[3:0]``
@@ -25,6 +27,7 @@
      - M3 M5
      - 778
      - 0
+     - func shift
    * - rdat
      - input
      - ``rdat_grant[1:0]``
@@ -32,6 +35,7 @@
      - M3 M5
      - 778
      - 0
+     - func shift
    * - req
      - input
      - ``req_line[36:0]``, ``req_node[7:0]``, ``req_opcode[3:0]``, ``req_txn[11:0]``, ``req_valid``
@@ -39,6 +43,7 @@
      - M3 M5
      - 778
      - 0
+     - func shift
    * - rst
      - input
      - ``rst_n``
@@ -46,13 +51,23 @@
      - M3
      - 778
      - 0
+     - func shift
    * - scan
      - input
-     - ``scan_en``, ``scan_in[1:0]``
-     - 3
+     - ``scan_en``
+     - 1
+     - M3
+     - 778
+     - 0
+     - shift
+   * - scan
+     - input
+     - ``scan_in[1:0]``
+     - 2
      - M3 M5
      - 778
      - 0
+     - func shift
    * - snp
      - input
      - ``snp_line[36:0]``, ``snp_node[7:0]``, ``snp_opcode[3:0]``, ``snp_txn[11:0]``, ``snp_valid``
@@ -60,6 +75,7 @@
      - M3 M5
      - 778
      - 0
+     - func shift
    * - upd
      - input
      - ``upd_entry[4:0]``, ``upd_opcode[3:0]``, ``upd_source[1:0]``, ``upd_valid``
@@ -67,6 +83,7 @@
      - M3 M5
      - 778
      - 0
+     - func shift
    * - wdat
      - input
      - ``wdat_data[255:0]``, ``wdat_entry[4:0]``, ``wdat_half``, ``wdat_valid``
@@ -74,6 +91,7 @@
      - M3 M5
      - 778
      - 0
+     - func shift
    * - csr
      - output
      - ``csr_error``, ``csr_error_code[1:0]``, ``csr_error_entry[4:0]``, ``csr_occupancy[5:0]``, ``csr_request_accepted``, ``csr_snoop_accepted``
@@ -81,6 +99,7 @@
      - M3 M5
      - 778
      - 0
+     - func shift
    * - msg
      - output
      - ``msg_dest[1:0]``, ``msg_entry[4:0]``, ``msg_line[36:0]``, ``msg_node[7:0]``, ``msg_opcode[3:0]``, ``msg_txn[11:0]``, ``msg_valid``
@@ -88,6 +107,7 @@
      - M3 M5
      - 778
      - 0
+     - func shift
    * - rdat
      - output
      - ``rdat_data[255:0]``, ``rdat_dest``, ``rdat_entry[4:0]``, ``rdat_half``, ``rdat_node[7:0]``, ``rdat_request[1:0]``, ``rdat_txn[11:0]``, ``rdat_valid``
@@ -95,6 +115,7 @@
      - M3 M5
      - 778
      - 0
+     - func shift
    * - req
      - output
      - ``req_credit``
@@ -102,6 +123,7 @@
      - M5
      - 778
      - 0
+     - func shift
    * - scan
      - output
      - ``scan_out[1:0]``
@@ -109,6 +131,7 @@
      - M3 M5
      - 778
      - 0
+     - shift
    * - snp
      - output
      - ``snp_credit``
@@ -116,6 +139,7 @@
      - M5
      - 778
      - 0
+     - func shift
    * - upd
      - output
      - ``upd_credit``
@@ -123,6 +147,7 @@
      - M3
      - 778
      - 0
+     - func shift
    * - wdat
      - output
      - ``wdat_credit``
@@ -130,6 +155,7 @@
      - M3
      - 778
      - 0
+     - func shift
    * - clk
      - clock
      - ``clk``
@@ -137,3 +163,4 @@
      - M5
      - -
      - -
+     - func shift

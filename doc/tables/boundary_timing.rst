@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_top_boundary_timing.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-5/cpa_top_boundary_timing.csv. Run make doc-tables to refresh.
 
-.. list-table:: Worst slack across each bank boundary, func mode (signoff-4)
+.. list-table:: Worst slack across each bank boundary, func mode (signoff-5)
    :header-rows: 1
 
    * - instance
@@ -11,102 +11,102 @@
      - hold FF (ps)
    * - ``u_bank0``
      - top to bank
-     - +114.1
-     - +153.6
-     - +281.1
-     - +68.5
+     - +100.5
+     - +152.4
+     - +283.4
+     - +70.4
    * - ``u_bank0``
      - bank to top
-     - +67.1
-     - +101.0
-     - +300.5
-     - +49.2
-   * - ``u_bank1``
-     - top to bank
-     - +115.0
-     - +109.0
-     - +304.3
-     - +50.8
-   * - ``u_bank1``
-     - bank to top
-     - +74.6
-     - +65.4
-     - +304.3
-     - +27.3
-   * - ``u_bank2``
-     - top to bank
-     - +154.2
-     - +123.2
-     - +285.8
-     - +64.6
-   * - ``u_bank2``
-     - bank to top
-     - +73.9
-     - +63.7
-     - +298.2
-     - +26.4
-   * - ``u_bank3``
-     - top to bank
-     - +123.0
-     - +135.0
-     - +287.5
-     - +69.3
-   * - ``u_bank3``
-     - bank to top
-     - +80.8
+     - +105.3
      - +92.3
-     - +303.0
-     - +45.0
-   * - ``u_bank4``
+     - +305.5
+     - +46.4
+   * - ``u_bank1``
      - top to bank
-     - +88.7
-     - +147.1
-     - +279.1
-     - +65.1
-   * - ``u_bank4``
+     - +143.7
+     - +113.9
+     - +304.0
+     - +51.0
+   * - ``u_bank1``
      - bank to top
      - +113.2
-     - +56.2
-     - +294.3
-     - +24.7
-   * - ``u_bank5``
-     - top to bank
-     - +99.1
      - +62.0
-     - +303.7
-     - +28.6
+     - +304.0
+     - +26.7
+   * - ``u_bank2``
+     - top to bank
+     - +129.4
+     - +141.7
+     - +283.4
+     - +68.2
+   * - ``u_bank2``
+     - bank to top
+     - +107.7
+     - +68.7
+     - +310.3
+     - +29.6
+   * - ``u_bank3``
+     - top to bank
+     - +116.9
+     - +131.6
+     - +280.4
+     - +57.1
+   * - ``u_bank3``
+     - bank to top
+     - +92.5
+     - +111.8
+     - +313.7
+     - +54.0
+   * - ``u_bank4``
+     - top to bank
+     - +98.2
+     - +160.7
+     - +289.4
+     - +64.7
+   * - ``u_bank4``
+     - bank to top
+     - +139.3
+     - +63.1
+     - +304.9
+     - +28.7
+   * - ``u_bank5``
+     - top to bank
+     - +118.2
+     - +75.7
+     - +307.3
+     - +35.2
    * - ``u_bank5``
      - bank to top
-     - +129.6
-     - +56.6
-     - +303.7
-     - +22.1
+     - +137.6
+     - +57.1
+     - +307.3
+     - +24.4
    * - ``u_bank6``
      - top to bank
-     - +116.3
-     - +126.4
-     - +303.8
-     - +53.0
+     - +111.8
+     - +129.1
+     - +301.6
+     - +52.6
    * - ``u_bank6``
      - bank to top
-     - +96.3
-     - +62.6
-     - +303.8
-     - +26.3
+     - +153.7
+     - +63.7
+     - +301.6
+     - +23.2
    * - ``u_bank7``
      - top to bank
-     - +93.4
-     - +149.6
-     - +266.9
-     - +64.6
+     - +124.6
+     - +127.8
+     - +285.7
+     - +54.0
    * - ``u_bank7``
      - bank to top
-     - +120.3
-     - +81.2
-     - +305.9
-     - +38.4
+     - +125.2
+     - +81.3
+     - +316.8
+     - +35.1
 
-.. list-table:: Worst slack across each bank boundary, shift mode (signoff-4)
+.. list-table:: Worst slack across each bank boundary, shift mode (signoff-5)
    :header-rows: 1
 
    * - instance
@@ -117,97 +117,97 @@
      - hold FF (ps)
    * - ``u_bank0``
      - top to bank
-     - +4593.5
-     - +153.6
-     - +4745.0
-     - +68.5
+     - +4595.1
+     - +152.4
+     - +4750.0
+     - +70.4
    * - ``u_bank0``
      - bank to top
-     - +4593.5
-     - +101.0
-     - +4745.0
-     - +49.2
-   * - ``u_bank1``
-     - top to bank
-     - +4599.0
-     - +109.0
-     - +4748.8
-     - +50.8
-   * - ``u_bank1``
-     - bank to top
-     - +4599.0
-     - +65.4
-     - +4748.8
-     - +27.3
-   * - ``u_bank2``
-     - top to bank
-     - +4598.7
-     - +123.2
-     - +4742.7
-     - +64.6
-   * - ``u_bank2``
-     - bank to top
-     - +4598.7
-     - +63.7
-     - +4742.7
-     - +26.4
-   * - ``u_bank3``
-     - top to bank
-     - +4608.6
-     - +135.0
-     - +4756.2
-     - +69.3
-   * - ``u_bank3``
-     - bank to top
-     - +4608.6
+     - +4595.1
      - +92.3
-     - +4747.5
-     - +45.0
-   * - ``u_bank4``
+     - +4750.0
+     - +46.4
+   * - ``u_bank1``
      - top to bank
-     - +4585.7
-     - +147.1
-     - +4738.8
-     - +65.1
-   * - ``u_bank4``
+     - +4595.5
+     - +113.9
+     - +4748.5
+     - +51.0
+   * - ``u_bank1``
      - bank to top
-     - +4585.7
-     - +56.2
-     - +4738.8
-     - +24.7
-   * - ``u_bank5``
-     - top to bank
-     - +4596.4
+     - +4595.5
      - +62.0
-     - +4748.3
-     - +28.6
+     - +4748.5
+     - +26.7
+   * - ``u_bank2``
+     - top to bank
+     - +4612.3
+     - +141.7
+     - +4754.8
+     - +68.2
+   * - ``u_bank2``
+     - bank to top
+     - +4612.3
+     - +68.7
+     - +4754.8
+     - +29.6
+   * - ``u_bank3``
+     - top to bank
+     - +4613.7
+     - +131.6
+     - +4761.1
+     - +57.1
+   * - ``u_bank3``
+     - bank to top
+     - +4613.7
+     - +111.8
+     - +4758.2
+     - +54.0
+   * - ``u_bank4``
+     - top to bank
+     - +4595.8
+     - +160.7
+     - +4749.4
+     - +64.7
+   * - ``u_bank4``
+     - bank to top
+     - +4595.8
+     - +63.1
+     - +4749.4
+     - +28.7
+   * - ``u_bank5``
+     - top to bank
+     - +4604.2
+     - +75.7
+     - +4751.8
+     - +35.2
    * - ``u_bank5``
      - bank to top
-     - +4596.4
-     - +56.6
-     - +4748.3
-     - +22.1
+     - +4604.2
+     - +57.1
+     - +4751.8
+     - +24.4
    * - ``u_bank6``
      - top to bank
-     - +4598.5
-     - +126.4
-     - +4748.3
-     - +53.0
+     - +4598.2
+     - +129.1
+     - +4746.1
+     - +52.6
    * - ``u_bank6``
      - bank to top
-     - +4598.5
-     - +62.6
-     - +4748.3
-     - +26.3
+     - +4598.2
+     - +63.7
+     - +4746.1
+     - +23.2
    * - ``u_bank7``
      - top to bank
-     - +4601.2
-     - +149.6
-     - +4750.4
-     - +64.6
+     - +4615.0
+     - +127.8
+     - +4761.3
+     - +54.0
    * - ``u_bank7``
      - bank to top
-     - +4601.2
-     - +81.2
-     - +4750.4
-     - +38.4
+     - +4615.0
+     - +81.3
+     - +4761.3
+     - +35.1

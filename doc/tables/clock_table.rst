@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_top_clock_table.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-5/cpa_top_clock_table.csv. Run make doc-tables to refresh.
 
-.. list-table:: Clock insertion and skew by instance (signoff-4)
+.. list-table:: Clock insertion and skew by instance (signoff-5)
    :header-rows: 1
 
    * - instance
@@ -13,92 +13,92 @@
      - skew FF (ps)
      - pin to sink FF (ps)
    * - ``u_bank0``
-     - 324.3 to 335.6
-     - 329.3
-     - 11.3
-     - 132.9
-     - 198.3 to 207.7
-     - 203.0
-     - 9.4
-     - 81.7
+     - 327.5 to 338.6
+     - 332.1
+     - 11.2
+     - 133.4
+     - 201.6 to 210.3
+     - 206.0
+     - 8.7
+     - 82.4
    * - ``u_bank1``
-     - 324.6 to 335.9
-     - 329.6
-     - 11.3
-     - 133.0
-     - 198.2 to 207.6
-     - 202.9
-     - 9.4
-     - 81.7
+     - 331.5 to 342.7
+     - 336.1
+     - 11.2
+     - 131.5
+     - 203.6 to 212.3
+     - 208.0
+     - 8.7
+     - 81.1
    * - ``u_bank2``
-     - 329.9 to 341.2
-     - 334.9
-     - 11.3
-     - 133.1
-     - 200.5 to 209.9
-     - 205.2
-     - 9.4
-     - 81.7
+     - 335.9 to 347.1
+     - 340.5
+     - 11.2
+     - 132.8
+     - 203.1 to 211.8
+     - 207.5
+     - 8.7
+     - 81.4
    * - ``u_bank3``
-     - 320.7 to 332.0
-     - 325.7
-     - 11.3
-     - 134.4
-     - 198.1 to 207.5
-     - 202.7
-     - 9.4
-     - 83.1
-   * - ``u_bank4``
-     - 324.2 to 335.5
-     - 329.1
-     - 11.3
-     - 132.9
-     - 198.2 to 207.6
-     - 202.8
-     - 9.4
-     - 81.6
-   * - ``u_bank5``
-     - 325.4 to 336.7
-     - 330.4
-     - 11.3
-     - 133.0
-     - 199.0 to 208.4
-     - 203.6
-     - 9.4
-     - 81.7
-   * - ``u_bank6``
-     - 330.2 to 341.5
-     - 335.2
-     - 11.3
-     - 133.1
-     - 200.8 to 210.2
-     - 205.5
-     - 9.4
+     - 348.8 to 360.0
+     - 353.5
+     - 11.2
+     - 133.8
+     - 212.4 to 221.1
+     - 216.8
+     - 8.7
      - 81.8
+   * - ``u_bank4``
+     - 326.8 to 338.0
+     - 331.4
+     - 11.2
+     - 133.5
+     - 201.2 to 209.9
+     - 205.6
+     - 8.7
+     - 82.5
+   * - ``u_bank5``
+     - 330.8 to 342.0
+     - 335.4
+     - 11.2
+     - 131.5
+     - 202.9 to 211.6
+     - 207.3
+     - 8.7
+     - 81.1
+   * - ``u_bank6``
+     - 335.8 to 347.0
+     - 340.5
+     - 11.2
+     - 131.6
+     - 206.1 to 214.8
+     - 210.5
+     - 8.7
+     - 81.1
    * - ``u_bank7``
-     - 322.3 to 333.7
-     - 327.3
-     - 11.3
-     - 134.1
-     - 199.5 to 208.9
-     - 204.1
-     - 9.4
-     - 83.1
+     - 347.5 to 358.7
+     - 352.2
+     - 11.2
+     - 133.9
+     - 211.0 to 219.7
+     - 215.4
+     - 8.7
+     - 81.8
    * - top
-     - 320.3 to 350.4
-     - 332.2
-     - 30.1
+     - 331.5 to 357.9
+     - 342.3
+     - 26.4
      - -
-     - 191.8 to 209.6
-     - 201.3
-     - 17.8
+     - 196.2 to 219.2
+     - 207.9
+     - 23.0
      - -
    * - all sinks
-     - 320.3 to 350.4
-     - 330.9
-     - 30.1
+     - 326.8 to 360.0
+     - 340.9
+     - 33.2
      - -
-     - 191.8 to 210.2
-     - 202.9
-     - 18.4
+     - 196.2 to 221.1
+     - 209.0
+     - 24.9
      - -

@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_top_flat_timing.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-5/cpa_top_flat_timing.csv. Run make doc-tables to refresh.
 
-.. list-table:: Flat timing over both levels (signoff-4)
+.. list-table:: Flat timing over both levels (signoff-5)
    :header-rows: 1
 
    * - mode
@@ -13,33 +13,33 @@
      - result
    * - func
      - SS
-     - +28.7
-     - +24.7
-     - +67.1
-     - +56.2
+     - +37.2
+     - +25.3
+     - +92.5
+     - +57.1
      - 99.7%
      - pass
    * - func
      - FF
-     - +206.4
-     - +6.6
-     - +266.9
-     - +22.1
+     - +211.3
+     - +6.2
+     - +280.4
+     - +23.2
      - 99.7%
      - pass
    * - shift
      - SS
-     - +4206.0
-     - +24.7
-     - +4585.7
-     - +56.2
+     - +4182.2
+     - +24.4
+     - +4595.1
+     - +57.1
      - 99.7%
      - pass
    * - shift
      - FF
-     - +4262.2
-     - +6.6
-     - +4738.8
-     - +22.1
+     - +4256.1
+     - +6.2
+     - +4746.1
+     - +23.2
      - 99.7%
      - pass

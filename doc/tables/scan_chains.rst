@@ -1,6 +1,6 @@
-.. Written by scripts/handoff_tables.py from runs/signoff-4/cpa_bank_scan_chains.csv runs/signoff-4/cpa_top_scan_chains.csv. Run make doc-tables to refresh.
+.. Written by scripts/handoff_tables.py from runs/signoff-5/cpa_bank_scan_chains.csv runs/signoff-5/cpa_top_scan_chains.csv. Run make doc-tables to refresh.
 
-.. list-table:: Scan chains (signoff-4)
+.. list-table:: Scan chains (signoff-5)
    :header-rows: 1
 
    * - level
@@ -26,24 +26,24 @@
      - -
    * - cpa_top
      - 0
-     - 5635
+     - 5636
      - 3
-     - 5637
-     - yes
+     - 5636
+     - no
      - u_bank0 chain 0 u_bank0 chain 1
    * - cpa_top
      - 1
-     - 5635
+     - 5636
      - 3
-     - 5637
-     - yes
+     - 5640
+     - no
      - u_bank1 chain 0 u_bank1 chain 1
    * - cpa_top
      - 2
-     - 5635
+     - 5636
      - 3
-     - 5637
-     - yes
+     - 5640
+     - no
      - u_bank2 chain 0 u_bank2 chain 1
    * - cpa_top
      - 3
@@ -54,29 +54,29 @@
      - u_bank3 chain 0 u_bank3 chain 1
    * - cpa_top
      - 4
-     - 5635
+     - 5636
      - 3
-     - 5637
-     - yes
+     - 5640
+     - no
      - u_bank4 chain 0 u_bank4 chain 1
    * - cpa_top
      - 5
-     - 5635
+     - 5636
      - 3
-     - 5635
-     - yes
+     - 5636
+     - no
      - u_bank5 chain 0 u_bank5 chain 1
    * - cpa_top
      - 6
-     - 5635
-     - 3
-     - 5637
-     - yes
-     - u_bank6 chain 0 u_bank6 chain 1
-   * - cpa_top
-     - 7
      - 5636
      - 3
      - 5638
      - no
+     - u_bank6 chain 0 u_bank6 chain 1
+   * - cpa_top
+     - 7
+     - 5637
+     - 3
+     - 5637
+     - yes
      - u_bank7 chain 0 u_bank7 chain 1

@@ -140,22 +140,22 @@ draws 3 mW and each state SRAM 1 mW on top of its Liberty power.
      - 0.5%
      - 0.37%
      - 0.35%
-     - ``runs/signoff-4.rst``
+     - ``runs/signoff-5.rst``
    * - top alone, fed at the bumps, each bank drawing at its pins
      - 2.5%
      - 1.12%
      - 1.33%
-     - ``runs/signoff-4.rst``
+     - ``runs/signoff-5.rst``
    * - bumps to the cells of ``u_bank0`` and ``u_bank4`` in one piece
      - 3%
      - 0.68%
      - 0.87%
-     - ``runs/signoff-4.rst``
+     - ``runs/signoff-5.rst``
    * - each of those banks below its own pins, in the same run
      - 0.5%
      - 0.40%
-     - 0.31%
-     - ``runs/signoff-4.rst``
+     - 0.32%
+     - ``runs/signoff-5.rst``
 
 The worst point in the flat run is the state SRAM of a bank. The top places
 its M7 straps over each bank from the bank's own origin, six of them over
@@ -316,15 +316,16 @@ Known limits
   rest on them too. Neither SRAM has a layout, so their cells are empty in the
   GDS, and you must merge the real layouts before the chip's DRC and LVS.
 * Sign-off's DRC samples windows: 36 of the bank's 63 and 193 of the top's
-  962 in ``runs/release-1.0.rst``, and as many in ``runs/signoff-4.rst``. The rest of the layout was not checked by
-  that deck.
-* Four mutants of the bank survive the testbench in sign-off's draw of the
-  current layout (``runs/signoff-4.rst``): a clock inverted at the state
+  962 in ``runs/release-1.0.rst``, and as many in ``runs/signoff-5.rst``.
+  The rest of the layout was not checked by that deck.
+* Three mutants of the bank survive the testbench in sign-off's draw of the
+  current layout (``runs/signoff-5.rst``): a clock inverted at the state
   SRAM's write clock pin, the grant count missing a grant of the offer in
-  S1, a check in S1 for a parked data event at a snoop entry, which no event
-  reaches, and the output register's reload not holding off a new line's
-  read in the same cycle. None of them has a test yet. The top's survivors
-  are listed in the same record.
+  S1, and the output register's reload not holding off a new line's read in
+  the same cycle. None of them has a test yet. The top's seven survivors,
+  all in the banks, are listed in the same record.
+* ``scan_en`` is timed in shift mode only, at 100 MHz. A scan enable that
+  switches between capture cycles at 900 MHz needs its own check.
 * A writeback's held grant and a parked send have no bound of the bank's
   own on their wait, and a read released by rule 4 accepts a stray DRS until
   its replay commits (implementation plan). A home that follows the protocol
@@ -352,20 +353,20 @@ Results
      - run
    * - setup, worst of both modes at SS and FF
      - 0 ps or more
-     - bank +48.3 ps, top +34.4 ps
-     - ``runs/signoff-4.rst``
+     - bank +58.6 ps, top +53.8 ps
+     - ``runs/signoff-5.rst``
    * - hold, worst of both modes at SS and FF
      - 0 ps or more
-     - bank +5.2 ps, top +9.0 ps
-     - ``runs/signoff-4.rst``
+     - bank +3.1 ps, top +12.0 ps
+     - ``runs/signoff-5.rst``
    * - power of the bank, from its sign-off power report
      - none
      - 16.0 mW
-     - ``runs/signoff-4.rst``
+     - ``runs/signoff-5.rst``
    * - hold buffers, share of cell area
      - under 10%
-     - bank 4.36%, top 1.75%
-     - ``runs/signoff-4.rst``
+     - bank 4.30%, top 2.48%
+     - ``runs/signoff-5.rst``
    * - lines with their headers, cycles per 100 lines
      - 300 at most
      - link transmit 300, link receive 300, mesh in 265, mesh out 300
@@ -373,4 +374,4 @@ Results
    * - sign-off verdict
      - PASS
      - bank PASS, top PASS
-     - ``runs/signoff-4.rst``
+     - ``runs/signoff-5.rst``

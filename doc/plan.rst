@@ -47,7 +47,9 @@ streams are registered at each slice.
 
 These counts are those of the release RTL. The line-rate design ("Line rate"
 below) has since been synthesized at both levels (``runs/throughput-9.rst``).
-Its layout, flat timing and sign-off are recorded in ``runs/signoff-4.rst``. The SRAMs have only an
+Its layout, flat timing and sign-off are recorded in ``runs/signoff-4.rst``,
+and those of the current design, with the reset and scan enable mends, in
+``runs/signoff-5.rst``. The SRAMs have only an
 abstract, typical timing view, so every timing figure is an estimate.
 
 .. list-table:: Synthesis of the line-rate design
@@ -1294,7 +1296,8 @@ simulators, the bank's starvation cases with its wait assertion, the
 four-state reset check at both levels, and the workload goals on seeds 1 to
 8 (``runs/throughput-9.rst``). Each of the crossbar's five assertions was
 seen to fail on a broken copy. Its layout and sign-off are recorded in
-``runs/signoff-4.rst``. Still open:
+``runs/signoff-4.rst``, and those of the current design in
+``runs/signoff-5.rst``. Still open:
 
 - a bound for held grants and parked sends, which no watch covers, so a
   held grant can in principle fall into step with replays and snoops as

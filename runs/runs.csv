@@ -46,3 +46,8 @@ throughput-9,2026-12-22,cpa_top,synthesis,,,,,,,47094,,3a3fe0f,adopted line-rate
 signoff-4,2026-12-22,cpa_bank,global_route,0.0419,0.000,0.0073,20,,,13851,,3a3fe0f,make gds at eight threads (four gave the same); before the offer fix 29 tracks
 signoff-4,2026-12-22,cpa_bank,final,0.0483,0.000,0.0052,20,0,2432,13851,55.4,ddadcfa,whole sign-off with --record: SIGNOFF PASS (third run; the first two failed on the bench reaching inside the design and on mutants 25 of 30); hold cells 4.36%; IR 0.37/0.35%
 signoff-4,2026-12-22,cpa_top,final,0.0344,0.000,0.0090,142,0,10750,62700,18.3,ddadcfa,whole sign-off with --record: SIGNOFF PASS with the four line-rate goals (300 300 265 300); flat setup +28.7 hold +24.7/+6.6 ps; IR 1.12/1.33%; flat IR 0.68/0.87%; hold cells 1.75%
+signoff-5,2026-12-22,cpa_top,final,0.0563,0.000,0.0112,136,0,10652,60661,18.1,06f796a,first build of the reset and scan enable mends (flow report); whole sign-off failed design (14 bench runs against 12) and electrical (rst_n met a gate without a port buffer); the bank gave SIGNOFF PASS on the layout of signoff-4
+signoff-5,2026-12-22,cpa_bank,global_route,0.0510,0.000,0.0055,13,,,13774,,0a5b8df,input port nets held to their buffers from the first placement on
+signoff-5,2026-12-22,cpa_bank,final,0.0586,0.000,0.0031,13,0,2429,13774,55.4,0a5b8df,whole sign-off with --record: SIGNOFF PASS; hold cells 4.30%; IR 0.37/0.35%; mutants 28 of 30 and 19 of 20
+signoff-5,2026-12-22,cpa_top,global_route,0.0353,0.000,0.0108,367,,,61568,,0a5b8df,input port nets held to their buffers; 142 tracks over the reserve in signoff-4
+signoff-5,2026-12-22,cpa_top,final,0.0538,0.000,0.0120,367,0,10789,62986,18.1,0a5b8df,whole sign-off with --record: SIGNOFF PASS with the four line-rate goals (300 300 265 300); flat setup +37.2 hold +25.3/+6.2 ps; IR 1.12/1.33%; flat IR 0.68/0.87%; hold cells 2.48%; mutants 28 of 30 and 15 of 20

@@ -317,9 +317,10 @@ announces them.
 
 ``mesh_out_dat_tag`` is ``{half, node[7:0], txn[11:0]}`` of the requester. The
 agent sends the two beats of a line in order, with no beat of another line
-between them. They need not come in consecutive cycles: with a single DAT
-credit the agent sends the first beat, and the second once the credit is
-returned. The DAT beats and the RSP header of a completion travel on
+between them. They need not come in consecutive cycles: whenever a single
+DAT credit is left and no other line is on its way, however many places the
+mesh stop has, the agent sends the first beat on it, and the second once a
+credit is returned. The DAT beats and the RSP header of a completion travel on
 different channels, so either can arrive first.
 
 Link layer
@@ -672,7 +673,7 @@ kinds: read (``REQ_RD_SHARED`` or ``REQ_RD_OWN``), writeback and snoop.
    * - messages from different banks for one mesh or link channel
      - the order among banks is free; messages of one bank keep their order, except link HOM messages, which keep it only within a line (rule 11)
    * - lines from different banks for one data stream
-     - a line's two beats are never split; the order among banks is free
+     - no beat of another line comes between a line's two beats; the order among banks is free
    * - a request while only ``SNOOP_RESERVE`` entries are free
      - it waits in its bank's request queue, and later requests to that bank wait behind it. Requests for other banks pass it, until every place of the top's request queue (``MESH_REQ_CREDITS``, 8) holds a request for a bank without room.
    * - a new read while its bank's reads hold ``BANK_HOM_READ_SLOTS`` link HOM places

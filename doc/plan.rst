@@ -657,10 +657,12 @@ Its first beat leaves at once, and its second beat waits in the port
 register, with ``mesh_out_dat_valid`` low, until the mesh stop returns a
 credit. No line is granted while it waits, so no beat of another line comes
 between the two, and an assertion in the egress checks that the stream
-brings nothing while a beat waits. A mesh stop with one DAT place therefore
-gets one beat per credit round trip, and a mesh stop that gives two or more
-credits sees no change. ``test=one_dat_credit`` gives the mesh stop's output
-channels and the link's HOM class one place each.
+brings nothing while a beat waits. A mesh stop with one DAT place gets one
+beat per credit round trip. With more places, a line is also granted on one
+credit whenever a single credit is left and no line is on its way, so its
+second beat can wait for a returned credit there too. ``test=one_dat_credit``
+gives the mesh stop's output channels and the link's HOM class one place
+each.
 
 Reset
 ~~~~~

@@ -41,8 +41,9 @@ took both at a line's grant, so a mesh stop with one DAT place never got a
 beat. A line is now granted on one credit when no other line is on its way.
 Its first beat leaves on that credit and its second waits in the port
 register until the mesh stop returns one, and no line is granted meanwhile.
-An assertion checks that the stream brings nothing while a beat waits. With
-two or more credits the egress behaves as before.
+An assertion checks that the stream brings nothing while a beat waits. A
+mesh stop with more places gets the same one-credit grant whenever a single
+credit is left and no line is on its way.
 
 The testbench runs
 ------------------

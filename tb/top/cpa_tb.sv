@@ -1451,6 +1451,7 @@ module cpa_tb;
     int sent;
     logic [11:0] read_only[$];
     logic [11:0] unmapped[$];
+    int open_reads;
     cycle_limit = 20000;
     new_environment(4);
     reset_agent(6, 0);
@@ -1579,6 +1580,26 @@ module cpa_tb;
     env.home.release_reads();
     wait_idle("held reads");
     expect_register(REG_STATUS, 32'h1ff01, 32'h1, "STATUS when idle");
+
+    // Bank b holds b + 1 reads, so no two banks hold the same count: a STATUS total that
+    // takes any bank's count in place of another's, or leaves one out, reads wrong here.
+    $display("registers: a different occupancy in every bank");
+    env.home.hold_reads = 1;
+    open_reads = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index <= bank; index++) begin
+        env.mesh.issue_read((bank + index) % 4, env.fresh_line_in_bank(bank), REQ_RD_SHARED);
+      end
+      open_reads += bank + 1;
+    end
+    wait_home_reads(open_reads, 800);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      expect_register(REG_OCCUPANCY + 12'(4 * bank), 32'h3f, 32'(bank + 1), $sformatf("OCCUPANCY of bank %0d", bank));
+    end
+    expect_register(REG_STATUS, 32'h1ff01, 32'(open_reads) << 8, "STATUS with 1 to 8 reads open in banks 0 to 7");
+    env.home.release_reads();
+    wait_idle("reads held in every bank");
+    expect_register(REG_STATUS, 32'h1ff01, 32'h1, "STATUS when idle again");
 
     $display("registers: CTRL.ENABLE cleared holds back request and snoop credits");
     set_enable(0);
